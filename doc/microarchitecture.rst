@@ -1,0 +1,240 @@
+.. ===========================================================================
+.. microarchitecture.rst      Units of the cell searcher and their ports
+.. ===========================================================================
+
+###############################
+Cell searcher microarchitecture
+###############################
+
+1 Units
+=======
+
+The RTL is one module per file in ``rtl/``. Every unit on clk uses
+``rst_n`` as an asynchronous active-low reset on its control registers;
+datapath registers need no reset. Pulses are one clk cycle long. A memory
+bundle is the port set of ``sram_256x32``: ``cs``, ``we``, ``addr[7:0]``,
+``wdata[31:0]`` out and ``rdata[31:0]`` in, with the read latency of
+specification section 6.
+
+==================  =======  ================================================
+Module              Clock    Function
+==================  =======  ================================================
+cell_searcher       both     top: units, memories, clock gates, resets, scan
+sample_in           clk      skid register, strobe, frame counter
+dechirp_nco         gated    second-order NCO and rotator, window control
+npss_history        clk      capture writes, history reads, NSSS forwarding
+rate_estimator      gated    products, CORDIC angles, frequency combination
+fft_engine          gated    radix-2 butterfly, replica load, peak, RE
+                             extraction, owner of u_fft_ram0 and u_fft_ram1
+lane_scheduler      clk      groups, RE broadcast, update issue, pass timer
+nsss_lane           gated    one hypothesis: ZC, Hadamard, rotation, MAC,
+                             energy
+energy_store        clk      EU0 to EU3, forwarding, owner of u_eng_ram0..3
+peak_picker         clk      running maximum and result register
+search_control      clk      search sequencer, locks, ends, timeout
+apb_regs            pclk     APB slave, registers, interrupt
+cdc_handshake       both     request and acknowledge crossing of a data word
+sync_2ff            any      two-flop synchronizer
+reset_sync          any      reset synchronizer with test bypass
+sram_256x32         clk      macro wrapper with read data register
+clock_gate          clk      sky130_fd_sc_hd__sdlclkp wrapper
+npss_replica        --       replica table (generated)
+twiddle_rom         --       W256 table (generated)
+zc_rom              --       Zadoff-Chu table (generated)
+nco_rom             --       rotator table (generated)
+==================  =======  ================================================
+
+2 Unit ports
+============
+
+Directions are seen from the unit. Widths are 1 unless given.
+
+2.1 sample_in
+-------------
+
+=================  ===  =====  =============================================
+Port               Dir  Width  Meaning
+=================  ===  =====  =============================================
+smp_valid .. smp_  --   --     the top-level sample ports
+strobe, smp_ready
+s_valid, s_ready   out  1      output stream handshake (s_ready is in)
+s_re, s_im         out  12     sample
+s_strobe           out  1      the sample carried smp_strobe
+s_pos              out  12     frame position 0..2399 of the sample
+s_frame            out  8      frame number of the sample
+s_aligned          out  1      the frame counter is aligned
+accepted           out  1      pulse per accepted sample
+=================  ===  =====  =============================================
+
+``smp_ready`` is a register (two-entry skid buffer). Tags are given at
+acceptance.
+
+2.2 dechirp_nco
+---------------
+
+=================  ===  =====  =============================================
+Port               Dir  Width  Meaning
+=================  ===  =====  =============================================
+s_*                in   --     stream from sample_in (s_ready out)
+win_frame          in   8      frame of the window under decision or taken
+win_pend           in   1      stall the position-960 sample of win_frame
+win_take           in   1      take the window of win_frame
+win_freq           in   40     F40
+win_rate           in   20     R40
+d_valid, d_ready   out  1      output stream handshake (d_ready is in)
+d_re, d_im         out  12     raw sample
+d_rot_re, d_rot_im out  13     rotated sample (valid with d_nsss)
+d_strobe           out  1      tag
+d_pos, d_frame     out  12, 8  tags
+d_aligned          out  1      tag
+d_nsss             out  1      the sample lies in a taken window
+active             out  1      clock enable of this unit
+=================  ===  =====  =============================================
+
+The sample at position 960 of frame ``win_frame`` stalls while ``win_pend``
+is 1. It and the 239 samples after it are in the window if ``win_take`` is
+1 when it moves.
+
+2.3 npss_history
+----------------
+
+=================  ===  =====  =============================================
+Port               Dir  Width  Meaning
+=================  ===  =====  =============================================
+d_*                in   --     stream from dechirp_nco (d_ready out)
+cap_en             in   1      captures are allowed (search running)
+lock               in   2      bank is being read or queued for reading
+cap_done           out  1      pulse: a capture of 240 samples ended
+cap_frame          out  8      its frame number (bank = cap_frame[0])
+win_done           out  1      pulse: the last window sample was written
+rd_en, rd_mask     in   1, 2   history read request (mask selects banks)
+rd_addr            in   8      read address
+rd_data0, rd_data1 out  32     read data of bank 0 and 1, latency 1
+nw_valid, nw_ready out  1      NSSS sample write to fft_engine
+nw_addr            out  8      position - 960
+nw_data            out  32     rotated sample, complex word
+hist0, hist1       --   --     memory bundles of u_hist_ram0 and 1
+=================  ===  =====  =============================================
+
+2.4 rate_estimator
+------------------
+
+=================  ===  =====  =============================================
+Port               Dir  Width  Meaning
+=================  ===  =====  =============================================
+prod_start         in   1      pulse: form P of the newest capture
+prod_bank          in   1      bank of the newest capture
+prod_use_prev      in   1      also form Q with the stored P
+prod_done          out  1      pulse
+a_p, a_q           out  16     angles of P and Q (a_q valid with use_prev)
+rd_en, rd_mask,    out  --     history read request
+rd_addr
+rd_data0, rd_data1 in   32     history read data
+comb_start         in   1      pulse: combine frequency and rate
+peak_bin           in   8      b
+x_m, x_0, x_p      in   32     X[b-1], X[b], X[b+1]
+comb_done          out  1      pulse
+freq40             out  40     F40
+rate20             out  20     R40
+active             out  1      clock enable of this unit
+=================  ===  =====  =============================================
+
+2.5 fft_engine
+--------------
+
+=================  ===  =====  =============================================
+Port               Dir  Width  Meaning
+=================  ===  =====  =============================================
+f256_start         in   1      pulse: replica load, 256-point transform, peak
+f256_bank          in   1      history bank of the capture
+f256_done          out  1      pulse
+peak_bin           out  8      b
+x_m, x_0, x_p      out  32     X[b-1], X[b], X[b+1]
+rd_en, rd_mask,    out  --     history read request
+rd_addr
+rd_data0, rd_data1 in   32     history read data
+nw_valid, nw_ready in   1      NSSS sample write (nw_ready out), only while
+                               idle
+nw_addr, nw_data   in   8, 32  write address and data
+nsss_start         in   1      pulse: eleven 16-point transforms and RE
+                               extraction
+nsss_done          out  1      pulse
+re_rd_en           in   1      NSSS store read for the lanes
+re_rd_addr         in   8      RE index 0..131
+re_rd_data         out  32     latency 1
+fft0, fft1         --   --     memory bundles of u_fft_ram0 and 1
+active             out  1      clock enable of this unit
+=================  ===  =====  =============================================
+
+2.6 lane_scheduler and nsss_lane
+--------------------------------
+
+lane_scheduler:
+
+=================  ===  ======  ============================================
+Port               Dir  Width   Meaning
+=================  ===  ======  ============================================
+pass_start         in   1       pulse
+first_cell         in   9       range start
+last_cell          in   9       range end (empty pass if below first_cell)
+rrot               in   2       rotation index r
+first_pass         in   1       add to zero
+last_pass          in   1       feed the peak picker
+scale              in   5       CONFIG.SCALE
+pass_done          out  1       pulse after the last write-back
+pass_cycles        out  32      cycles of the pass just ended
+re_rd_en, addr     out  1, 8    NSSS store read
+re_rd_data         in   32      latency 1
+grp_start          out  1       with the RE of n = 0
+re_valid, re_last  out  1       RE broadcast, re_last with n = 131
+re_data            out  32      RE broadcast
+lane_cell          out  9 x L   cell of each lane
+lane_rho           out  2       (s + r) mod 4, shared by the group
+lane_en            out  L       lane has a hypothesis in this group
+lane_scale         out  5       scale
+eng_valid          in   L       energies, all lanes in the same cycle
+eng                in   12 x L
+upd_*              out  --      updates to energy_store, one per cycle
+lanes_active       out  1       clock enable of the lanes
+=================  ===  ======  ============================================
+
+nsss_lane takes ``grp_start``, ``re_valid``, ``re_last``, ``re_data``,
+``cell``, ``rho``, ``scale`` and ``lane_en``, and gives ``eng_valid`` and
+``eng[11:0]`` a fixed number of cycles after ``re_last``.
+
+2.7 energy_store and peak_picker
+--------------------------------
+
+=================  ===  =====  =============================================
+Port               Dir  Width  Meaning
+=================  ===  =====  =============================================
+upd_valid          in   1      update (one per cycle at most)
+upd_shift          in   2      s
+upd_cell           in   9      c
+upd_energy         in   12     E
+upd_first          in   1      first pass: add to zero
+upd_peak           in   1      last pass: report to the peak picker
+sum_valid          out  1      new sum formed in EU2 (registered)
+sum_shift, _cell   out  2, 9   hypothesis
+sum_value          out  16     new sum
+sum_peak           out  1      copy of upd_peak
+idle               out  1      no update in flight
+eng0 .. eng3       --   --     memory bundles of u_eng_ram0..3
+=================  ===  =====  =============================================
+
+peak_picker takes ``clear`` (pulse at the start of the last pass), the
+``sum_*`` outputs, and ``emit`` with ``freq[19:0]`` and ``rate[15:0]``. It
+gives ``emit_ready`` (the result register is empty) and drives
+``res_valid``, ``res_ready`` and ``res_data``.
+
+2.8 search_control, apb_regs and crossings
+------------------------------------------
+
+The command crossing carries ``{start, stop, config[23:0], cell_range
+[24:0]}`` from pclk to clk. The status crossing carries ``{end_code[1:0],
+passes[4:0], pass_cycles[31:0]}`` from clk to pclk at the end of a search.
+``busy`` of search_control crosses to pclk through a ``sync_2ff``.
+``cdc_handshake`` holds its data in a source register while a toggle request
+and acknowledge pass through two-flop synchronizers. The receiver captures
+the data when it sees the request change and gives a one-cycle
+``dst_valid``. A new word is accepted when ``src_ready`` is 1.

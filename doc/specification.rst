@@ -1,0 +1,563 @@
+.. ===========================================================================
+.. specification.rst      Cell searcher block specification
+.. ===========================================================================
+
+##############################
+Cell searcher specification
+##############################
+
+1 Design
+========
+
+The cell searcher finds an NB-IoT cell for the satellite modem without GNSS
+assistance. It takes baseband samples at 240 ksps from the front-end
+decimator and a coarse NPSS subframe strobe from the neighbouring detector.
+It estimates the residual frequency and the Doppler rate from NPSS subframes
+10 ms apart, removes both with a second-order NCO, turns each NSSS subframe
+into 132 resource elements and correlates them against all 504 cell IDs and
+the four frame-timing shifts. Energies are summed non-coherently over 1 to 16
+NSSS repetitions, and the best hypothesis leaves the block as one 64-bit
+record. Software controls the block over APB on its own clock.
+
+The block is implemented on sky130hd at 75 MHz (ss, 1.60 V, 100 C, with
+OCV) as one flat level named ``cell_searcher``. It holds eight
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. The SRAM release withdrew the
+512x32 shape, so the four 512-word banks of the earlier plan are rebanked
+onto eight 256-word macros, and every memory interface keeps the cycle
+latency that it had in the 512-word plan (section 6).
+
+The parameter ``LANES`` sets the number of correlator lanes (3 to 6). The
+implemented value is 4.
+
+2 Clocks, resets and modes
+==========================
+
+The clocks and resets are listed in the table below.
+
+=========  ============  ===================================================
+Name       Kind          Value
+=========  ============  ===================================================
+clk        core clock    13.333 ns (75 MHz), setup uncertainty 0.4 ns
+pclk       APB clock     40 ns (25 MHz), asynchronous to clk, setup
+                         uncertainty 1.2 ns
+rst_n      core reset    active low, asserted asynchronously
+presetn    APB reset     active low, asserted asynchronously
+=========  ============  ===================================================
+
+Hold uncertainty is 0.05 ns on both clocks. In the scan shift mode
+(``shift``) both clocks run at 50 ns with ``scan_en`` = 1 and
+``test_mode`` = 1. The functional mode is ``func``.
+
+2.1 Reset distribution
+----------------------
+
+Each reset port feeds two reset synchronizers, one on each clock. Assertion
+is asynchronous and release is synchronized by two flip-flops.
+
+==================  =========  =============================================
+Synchronized reset  Clock      Clears
+==================  =========  =============================================
+core_rst_n          clk        every clk register of the search datapath
+core_rst_p_n        pclk       the pclk side of both crossings, and tells
+                               the APB registers that the core is in reset
+apb_rst_n           pclk       the APB registers and interrupt
+apb_rst_c_n         clk        the clk side of both crossings
+==================  =========  =============================================
+
+Both ends of a crossing are cleared by either reset, so no half-finished
+transfer survives a reset of one side. While ``test_mode`` is 1 each
+synchronizer passes its port reset straight through, so a 0 shifted into a
+synchronizer stage never clears a domain.
+
+2.2 What each reset does
+------------------------
+
+A reset of the core alone (``rst_n`` low, ``presetn`` high) stops a running
+search, empties the sample path and the result register, and deasserts
+``smp_ready`` and ``res_valid``. Memory contents are kept but are not used
+again before they are rewritten. The APB registers keep their values. If a
+search was running (``STATUS.BUSY`` = 1) the APB side ends it with end code
+3 (core reset) and sets ``IRQ_STATUS.DONE``. ``STATUS.CORE_RESET`` reads 1
+while the core is in reset.
+
+A reset of the APB side alone (``presetn`` low, ``rst_n`` high) returns the
+APB registers to their reset values, deasserts ``apb_pready``,
+``apb_pslverr`` and ``irq``, and clears both crossings. A running search
+continues with the settings it was started with. A command or an end event
+that is in flight in a crossing when ``presetn`` falls is lost. ``STATUS.BUSY``
+follows the core, so it still reads 1 after the APB reset while the search
+runs.
+
+No port accepts a transfer while the logic behind it is in reset:
+``smp_ready``, ``res_valid`` and ``apb_pready`` are 0 from reset flip-flops.
+
+2.3 Minimum reset length
+------------------------
+
+Each reset must be held low for at least 4 cycles of the slower clock (160
+ns in ``func``, 200 ns in ``shift``). Assertion reaches every register
+asynchronously, so the length only has to cover the synchronizer on the
+other clock and the two-flop request and acknowledge stages of a crossing,
+which take at most 3 cycles of that clock. An access may start in the
+first cycle after a reset is released. The APB slave then inserts wait
+states until its own reset synchronizer has released (section 8).
+
+3 Ports
+=======
+
+All ports are listed below. Inputs on clk and pclk are sampled on the rising
+edge. The edge column gives the side of the block on which the pin is placed.
+
+==============  ===  =====  =====  ===========================================
+Port            Dir  Width  Edge   Description
+==============  ===  =====  =====  ===========================================
+clk             in   1      west   core clock
+rst_n           in   1      west   core reset, active low
+smp_valid       in   1      west   sample valid
+smp_ready       out  1      west   sample accepted when valid and ready
+smp_i           in   12     west   in-phase sample, two's complement
+smp_q           in   12     west   quadrature sample, two's complement
+smp_strobe      in   1      west   with a sample: first sample of an NPSS
+                                   subframe
+res_valid       out  1      south  result record valid
+res_ready       in   1      south  result record taken when valid and ready
+res_data        out  64     south  result record (section 7.8)
+pclk            in   1      south  APB clock
+presetn         in   1      south  APB reset, active low
+apb_psel        in   1      south  APB select
+apb_penable     in   1      south  APB enable
+apb_pwrite      in   1      south  APB write
+apb_paddr       in   12     south  APB byte address
+apb_pwdata      in   32     south  APB write data
+apb_prdata      out  32     south  APB read data, registered
+apb_pready      out  1      south  APB ready, registered
+apb_pslverr     out  1      south  APB error, registered
+irq             out  1      south  interrupt, active high, on pclk
+scan_en         in   1      south  scan enable
+test_mode       in   1      south  test mode: reset synchronizer bypass
+scan_in         in   8      south  scan chain inputs
+scan_out        out  8      south  scan chain outputs
+==============  ===  =====  =====  ===========================================
+
+``smp_ready``, ``res_valid``, ``res_data``, ``apb_prdata``, ``apb_pready``,
+``apb_pslverr`` and ``irq`` come straight from flip-flops. In the RTL
+``scan_out`` is tied to 0 and ``scan_in`` is unread; the scan chains are
+stitched to them after synthesis.
+
+4 Conventions
+=============
+
+4.1 Samples and frame counter
+-----------------------------
+
+Every timing rule of the block counts accepted samples, never clock cycles.
+A sample is accepted on a rising edge of clk with ``smp_valid`` and
+``smp_ready`` both 1. ``smp_strobe`` is read only with an accepted sample.
+
+The front-end is expected to deliver the carrier so that NB-IoT subcarrier
+k (0 to 11) lies at (k - 6) x 15 kHz plus the unknown frequency offset.
+
+The frame counter consists of a frame position (0 to 2399) and a frame
+number (8 bits, wrapping). It is not aligned after ``rst_n``. The first
+accepted sample with ``smp_strobe`` = 1 after ``rst_n`` gets position 0 and
+frame number 0, and aligns the counter. Every later accepted sample adds one
+to the position, and position 2399 is followed by position 0 of the next
+frame number. Later strobes do not move the counter, and the counter keeps
+running between searches. The frame parity is bit 0 of the frame number.
+
+4.2 Complex words
+-----------------
+
+Every complex word in the memories is ``{re[15:0], im[15:0]}``, with the real
+part in bits 31:16. History words hold the 12-bit samples sign-extended to
+16 bits. Arithmetic shifts (``>>>``) round toward minus infinity, and
+round(x) is floor(x + 0.5). The tables of sections 7.1, 7.3 and 7.5 are
+generated by ``model/gen_tables.py``.
+
+4.3 Symbol windows
+------------------
+
+An NB-IoT subframe at 240 ksps holds 240 samples. Symbol l (0 to 13) has its
+useful part starting at u_l = 960 x floor(l/7) + 10 + 137 x (l mod 7) in
+units of 1.92 Msps, and its cyclic prefix is 10 units long for l mod 7 = 0,
+else 9. Sample n of the subframe lies at 8n units. The 16-sample window of
+symbol l starts at n_l = ceil(u_l / 8), which is d_l = 8 n_l - u_l units
+late.
+
+======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+l       3    4    5    6    7    8    9    10   11   12   13
+n_l     53   70   87   104  122  139  156  173  190  207  224
+d_l     3    2    1    0    6    5    4    3    2    1    0
+======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+5 Search sequence
+=================
+
+Software writes ``CONFIG`` and ``CELL_RANGE`` and then writes 1 to
+``CTRL.START``. The search then runs as follows.
+
+1. On each strobe while the search runs, the 240 samples starting with the
+   strobe sample are written to history bank (frame number mod 2), words 0
+   to 239. This is an NPSS capture of frame F.
+2. When the capture of frame F ends and the other bank holds the capture of
+   frame F-1, the rate estimator forms the product P(F) of the two captures
+   (section 7.2). If P(F-1) was formed in this search, it also forms the
+   second product Q(F) = P(F) x conj(P(F-1)). A capture that does not follow
+   the previous one by exactly one frame breaks the chain, and the next
+   Q needs two new consecutive products.
+3. If frame F has the parity selected by ``CONFIG.PARITY`` and Q(F) was
+   formed, the NSSS of frame F is taken: the 256-point transform of the NPSS
+   capture times the NPSS replica gives the coarse frequency (section 7.3),
+   the frequency and rate are combined (section 7.4), and the NCO is loaded.
+   Otherwise the NSSS of frame F is not taken.
+4. Samples at positions 960 to 1199 of a taken frame are dechirped (section
+   7.1) and written to the FFT buffer, words 0 to 239.
+5. After the window the eleven 16-point transforms run and the 132 resource
+   elements are written to the NSSS store (section 7.3).
+6. The lanes run one pass over the hypotheses of ``CELL_RANGE`` and update
+   the energy store (sections 7.5 and 7.6). The first pass of a search adds
+   to zero, the later passes add to the stored sums.
+7. Steps 1 to 6 repeat. The pass numbered ``CONFIG.REPS`` is the last. In
+   it the peak picker tracks the largest sum, and at its end the record is
+   loaded into the result register (section 7.8). The search then ends with
+   end code 0.
+
+The rotation index of a pass is r = ((F - F0) >> 1) mod 4, where F is the
+frame number of its NSSS and F0 that of the first NSSS taken in the search.
+It therefore advances past an NSSS that was not taken.
+
+5.1 Flow control
+----------------
+
+Every stage from the sample register to the memory writes moves on its own
+valid and ready, and the NCO phase advances only on a sample that moves.
+``smp_ready`` falls while a stage cannot take the next sample:
+
+* a strobe sample whose capture bank is still being read for the previous
+  estimate or transform waits until the bank is free,
+* the sample at position 960 of a frame whose capture ended in this search
+  with the selected parity waits until the decision of step 3 is made and,
+  if the NSSS is taken, until the NCO is loaded,
+* a sample of a taken window waits while the FFT engine holds the FFT
+  buffer.
+
+The NCO load waits for the FFT buffer, which waits for the previous
+transforms, which wait for the NSSS store, which a running pass holds. At
+one sample per cycle a pass therefore stalls the sample stream. At 240 ksps
+no stall occurs.
+
+5.2 Ends of a search
+--------------------
+
+========  ===========  =====================================================
+End code  Name         Cause
+========  ===========  =====================================================
+0         found        the last pass ended and the record was loaded
+1         stopped      ``CTRL.STOP`` was written; the search ends when no
+                       unit is running, at most one pass later
+2         timeout      ``CONFIG.TIMEOUT`` x 2400 accepted samples passed
+                       since the start or the last pass without a pass end
+3         core reset   ``rst_n`` was asserted during the search
+========  ===========  =====================================================
+
+A timeout of 0 disables the timeout. Each end clears ``STATUS.BUSY``, sets
+``STATUS.END_CODE`` and ``STATUS.PASSES`` and sets ``IRQ_STATUS.DONE``.
+If the result register still holds an earlier record, the end of a search
+that found a record waits until that record is taken.
+
+A write of 1 to ``CTRL.START`` while ``STATUS.BUSY`` is 1 is ignored.
+Writes to ``CONFIG`` and ``CELL_RANGE`` during a search change the
+registers but not the running search, which uses the values read at its
+start.
+
+6 Memories
+==========
+
+Every macro is used on its read-write port 0 alone. Port 1 is deselected
+(``csb1`` = 1) and its inputs are tied low. Writes use all four byte lanes.
+Each macro sits in an ``sram_256x32`` wrapper, which registers the read data
+at the rising edge after the one at which the macro sampled the address.
+The read latency is therefore one cycle at every interface, as in the
+512-word plan: an address presented at edge E gives data usable after edge
+E + 1.
+
+==============  ====================  ========================================
+Instance        Replaces (512x32)     Contents and map
+==============  ====================  ========================================
+u_hist_ram0     NPSS history bank     capture of even frames, word n = sample n
+u_hist_ram1     NPSS history bank     capture of odd frames, word n = sample n
+u_fft_ram0      FFT and NSSS bank,    256-point working buffer, then NSSS
+                lower half            samples, word n = sample n of window
+u_fft_ram1      FFT and NSSS bank,    132 resource elements,
+                upper half            word = (l - 3) x 12 + k
+u_eng_ram0..3   energy banks 0 and 1  2,016 sums of 16 bits, two to a word
+==============  ====================  ========================================
+
+The energy entry of hypothesis (shift s, cell c) is e = 504 s + c. Entry e
+lies in word w = e >> 1, in bits 15:0 for even e and 31:16 for odd e, bank
+w mod 4, row w >> 2.
+
+A build script installs only the released 256x32 macro, and the netlist
+check fails on any 512x32 instance.
+
+7 Arithmetic
+============
+
+Widths are in bits and all values are two's complement unless stated.
+
+7.1 Dechirp NCO and rotator
+---------------------------
+
+The NCO holds a 32-bit phase ph (turns x 2^32) and a 40-bit frequency fr
+(cycles per sample x 2^40). The rate word rt is 20 bits (cycles per sample
+squared x 2^40). At the sample at position 960 of a taken frame, ph = 0 and
+fr = F40 (section 7.4), and for each moving sample of the window::
+
+   p     = ph[31:24]
+   y_re  = (x_re * C[p] + x_im * S[p]) >>> 10
+   y_im  = (x_im * C[p] - x_re * S[p]) >>> 10
+   ph    = ph + fr[39:8]        (mod 2^32)
+   fr    = fr + sext(rt)        (mod 2^40)
+
+with C[p] = round(1023 cos(2 pi p / 256)) and S[p] = round(1023 sin(2 pi p
+/ 256)). The results fit 13 bits and are stored sign-extended to 16.
+Samples outside a taken window are not rotated and do not move the NCO.
+
+7.2 Products and angles
+-----------------------
+
+For a capture pair, with a the newer and b the older capture::
+
+   P = sum over n = 0..239 of a[n] * conj(b[n])      (34-bit parts)
+
+A normalized pair is formed from a complex value v with parts of any width:
+m = max(|v_re|, |v_im|), s is the smallest shift with (m >> s) < 2^14, and
+norm(v) = (v_re >>> s, v_im >>> s). The second product is::
+
+   Q = norm(P(F)) * conj(norm(P(F-1)))                (30-bit parts)
+
+The angle unit is a CORDIC in vectoring mode on norm(v), in units of 2^-16
+turn (16 bits, wrapping)::
+
+   if x < 0:  x, y, z = -x, -y, 32768   else  z = 0
+   for i in 0..15:
+       if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+       else:       x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+   angle = z mod 2^16
+
+with A[i] = round(65536 atan(2^-i) / (2 pi)), that is 8192, 4836, 2555, 1297,
+651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1 and 0, and x and y held in 18
+bits.
+A_P is the angle of P(F) and A_Q that of Q(F).
+
+7.3 FFT engine
+--------------
+
+**Replica load.** The 256-point input is z[n] = (h[n] * conj(r[n])) >>> 6
+for n = 0 to 239, where h is the NPSS capture of frame F, and z[n] = 0 for n
+= 240 to 255. The replica r[n] is the NPSS (root 5, length 11, on
+subcarriers 0 to 10, cover code 1 1 1 1 -1 -1 1 1 1 -1 1 on symbols 3 to 13)
+at the sample times 8n of section 4.3, scaled so that its largest part is
+127 and rounded to 8 bits. Samples in symbols 0 to 2 are 0. The table is
+generated by ``model/gen_tables.py`` into ``rtl/npss_replica.sv``.
+
+**Butterfly.** Both sizes use radix-2 decimation in frequency with natural
+input order and bit-reversed output order. In each stage with span h, for
+each pair (i, i + h) with twiddle W = W256^m::
+
+   t        = x[i] - x[i+h]
+   x[i]     = (x[i] + x[i+h]) >>> 1
+   x[i+h]   = ((t_re W_re - t_im W_im) >>> 15,  (t_re W_im + t_im W_re) >>> 15)
+
+with W_re = round(16384 cos(2 pi m / 256)) and W_im = -round(16384 sin(2 pi
+m / 256)), and results kept to 16 bits (wrapping). In stage st of the
+256-point transform, h = 128 >> st and m = j << st for pair offset j. The
+16-point transform uses h = 8 >> st and m = (j << st) << 4.
+
+**Peak.** After the 256-point transform the engine finds the bin b (0 to
+255, first on ties) with the largest X_re^2 + X_im^2, and reads X[b-1], X[b]
+and X[b+1] (indices mod 256). Bin b lies at address bitrev8(b). The signed
+bin is b_s = b - 256 for b >= 128, else b.
+
+**NSSS transforms.** For l = 3 to 13 the 16 words at n_l to n_l + 15 are
+transformed in place. Resource element k (0 to 11) of symbol l is::
+
+   kk  = k - 6
+   X   = word n_l + bitrev4(kk mod 16)
+   RE  = (X * W256^((2 kk d_l) mod 256)) >>> 14        (each part, 16 bits)
+
+and is written to NSSS store word (l - 3) x 12 + k.
+
+7.4 Frequency and rate combination
+----------------------------------
+
+From the three bins of section 7.3::
+
+   num   = X[b-1] - X[b+1]
+   den   = 2 X[b] - X[b-1] - X[b+1]
+   nr    = num_re den_re + num_im den_im
+   dd    = den_re^2 + den_im^2
+   delta = 0 if dd = 0, else sign(nr) min(16384, trunc(|nr| 2^15 / dd))
+   Tc    = b_s x 614400 + ((delta x KAPPA) >>> 15)
+   k     = (Tc - A_P + 32768) >>> 16
+   T     = k x 65536 + A_P
+   F40   = (T x 458129845) >>> 16
+   R40   = (A_Q x 190887) >>> 16                         (20 bits)
+
+KAPPA is 614400. Tc and T are in units of 100 Hz / 65536, so 614400 is one
+bin of 937.5 Hz and 458129845 is 100 Hz in units of 2^-40 cycles per sample.
+
+7.5 Lane
+--------
+
+Lane j of a group evaluates cell c = c0 + j with shift s and rotation index
+r. Its Zadoff-Chu root is u = (c mod 126) + 3, its Hadamard row is h = 0,
+31, 63 or 127 for q = c / 126 = 0, 1, 2 or 3, and its quarter-turn index is
+rho = (s + r) mod 4. For each resource element n = 0 to 131 of the NSSS
+store::
+
+   n'   = n mod 131,   m = n mod 128
+   g    = (u n'(n' + 1) / 2) mod 131
+   Z    = (ZR[g], ZI[g]) = (round(127 cos(2 pi g / 131)), round(127 sin(2 pi g / 131)))
+   v    = RE[n] * Z                                     (complex, exact)
+   v    = v * (-1)^popcount(h & m) * j^((rho n) mod 4)
+   C    = C + v                                          (33-bit parts)
+
+g is generated by recurrence, g(n' + 1) = g(n') + u (n' + 1) mod 131. At the
+end of the group::
+
+   Cs   = (sat16(C_re >>> SCALE), sat16(C_im >>> SCALE))
+   E    = min(4095, (Cs_re^2 + Cs_im^2) >> 19)
+
+where SCALE is ``CONFIG.SCALE`` and sat16 clamps to -32768..32767.
+
+7.6 Energy store
+----------------
+
+The lanes of a group give their L energies in consecutive cycles, lane 0
+first. Each update of entry e passes four stages, so the write-back lands
+four cycles after the index is registered.
+
+=====  =====================================================================
+Stage  Work
+=====  =====================================================================
+EU0    shift, cell and energy registered; e, bank, row and half decoded; the
+       read address is driven to port 0 of the bank
+EU1    SRAM read; data registered at each bank's pins
+EU2    4:1 bank mux, half select, forwarding mux, 16-bit saturating add,
+       word merge into the write register
+EU3    the write register drives din0, addr0, web0 and csb0; write at the
+       next edge
+=====  =====================================================================
+
+The new sum is sat16u(old + E), where old is 0 in the first pass of a
+search, and sat16u clamps at 65535. The other half of the word comes from
+the read data or from the forwarding path.
+
+**Which distances occur.** Updates j and j + d of one group are d cycles
+apart and have entries e and e + d of one shift, for L from 3 to 6 and so
+for d from 1 to 5. Groups are 132 cycles apart, so no other distance occurs
+among in-flight updates (at most 4 cycles). Their words are e >> 1 and (e +
+d) >> 1, which are equal only for d = 1 and e even, and differ by at least 1
+for d >= 2, so their banks differ for d = 2 or 3 (word difference 1 or 2,
+less than 4). Update j reads at its edge 1 and writes at its edge 4.
+
+* d = 1: update j + 1 reads at j's edge 2, before j writes. When both
+  entries share a word, EU2 of j + 1 takes the word from j's write register
+  (forwarding at distance one). This is the only forwarding path.
+* d = 2: update j + 2 reads at j's edge 3, before j writes. The words
+  differ, so no forwarding is needed.
+* d = 3: update j + 3 reads at j's edge 4, the edge of j's write, in a
+  different bank, so no bank reads and writes in one cycle.
+* d >= 4: update j + d reads after j has written.
+
+The first of two updates of one word is always an even entry, and the
+forwarded word carries its new half and the older half of the read.
+
+7.7 Pass
+--------
+
+A pass covers the cells ``CELL_RANGE.FIRST`` to ``CELL_RANGE.LAST`` for each
+shift s = 0 to 3 in turn. The cells of one shift are cut into groups of
+L consecutive cells, the last group of a shift leaving its unused lanes idle.
+Each group reads the 132 resource elements in order, one per cycle, and
+the next group follows with no idle cycle. The pass time is counted from the
+cycle of its first NSSS store read to the cycle of its last energy write,
+both included, and is given by ``PASS_CYCLES``. For the whole range and L =
+4 it is 504 x 132 = 66,528 cycles plus the pipeline.
+
+7.8 Record
+----------
+
+The peak picker takes the first largest new sum of the last pass. The record
+is loaded into the result register at the end of the last pass.
+
+=======  ======  ===========================================================
+Bits     Field   Meaning
+=======  ======  ===========================================================
+63:55    cell    cell ID of the largest sum
+54:53    timing  frame-timing shift of the first NSSS of the search
+52:33    freq    F40 >>> 20 of the last pass, cycles per sample x 2^20
+32:17    rate    R40 >>> 4 of the last pass, cycles per sample^2 x 2^36
+16:1     metric  the largest sum
+0        sat     1 when the largest sum is 65535
+=======  ======  ===========================================================
+
+One unit of freq is 0.2289 Hz and one unit of rate is 0.838 Hz/s.
+``res_valid`` stays 1 and ``res_data`` is held until the record is taken.
+
+8 APB registers
+===============
+
+The APB slave answers every access with one wait state: ``apb_pready`` is
+set at the first rising edge of pclk that finds ``apb_psel`` and
+``apb_penable`` high with ``apb_pready`` low, and the transfer completes at
+the next edge. Read data is captured and a write takes effect at the first
+of these edges. An access that starts while the slave is in reset waits
+until the slave leaves reset. ``apb_pslverr`` is set with ``apb_pready`` for
+an unmapped address or a write to a read-only register. Addresses are byte
+addresses, and bits 1:0 are ignored.
+
+=======  ==========  ====  =========================================================
+Address  Name        Type  Fields
+=======  ==========  ====  =========================================================
+0x000    ID          RO    31:16 0x4353, 15:8 version 0x01, 7:0 LANES
+0x004    CTRL        WO    0 START, 1 STOP (write 1; read as 0)
+0x008    CONFIG      RW    3:0 REPS - 1, 4 PARITY, 9:5 SCALE, 23:16 TIMEOUT (frames)
+0x00C    CELL_RANGE  RW    8:0 FIRST, 24:16 LAST
+0x010    STATUS      RO    0 BUSY, 2:1 END_CODE, 3 CORE_RESET, 8:4 PASSES
+0x014    IRQ_STATUS  W1C   0 DONE
+0x018    IRQ_ENABLE  RW    0 DONE
+0x01C    PASS_CYCLES RO    31:0 cycles of the last pass of the last search
+=======  ==========  ====  =========================================================
+
+Reset values: CONFIG 0x00400000 (REPS 1, PARITY 0, SCALE 0, TIMEOUT 64),
+CELL_RANGE 0x01F70000 (0 to 503), IRQ_ENABLE 0, IRQ_STATUS 0, STATUS 0,
+PASS_CYCLES 0. ``irq`` = IRQ_STATUS.DONE and IRQ_ENABLE.DONE, from a
+register. A CELL_RANGE with FIRST > LAST or LAST > 503 is clamped at the
+start of the search to FIRST..min(LAST, 503), and FIRST > LAST gives an empty
+pass.
+
+``STATUS.BUSY`` is 1 from a write of START until the end of the search.
+STATUS.END_CODE, PASSES and PASS_CYCLES are updated at each end. A write of
+1 to IRQ_STATUS.DONE clears it; if an end arrives at the same edge, DONE
+stays 1.
+
+9 Throughput and size
+=====================
+
+A pass over the full range takes ceil(504 / L) x 4 x 132 cycles plus the
+pipeline, 266,112 lane-cycles for L = 4 (0.887 ms at 75 MHz). The 256-point
+transform takes 1,024 butterflies, each of which needs two reads and two
+writes on the single port of ``u_fft_ram0``, so at least 4,096 port cycles
+plus the pipeline.
+
+10 Clock gating and scan
+========================
+
+The lanes, the FFT engine, the rate estimator and the NCO each run on a
+clock gated by a ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp``,
+whose test enable is ``scan_en``. Each enable is 1 in every cycle in which a
+register of that unit can change. Every flip-flop is replaced by a scan
+flip-flop after synthesis and stitched into eight chains, by clock domain
+and location.

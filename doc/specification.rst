@@ -404,8 +404,13 @@ From the three bins of section 7.3::
    F40   = (T x 458129845) >>> 16
    R40   = (A_Q x 190887) >>> 16                         (20 bits)
 
-KAPPA is 614400. Tc and T are in units of 100 Hz / 65536, so 614400 is one
-bin of 937.5 Hz and 458129845 is 100 Hz in units of 2^-40 cycles per sample.
+Tc and T are in units of 100 Hz / 65536, so 614400 is one bin of 937.5 Hz
+and 458129845 is 100 Hz in units of 2^-40 cycles per sample. KAPPA is
+829216 in place of the 614400 of one bin, because the interpolation reads
+low on a transform of 240 samples padded to 256. With this value the
+reference model's worst frequency error over offsets of -40 to +40 kHz and
+rates of 0 and +-500 Hz/s at 30 dB SNR is 4.3 Hz, against 104 Hz (a missed
+100 Hz alias) with 614400.
 
 7.5 Lane
 --------
@@ -489,7 +494,8 @@ both included, and is given by ``PASS_CYCLES``. For the whole range and L =
 7.8 Record
 ----------
 
-The peak picker takes the first largest new sum of the last pass. The record
+The peak picker takes the first largest new sum of the last pass, in the
+order of the updates (shift, then cell). The record
 is loaded into the result register at the end of the last pass.
 
 =======  ======  ===========================================================
@@ -500,7 +506,7 @@ Bits     Field   Meaning
 52:33    freq    F40 >>> 20 of the last pass, cycles per sample x 2^20
 32:17    rate    R40 >>> 4 of the last pass, cycles per sample^2 x 2^36
 16:1     metric  the largest sum
-0        sat     1 when the largest sum is 65535
+0        tie     1 when a later hypothesis of the pass reached the same sum
 =======  ======  ===========================================================
 
 One unit of freq is 0.2289 Hz and one unit of rate is 0.838 Hz/s.

@@ -1,0 +1,486 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py      Cell searcher test cases from the model
+# ============================================================================
+
+import argparse
+import dataclasses
+import pathlib
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import cell_searcher_model as model  # noqa: E402
+import nbiot_signal  # noqa: E402
+
+FRAME       = model.FRAME_LENGTH
+TAIL        = 300
+PART_LIMIT  = 30000
+CASES       = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+@dataclasses.dataclass
+class Case:
+    name:        str
+    summary:     str
+    cell:        int
+    first_frame: int
+    freq_hz:     int
+    rate_hz_s:   int
+    snr_db:      float
+    reps:        int
+    first_cell:  int
+    last_cell:   int
+    parity:      int = 0
+    timeout:     int = 64
+    lead:        int = 517
+    amplitude:   float = 300.0
+    seed:        int = 1
+    missed:      tuple = ()
+    strobe_count: int = None
+    tail:        int = TAIL
+    notes:       list = dataclasses.field(default_factory=list)
+    first_search: dict = None   # parity case: settings of the earlier search
+
+
+def generation_length(case):
+    return case.lead + (2 * case.reps + 8) * FRAME
+
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+MISSED_NOTES = [
+    "The strobe of block frame 3 is missing. The capture of frame 4 then does not",
+    "follow the previous capture by one frame, so P(4) is not formed and the chain",
+    "breaks. P(5) is formed without a P(4) before it, so Q(5) is not formed, and",
+    "Q(6) is the first new second product. One NSSS (frame 4) is skipped. The",
+    "NSSS of frames 2, 6, 8 and 10 are taken with rotation index 0, 2, 3 and 0,",
+    "and the record timing is the shift of the NSSS of frame 2.",
+]
+
+PARITY_NOTES = [
+    "The first search selects the odd block frames, whose subframe 9 carries no",
+    "NSSS. It takes frame 3 and ends with code 0 and a weak metric",
+    "(expect_first.hex). The second search is started without a reset, between",
+    "the end of the first search and the strobe of frame 4, and selects the even",
+    "frames. Its captures begin at frame 4, so it takes the NSSS of frames 6",
+    "and 8 (expect.hex).",
+]
+
+TIMEOUT_NOTES = [
+    "Strobes are given for block frames 0 to 2 only. The NSSS of frame 2 is",
+    "taken and its pass ends, and no capture follows, so the search ends with",
+    "code 2 once 4 x 2400 samples have been accepted after that pass. The model",
+    "places the pass end at the last window sample, and the file runs 4,000",
+    "samples beyond the model's timeout so that the end still lies inside the",
+    "file when the pass ends later.",
+]
+
+
+def case_list():
+    cases = [
+        Case("workload", "Full cell range, two repetitions, offset and negative rate",
+             cell=271, first_frame=40, freq_hz=3217, rate_hz_s=-350, snr_db=3.0, reps=2,
+             first_cell=0, last_cell=503, seed=21),
+        Case("reps4", "Four repetitions, first NSSS with shift 0",
+             cell=101, first_frame=22, freq_hz=-5830, rate_hz_s=120, snr_db=0.0, reps=4,
+             first_cell=96, last_cell=111, seed=22),
+        Case("reps16", "Sixteen repetitions over eight cells",
+             cell=403, first_frame=36, freq_hz=11530, rate_hz_s=-200, snr_db=0.0, reps=16,
+             first_cell=400, last_cell=407, amplitude=340.0, seed=23),
+        Case("freq1000", "Offset of exactly 1,000 Hz, one repetition",
+             cell=205, first_frame=8, freq_hz=1000, rate_hz_s=0, snr_db=10.0, reps=1,
+             first_cell=200, last_cell=211, amplitude=150.0, seed=24),
+        Case("missed_strobe", "Missing strobe after the first NSSS, four repetitions",
+             cell=333, first_frame=0, freq_hz=-2719, rate_hz_s=250, snr_db=3.0, reps=4,
+             first_cell=330, last_cell=341, seed=25, missed=(3,),
+             notes=MISSED_NOTES),
+        Case("parity", "Wrong frame parity, then a second search with the right parity",
+             cell=47, first_frame=60, freq_hz=8642, rate_hz_s=-90, snr_db=3.0, reps=2,
+             first_cell=40, last_cell=55, seed=26,
+             first_search={"reps": 1, "parity": 1}, notes=PARITY_NOTES),
+        Case("rate_first", "Rate of +500 Hz/s, one repetition",
+             cell=118, first_frame=14, freq_hz=7411, rate_hz_s=500, snr_db=10.0, reps=1,
+             first_cell=112, last_cell=123, amplitude=520.0, seed=27),
+        Case("timeout", "Strobes stop after three frames, timeout of four frames",
+             cell=452, first_frame=2, freq_hz=-1234, rate_hz_s=0, snr_db=3.0, reps=2,
+             first_cell=448, last_cell=455, timeout=4, seed=28, strobe_count=3,
+             tail=4000, notes=TIMEOUT_NOTES),
+        Case("shift2", "First NSSS with shift 2, two repetitions",
+             cell=166, first_frame=10, freq_hz=-13077, rate_hz_s=80, snr_db=3.0, reps=2,
+             first_cell=160, last_cell=175, seed=29),
+    ]
+    return {case.name: case for case in cases}
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+def settings_of(case, scale, reps=None, parity=None):
+    config = model.make_config(reps=reps or case.reps,
+                               parity=case.parity if parity is None else parity,
+                               scale=scale, timeout=case.timeout)
+    return config, model.make_cell_range(case.first_cell, case.last_cell)
+
+
+def starts_of(case, scale):
+    config, cell_range = settings_of(case, scale)
+    if case.first_search is None:
+        return [(0, config, cell_range)]
+    first_config, _ = settings_of(case, scale, **case.first_search)
+
+    # Start the second search after the first has ended and before the strobe of frame 4
+    second = case.lead + 3 * FRAME + 2300
+    return [(0, first_config, cell_range), (second, config, cell_range)]
+
+
+def simulate(case, signal, scale):
+    searcher = model.CellSearcher()
+    return searcher.run(signal.samples, starts_of(case, scale))
+
+
+def true_shift(signal, result):
+    """NSSS shift of the radio frame of the first NSSS taken."""
+    if not result.details:
+        return None
+    capture = result.details[0].capture
+    number = min(range(len(signal.npss_starts)),
+                 key=lambda item: abs(signal.npss_starts[item] - capture.index))
+    return nbiot_signal.nsss_shift(signal.radio_frames[number])
+
+
+def choose_scale(case, signal):
+    """Smallest SCALE that keeps the true correlation parts below PART_LIMIT."""
+    result = simulate(case, signal, 0)[-1]
+    shift = true_shift(signal, result)
+    entry = model.CELLS * shift + case.cell
+    largest = max(max(abs(part) for part in item.correlations[entry]) for item in result.details)
+    scale = 0
+    while largest >> scale > PART_LIMIT:
+        scale += 1
+    return scale
+
+
+def hex_word(value):
+    return f"{value & 0xFFFFFFFFFFFFFFFF:016x}"
+
+
+def expect_lines(config, cell_range, length, result, case):
+    record = result.record if result.record is not None else 0
+    words = [config, cell_range, length, record, result.end_code, result.passes, result.start,
+             case.freq_hz, case.rate_hz_s]
+    return "".join(hex_word(word) + "\n" for word in words)
+
+
+def sample_word(sample):
+    re, im, strobe = sample
+    return f"{(strobe << 24) | ((re & 0xFFF) << 12) | (im & 0xFFF):07x}"
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+def check_case(case, signal, results):
+    problems = []
+    final = results[-1]
+    fields = model.decode_record(final.record) if final.record is not None else None
+    shift = true_shift(signal, final)
+
+    def expect(condition, text):
+        if not condition:
+            problems.append(text)
+
+    expect(signal.clipped == 0, f"{signal.clipped} samples clipped")
+    expect(len(signal.samples) < 200000, "case longer than 200,000 samples")
+    for result in results:
+        expect(result.end_code is not None, f"search {result.number} did not end")
+    if case.name == "timeout":
+        expect(final.end_code == model.END_TIMEOUT, "timeout case did not end with code 2")
+        expect(final.record is None, "timeout case loaded a record")
+        expect(final.passes == 1, "timeout case did not end after one pass")
+        return problems
+    expect(final.end_code == model.END_FOUND, "search did not end with code 0")
+    expect(final.passes == case.reps, "pass count differs from REPS")
+    expect(fields["cell"] == case.cell, f"record cell {fields['cell']} is not {case.cell}")
+    expect(fields["timing"] == shift, f"record timing {fields['timing']} is not {shift}")
+    expect(fields["tie"] == 0, "record peak is tied")
+    entry = model.CELLS * shift + case.cell
+    total = sum(item.energies[entry] for item in final.details)
+    expect(fields["metric"] == total, "metric is not the sum of the true energies")
+    for item in final.details:
+        re, im = item.correlations[entry]
+        scale = final.settings.scale
+        expect(max(abs(re), abs(im)) >> scale <= 32767, "true correlation saturates")
+    if case.name == "reps4":
+        expect(shift == 0, "first NSSS shift is not 0")
+    if case.name == "shift2":
+        expect(shift == 2, "first NSSS shift is not 2")
+    if case.name == "freq1000":
+        expect(abs(fields["freq_hz"] - 1000.0) < 20.0, "record frequency is not near 1,000 Hz")
+    if case.name == "rate_first":
+        expect(abs(fields["rate_hz_s"] - 500.0) < 60.0, "record rate is not near 500 Hz/s")
+    frames = [(item.frame, item.rotation) for item in final.details]
+    if case.name == "missed_strobe":
+        expect(frames == [(2, 0), (6, 2), (8, 3), (10, 0)],
+               f"NSSS frames {frames} differ from the notes")
+    if case.name == "parity":
+        expect(frames == [(6, 0), (8, 1)], f"NSSS frames {frames} differ from the notes")
+        expect([item.frame for item in results[0].details] == [3],
+               "first search did not take frame 3")
+        first = results[0]
+        expect(first.end_code == model.END_FOUND and first.passes == 1,
+               "first search did not end with code 0 after one pass")
+        weak = model.decode_record(first.record)["metric"]
+        strong = final.details[0].energies[entry]
+        expect(weak * 4 < strong, "first search metric is not weak")
+    return problems
+
+
+# ----------------------------------------------------------------------------
+# Writers
+# ----------------------------------------------------------------------------
+def describe_result(result):
+    if result.record is None:
+        return "no record"
+    fields = model.decode_record(result.record)
+    return (f"cell {fields['cell']}, timing {fields['timing']}, freq {fields['freq']} "
+            f"({fields['freq_hz']:.1f} Hz), rate {fields['rate']} ({fields['rate_hz_s']:.1f} Hz/s), "
+            f"metric {fields['metric']}, tie {fields['tie']}")
+
+
+def case_text(case, signal, results, scale):
+    starts = starts_of(case, scale)
+    lines = [
+        f"Case {case.name}: {case.summary}.",
+        "Generated by model/make_cases.py.",
+        "",
+        "Signal",
+        f"  cell ID                {case.cell}",
+        f"  samples                {len(signal.samples)}",
+        f"  first NPSS subframe    sample {case.lead}, radio frame {case.first_frame}",
+        f"  frequency offset       {case.freq_hz} Hz at sample 0",
+        f"  Doppler rate           {case.rate_hz_s} Hz/s",
+        f"  SNR                    {case.snr_db} dB in the 240 kHz sample band",
+        f"  amplitude              {case.amplitude} LSB RMS before noise",
+        f"  noise seed             {case.seed}",
+        f"  strobes                first sample of each NPSS subframe",
+    ]
+    if case.missed:
+        lines.append(f"  missing strobes        NPSS number {', '.join(map(str, case.missed))} "
+                     "(0 is the first in the stream)")
+    if case.strobe_count is not None:
+        lines.append(f"  strobe count           {case.strobe_count}, none after")
+    lines.append("")
+    for number, ((start, config, cell_range), result) in enumerate(zip(starts, results)):
+        settings = model.Settings(config, cell_range)
+        title = "Search" if len(results) == 1 else f"Search {number + 1}"
+        lines += [
+            title,
+            f"  start sample           {start}",
+            f"  CONFIG                 0x{config:08x} (REPS {settings.reps}, PARITY "
+            f"{settings.parity}, SCALE {settings.scale}, TIMEOUT {settings.timeout})",
+            f"  CELL_RANGE             0x{cell_range:08x} ({settings.first_cell} to "
+            f"{settings.last_cell})",
+            f"  end code               {result.end_code}",
+            f"  passes                 {result.passes}",
+            f"  record                 " + (f"0x{result.record:016x}" if result.record is not None
+                                            else "none"),
+            f"  decoded                {describe_result(result)}",
+            f"  NSSS frames            " + (", ".join(f"{item.frame} (r {item.rotation})"
+                                                      for item in result.details) or "none"),
+            "",
+        ]
+    final = results[-1]
+    shift = true_shift(signal, final)
+    if shift is not None:
+        entry = model.CELLS * shift + case.cell
+        largest = max(max(abs(part) for part in item.correlations[entry]) >> scale
+                      for item in final.details)
+        lines += [
+            "True hypothesis" + ("" if len(results) == 1 else f" of search {len(results)}"),
+            f"  shift                  {shift}",
+            f"  energy entry           {entry}",
+            f"  energies per pass      " + ", ".join(str(item.energies[entry])
+                                                    for item in final.details),
+            f"  largest part after     {largest} (SCALE {scale})",
+            "",
+        ]
+    if case.notes:
+        lines += case.notes + [""]
+    return "\n".join(lines)
+
+
+def complex_text(value):
+    return "-" if value is None else f"({value[0]}, {value[1]})"
+
+
+def trace_text(case, signal, results):
+    lines = [f"Trace of case {case.name}, generated by model/make_cases.py.", ""]
+    for result in results:
+        lines.append(f"Search {result.number + 1}, start sample {result.start}, "
+                     f"end code {result.end_code} at sample {result.end_index}, "
+                     f"passes {result.passes}")
+        lines.append("")
+        lines.append(f"  {'sample':>7} {'frame':>5} {'bank':>4} {'P':>26} {'A_P':>7} "
+                     f"{'Q':>24} {'A_Q':>7} {'taken':>5}")
+        for capture in result.captures:
+            lines.append(f"  {capture.index:>7} {capture.frame:>5} {capture.bank:>4} "
+                         f"{complex_text(capture.p):>26} "
+                         f"{'-' if capture.a_p is None else capture.a_p:>7} "
+                         f"{complex_text(capture.q):>24} "
+                         f"{'-' if capture.a_q is None else capture.a_q:>7} "
+                         f"{'yes' if capture.taken else 'no':>5}")
+        lines.append("")
+        for item in result.details:
+            found = item.estimate
+            truth = signal.frequency_at(item.window_index)
+            lines += [
+                f"  Pass {item.number}: frame {item.frame}, r {item.rotation}, window at sample "
+                f"{item.window_index}",
+                f"    peak bin      {found.peak_bin}",
+                f"    X[b-1]        {complex_text(found.x_minus)}",
+                f"    X[b]          {complex_text(found.x_zero)}",
+                f"    X[b+1]        {complex_text(found.x_plus)}",
+                f"    delta         {found.delta}",
+                f"    Tc            {found.coarse} ({found.coarse * 100 / 65536:.1f} Hz)",
+                f"    T             {found.fine} ({found.fine * 100 / 65536:.1f} Hz)",
+                f"    F40           {found.f40} ({model.f40_to_hz(found.f40):.1f} Hz, "
+                f"true {truth:.1f} Hz at the window)",
+                f"    R40           {found.r40} ({model.r40_to_hz_s(found.r40):.1f} Hz/s)",
+                f"    pass peak     cell {item.peak[0]}, shift {item.peak[1]}, sum {item.peak[2]}"
+                if item.peak else "    pass peak     none",
+            ]
+            shift = true_shift(signal, result)
+            if shift is not None and 0 <= case.cell - result.settings.first_cell \
+                    and case.cell <= result.settings.last_cell:
+                entry = model.CELLS * shift + case.cell
+                lines.append(f"    true entry    {entry}: C {complex_text(item.correlations[entry])}, "
+                             f"E {item.energies[entry]}, sum {item.sums[entry]}")
+            lines.append("")
+        lines.append(f"  Record: {describe_result(result)}")
+        lines.append("")
+    return "\n".join(lines)
+
+
+def readme_text():
+    rule = ".. " + "=" * 75
+    return f"""\
+{rule}
+.. README.rst      Layout of the cell searcher test cases
+{rule}
+
+##########
+Test cases
+##########
+
+Every folder holds one scenario for the cell searcher testbench. The files are
+generated by ``model/make_cases.py`` from the bit-accurate model, and a case is
+changed by changing the generator and running it again.
+
+1 Files
+=======
+
+The files of a case are listed below.
+
+================  ==========================================================
+File              Contents
+================  ==========================================================
+samples.hex       one sample per line, 7 hex digits: bit 24 strobe, bits
+                  23:12 I, bits 11:0 Q (12-bit two's complement each)
+expect.hex        expected results of the search, 64-bit words in hex
+expect_first.hex  as expect.hex, for the earlier search of the parity case
+case.txt          scenario parameters and the decoded expected record
+trace.txt         intermediate values of the model for debugging
+================  ==========================================================
+
+The words of ``expect.hex`` are given in the following table.
+
+====  ======================================================================
+Word  Meaning
+====  ======================================================================
+0     CONFIG value
+1     CELL_RANGE value
+2     number of samples in samples.hex
+3     expected record (res_data), 0 when no record is expected
+4     expected end code
+5     expected number of passes
+6     sample index at which the search is started
+7     frequency offset in Hz at sample 0, signed
+8     Doppler rate in Hz/s, signed
+====  ======================================================================
+
+2 Running a case
+================
+
+The testbench holds the sample stream, writes CONFIG and CELL_RANGE and
+starts the search, and then sends the sample with the index of word 6. Every
+sample of the file must be delivered, because the timeout counts accepted
+samples. The search must end with the expected end code, number of passes and
+record. A search that ends with a record may end after the last sample.
+
+In the parity case the first search is started at sample 0 and the second at
+the index given in ``expect.hex``. The stream is held at that index until the
+first search has ended, because a start is ignored while a search runs.
+
+The model runs a case folder with::
+
+   python3 model/cell_searcher_model.py tests/cases/NAME
+
+and the cases are written again with ``python3 model/make_cases.py``.
+"""
+
+
+def write_case(case, directory):
+    signal = nbiot_signal.generate(nbiot_signal.Scenario(
+        cell_id=case.cell, num_samples=generation_length(case), first_frame=case.first_frame,
+        lead=case.lead, freq_hz=float(case.freq_hz), rate_hz_s=float(case.rate_hz_s),
+        snr_db=case.snr_db, amplitude=case.amplitude, seed=case.seed, missed=case.missed,
+        strobe_count=case.strobe_count))
+    scale = choose_scale(case, signal)
+
+    # Cut the stream a tail after the last end
+    results = simulate(case, signal, scale)
+    if all(item.end_index is not None for item in results):
+        signal.samples = signal.samples[:results[-1].end_index + 1 + case.tail]
+    full = [(item.record, item.end_code, item.passes) for item in results]
+    results = simulate(case, signal, scale)
+    if full != [(item.record, item.end_code, item.passes) for item in results]:
+        raise RuntimeError(f"case {case.name} changes when the stream is cut")
+    problems = check_case(case, signal, results)
+
+    directory.mkdir(parents=True, exist_ok=True)
+    (directory / "samples.hex").write_text("".join(sample_word(item) + "\n"
+                                                   for item in signal.samples))
+    starts = starts_of(case, scale)
+    for (_, config, cell_range), result, name in zip(
+            starts[::-1], results[::-1], ("expect.hex", "expect_first.hex")):
+        (directory / name).write_text(
+            expect_lines(config, cell_range, len(signal.samples), result, case))
+    (directory / "case.txt").write_text(case_text(case, signal, results, scale))
+    (directory / "trace.txt").write_text(trace_text(case, signal, results))
+    return results, problems
+
+
+def main():
+    cases = case_list()
+    parser = argparse.ArgumentParser(description="Write the cell searcher test cases.")
+    parser.add_argument("names", nargs="*", help=f"cases to write ({', '.join(cases)})")
+    parser.add_argument("--out", default=str(CASES), help="folder of the cases")
+    arguments = parser.parse_args()
+
+    out = pathlib.Path(arguments.out)
+    failed = 0
+    for name in arguments.names or cases:
+        results, problems = write_case(cases[name], out / name)
+        print(f"{name:14} " + "; ".join(f"end {item.end_code} passes {item.passes} "
+                                          f"{describe_result(item)}" for item in results))
+        for problem in problems:
+            print(f"{'':14} FAIL {problem}")
+        failed += bool(problems)
+    (out / "README.rst").write_text(readme_text())
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -331,7 +331,7 @@ For a capture pair, with a the newer and b the older capture::
    P = sum over n = 0..239 of a[n] * conj(b[n])      (34-bit parts)
 
 A normalized pair is formed from a complex value v with parts of any width:
-m = max(|v_re|, |v_im|), s is the smallest shift with (m >> s) < 2^14, and
+m = max(abs(v_re), abs(v_im)), s is the smallest shift with (m >> s) < 2^14, and
 norm(v) = (v_re >>> s, v_im >>> s). The second product is::
 
    Q = norm(P(F)) * conj(norm(P(F-1)))                (30-bit parts)
@@ -524,18 +524,18 @@ until the slave leaves reset. ``apb_pslverr`` is set with ``apb_pready`` for
 an unmapped address or a write to a read-only register. Addresses are byte
 addresses, and bits 1:0 are ignored.
 
-=======  ==========  ====  =========================================================
-Address  Name        Type  Fields
-=======  ==========  ====  =========================================================
-0x000    ID          RO    31:16 0x4353, 15:8 version 0x01, 7:0 LANES
-0x004    CTRL        WO    0 START, 1 STOP (write 1; read as 0)
-0x008    CONFIG      RW    3:0 REPS - 1, 4 PARITY, 9:5 SCALE, 23:16 TIMEOUT (frames)
-0x00C    CELL_RANGE  RW    8:0 FIRST, 24:16 LAST
-0x010    STATUS      RO    0 BUSY, 2:1 END_CODE, 3 CORE_RESET, 8:4 PASSES
-0x014    IRQ_STATUS  W1C   0 DONE
-0x018    IRQ_ENABLE  RW    0 DONE
-0x01C    PASS_CYCLES RO    31:0 cycles of the last pass of the last search
-=======  ==========  ====  =========================================================
+=======  ===========  ====  =========================================================
+Address  Name         Type  Fields
+=======  ===========  ====  =========================================================
+0x000    ID           RO    31:16 0x4353, 15:8 version 0x01, 7:0 LANES
+0x004    CTRL         WO    0 START, 1 STOP (write 1; read as 0)
+0x008    CONFIG       RW    3:0 REPS - 1, 4 PARITY, 9:5 SCALE, 23:16 TIMEOUT (frames)
+0x00C    CELL_RANGE   RW    8:0 FIRST, 24:16 LAST
+0x010    STATUS       RO    0 BUSY, 2:1 END_CODE, 3 CORE_RESET, 8:4 PASSES
+0x014    IRQ_STATUS   W1C   0 DONE
+0x018    IRQ_ENABLE   RW    0 DONE
+0x01C    PASS_CYCLES  RO    31:0 cycles of the last pass of the last search
+=======  ===========  ====  =========================================================
 
 Reset values: CONFIG 0x00400000 (REPS 1, PARITY 0, SCALE 0, TIMEOUT 64),
 CELL_RANGE 0x01F70000 (0 to 503), IRQ_ENABLE 0, IRQ_STATUS 0, STATUS 0,
@@ -567,3 +567,395 @@ whose test enable is ``scan_en``. Each enable is 1 in every cycle in which a
 register of that unit can change. Every flip-flop is replaced by a scan
 flip-flop after synthesis and stitched into eight chains, by clock domain
 and location.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The core is a wide 3:2 rectangle, W by H with H = 2W/3, and the die adds a
+margin of 10 um on every side. Its size follows from a utilization of 46% of
+the area that the macros, their 15 um halos and the keep-out leave free::
+
+   A_free = W H - (W/5)^2 - 8 x (479.78 + 30) x (397.5 + 30)  =  A_cells / 0.46
+
+With H = 2W/3 the free area is (47/75) W^2, so::
+
+   W = sqrt(75/47 x (A_cells / 0.46 + 1,743,448 um^2))
+
+The first estimate of the cell area is 456,000 um^2 (38,000 cells at 12 um^2),
+which gives W = 2,089 um. The flow uses a core of 2,090 x 1,393 um, which
+leaves 993,198 um^2 free and gives a utilization of 45.9%. The formula counts
+every halo whole, although the halos of the macros next to the core edge
+reach 5 um past it.
+
+The outline is fixed at RTL freeze from the placed standard-cell area (logic,
+buffers and taps, no fill) by the same formula. Until then the figures of
+this section are those of the 2,090 x 1,393 um estimate.
+
+11.2 Keep-out
+-------------
+
+A square of W/5 on a side at the northeast corner of the core is kept free
+for the RF synthesizer PLL beyond it. For W = 2,090 um it is 418 um on a
+side, from x = 1,672 um and y = 975 um to the corner, in core coordinates. It
+takes no cells, no macros and no signal wires. The obstruction on met1 to
+met4 runs on through the die margin to the die edge, and only met5 power
+straps cross the square. The lower edge of the square lies at H - W/5 =
+7W/15 = 0.4667 W.
+
+11.3 Macros
+-----------
+
+The eight macros stand in a south row and a north row with a logic street
+between them, and one more macro east of the street. Every position is
+derived from W and H by the formulas below, in which w = 479.78 um and h =
+397.5 um are the macro's width and height, s is the south strip and c the
+east channel::
+
+   g        = (W - 20 - 4 w) / 3          south row gap
+   x(i)     = 10 + i (w + g)              slot i = 0 to 3, from the west
+   y_south  = s                           s = 70 um
+   y_north  = H - 10 - h
+   y_east   = s + h + c                   c = 100 um
+
+The macro's port-0 pins (``din0``, ``dout0``, ``addr0[0]``, ``wmask0``,
+``clk0``) lie on its south face in R0, and the rest of ``addr0`` with
+``csb0`` and ``web0`` on its west face near the south corner. Every macro is
+turned so that its port-0 face opens into the street or the channel. The
+table below gives the placement and the positions of the lower-left corners
+for W = 2,090 um.
+
+============  ======  ======  ========  ========  ==================================
+Instance      Row     Orient  x (um)    y (um)    Port-0 face
+============  ======  ======  ========  ========  ==================================
+u_hist_ram0   south   MX      10.00     70.00     north, into the street
+u_fft_ram0    south   MX      540.07    70.00     north, into the street
+u_eng_ram0    south   MX      1070.15   70.00     north, into the street
+u_eng_ram1    south   MX      1600.22   70.00     north, into the channel
+u_hist_ram1   north   R0      10.00     985.50    south, into the street
+u_fft_ram1    north   R0      540.07    985.50    south, into the street
+u_eng_ram2    north   R0      1070.15   985.50    south, into the street
+u_eng_ram3    east    R0      1600.22   567.50    south, across the channel
+============  ======  ======  ========  ========  ==================================
+
+The south-row gaps are 50.29 um, and the north row ends at x = 1,549.9 um,
+122 um west of the keep-out. The east stack (the south strip, u_eng_ram1, the
+channel and u_eng_ram3) stands in slot 3 below the keep-out and ends at y =
+965.0 um, 10 um under it.
+
+The arrangement holds while the gaps are at least one halo wide and the
+stack ends below the keep-out::
+
+   g >= 15 um              gives  W >= 20 + 4 w + 45 = 1,984 um
+   s + 2 h + c <= 7W/15    gives  W >= 15 (s + 2 h + c) / 7
+
+With a 70 um strip and a 100 um channel the second condition gives W >=
+2,068 um, which is the floor of the arrangement as drawn. Below it the strip
+shrinks to 50 um and the channel to 80 um. The stack then needs W >= 1,982
+um and the gaps W >= 1,984 um, and this arrangement is used down to a floor
+of W = 2,005 um, where the stack ends 10.7 um below the keep-out and the gaps
+are 22 um. The margin covers the snapping of the core to whole rows. A
+smaller outline needs a new arrangement of the macros. The floorplan script
+checks both conditions and stops when either fails.
+
+11.4 Halos and channels
+-----------------------
+
+Every macro has a halo of 15 um in which no cell is placed, and the rows are
+cut around it. A channel of at most 60 um between two neighbouring macros
+gets a soft placement blockage, so that the placer keeps logic out and
+leaves the channel to buffers and wires. The macros block met1 to met4, so
+every signal between the street and the south strip passes through the
+south-row gaps. The 100 um channel between u_eng_ram1 and u_eng_ram3 is open
+to cells and joins the street at x = 1,600 um.
+
+11.5 Street and units
+---------------------
+
+Data flows from west to east along the street, which lies between y = s + h
+and y = H - 10 - h (467.5 um to 985.5 um for H = 1,393 um). The units are
+placed along it as listed in the table below.
+
+==============================  ============================================
+Units                           Place
+==============================  ============================================
+sample_in, dechirp_nco,         west end of the street, between u_hist_ram0
+npss_history, rate_estimator    and u_hist_ram1, next to the west pins
+fft_engine                      between u_fft_ram0 and u_fft_ram1
+lane_scheduler, nsss_lane       middle of the street, east of the FFT engine
+energy_store, peak_picker       east part of the street and the mouth of the
+                                channel, within about 780 um (Manhattan) of
+                                every port-0 pin of the four energy banks and
+                                680 um of their data pins
+apb_regs, result output         south strip, next to the south pins
+registers, pclk side of the
+crossings
+==============================  ============================================
+
+The read data register of each ``sram_256x32`` wrapper stands at its macro's
+``dout0`` pins (section 12.3). The units not listed are placed by the
+timing-driven placer.
+
+11.6 Port-1 ties
+----------------
+
+Each of the ten port-1 inputs of a macro (``clk1``, ``csb1`` and
+``addr1[7:0]``) is tied from a tie cell in the nearest gap, strip or street.
+Synthesis gives every constant pin a separate tie cell, so that each cell
+can stand beside its load, and most port-1 pins lie on the street side of
+their macro. Ties from a distant strip would send constant nets through the
+south-row gaps that the signals need.
+
+11.7 Pins
+---------
+
+Signals use met1 to met4. The west pins are on met3 at a pitch of 6.8 um,
+centred on the middle of the street. The south pins are on met2, spread
+evenly from 40 um inside the west edge of the core to 40 um inside its east
+edge. No pin is placed on the north or east edge. The order of the pins is
+given in the Cell searcher integration notes, section 3.
+
+11.8 Power grid
+---------------
+
+The grid is on met4 and met5. Vertical met4 straps, 1.6 um wide with one
+``VDD`` and one ``VSS`` strap every 27.14 um, feed the met1 rails of the
+standard cells, and stop at the macros and at the keep-out. Horizontal met5
+straps, 1.6 um wide with one ``VDD`` and one ``VSS`` strap every 27.2 um, run
+across the whole die, the keep-out included. Each macro's ``vccd1`` and
+``vssd1`` ring on met4 is joined to the met5 straps that cross it. The block
+is fed at both ends of every met5 strap, on the west and east edges (section
+13.3).
+
+12 Timing budgets
+=================
+
+12.1 Clock distribution
+-----------------------
+
+``clk`` enters at the north end of the west pins and is distributed over
+the whole core. Its sinks are the flip-flops, the ``clk0`` pins of the eight
+macros and the four clock gates of the lanes, the FFT engine, the rate
+estimator and the NCO (section 10). ``pclk`` enters on the south edge and
+serves the APB slave, the interrupt and the ``pclk`` side of the crossings,
+which all stand in the south strip. Clock wires use met3 and met4.
+
+12.2 Register to register
+-------------------------
+
+The budget of one ``clk`` stage at the slow corner is derived in the table
+below. Cell and net delays carry a late derate of 5%.
+
+===========================================  =========
+Item                                         ns
+===========================================  =========
+period                                       13.333
+setup uncertainty                            -0.4
+after the 5% late derate, 12.933 / 1.05      12.32
+setup of the capture flip-flop, about        -0.1
+nominal path budget                          12.2
+scan flip-flop input mux, about              -0.2
+placement target per stage                   11.0
+===========================================  =========
+
+The target of 11 ns at placement leaves about 1 ns for the delay that
+routing adds and for clock skew. A ``pclk`` stage has 40 - 1.2 = 38.8 ns and
+sets no bound on the logic.
+
+12.3 SRAM read path
+-------------------
+
+The macro gives its read data only after the falling edge of ``clk``. With
+its typical model derated by 10% (the only view it has), ``dout0`` is valid
+about 7.2 ns after the rising edge at which the address was sampled. The
+read data register of the wrapper captures it at the next rising edge, which
+leaves 13.333 - 0.4 - 7.2 = 5.7 ns, and about 5.6 ns after the register's
+setup, for the wire and any buffer from the pin to the register. No logic
+fits in this path. A ``dout0`` pin drives at most 27.6 fF, so the register or
+its first buffer stands beside the macro. These figures rest on the
+typical-only model and are estimates. Every pin, the macro inputs included,
+is held to a transition of 0.5 ns.
+
+12.4 Energy-store update
+------------------------
+
+An update goes from the hypothesis index to the write-back in four cycles,
+one stage each (section 7.6), and no more are allowed. EU2 takes the read
+data from the registers at the four banks' pins, and its wires, the bank and
+forwarding muxes, the 16-bit saturating add and the word merge share one
+stage. The energy-store pipeline therefore stands within about 780 um
+(Manhattan) of every port-0 pin of the four energy banks and 680 um of their
+data pins (section 11.5). EU3 drives ``din0``, ``addr0``, ``web0`` and
+``csb0`` of the four banks from its registers across the same distance.
+
+12.5 Ports
+----------
+
+Each port has the period less its external delay and the setup uncertainty
+inside the block. The budgets, in ns, are given in the table below. They
+count from the mean clock arrival at the port registers. Every input is
+driven by a ``sky130_fd_sc_hd__buf_4`` and every output drives 20 fF.
+
+==============================  =======  ======  ============================
+Ports                           Outside  Inside  Path inside
+==============================  =======  ======  ============================
+``smp_valid``, ``smp_strobe``,  6.0      6.9     pin to register,
+``smp_i``, ``smp_q``                             west edge
+``smp_ready``                   6.0      6.9     register to pin, west edge
+``res_ready``                   6.0      6.9     pin to register, south strip
+``res_valid``, ``res_data``     5.3      7.6     register to pin, south strip
+APB inputs                      20.0     18.8    pin to APB slave
+APB outputs, ``irq``            20.0     18.8    register to pin
+scan ports, chains 0 to 6       6.67     6.27    functional mode
+scan ports, chain 7             20.0     18.8    functional mode
+every port on ``clk``           20.0     29.6    shift mode
+every port on ``pclk``          20.0     28.8    shift mode
+==============================  =======  ======  ============================
+
+The inside budget is 13.333 - 6.0 - 0.4 = 6.9 ns for the sample port,
+13.333 - 5.3 - 0.4 = 7.6 ns for the record and 40 - 20 - 1.2 = 18.8 ns for
+APB. In the functional mode the scan ports get half a period outside, and in
+the shift mode every port gets 20 ns, which leaves 50 - 20 - 0.4 = 29.6 ns on
+``clk``. Every port has a minimum delay of 0.
+
+12.6 Crossings and reset ports
+------------------------------
+
+The paths between the two clocks and from the reset ports are bounded as
+listed in the table below, without clock latency and without a hold check.
+Each bound is one period of the destination clock, because a two-flop stage
+on that clock takes the request or the reset while the data is held in a
+source register.
+
+===============================================  =========  =====
+Paths                                            func       shift
+===============================================  =========  =====
+``clk`` to ``pclk``                              40 ns      50 ns
+``pclk`` to ``clk``                              13.333 ns  50 ns
+``rst_n`` and ``presetn`` to ``clk`` registers   13.333 ns  50 ns
+``rst_n`` and ``presetn`` to ``pclk`` registers  40 ns      50 ns
+===============================================  =========  =====
+
+12.7 Pass time
+--------------
+
+A pass must end within 2 ms, which is 150,000 cycles at 75 MHz. It takes
+ceil(504 / L) x 4 x 132 cycles plus the pipeline (section 9). The table below
+gives the figures for the accepted lane counts.
+
+=====  ======  ===========  ===========  ==============  =================
+L      Groups  Cycles       Lane-cycles  Time at 75 MHz  Pipeline allowed
+=====  ======  ===========  ===========  ==============  =================
+3      168     88,704       266,112      1.183 ms        629 cycles
+4      126     66,528       266,112      0.887 ms        472 cycles
+5      101     53,328       266,640      0.711 ms        272 cycles
+6      84      44,352       266,112      0.591 ms        314 cycles
+=====  ======  ===========  ===========  ==============  =================
+
+The last column is the fill, drain and idle time that keeps the pass within
+268,000 lane-cycles. Every lane count meets the 2 ms bound.
+
+13 Power and IR drop
+====================
+
+13.1 Current
+------------
+
+The current of the block is estimated in the table below at 1.8 V. The SRAM
+figure is the one the IR limit is taken with, and the logic figure is a first
+estimate that the power of the testbench workload replaces once a run gives
+it.
+
+======================  =========  =========
+Consumer                Power      Current
+======================  =========  =========
+8 SRAMs at 5 mW, all    40 mW      22 mA
+active
+logic                   25 mW      14 mA
+total                   65 mW      36 mA
+======================  =========  =========
+
+13.2 IR budget
+--------------
+
+The static drop is limited to 3% on each rail, which is 54 mV on ``VDD`` and
+54 mV on ``VSS`` at 1.8 V, with every SRAM at 5 mW. The limit is the block's
+own share of the chip's budget. It is measured from the feed points to every
+cell and macro supply pin, with all feed points of a net held at one
+potential. The drop of the chip's grid up to the feed points and the spread
+between them add to it and belong to the chip's share.
+
+The slow corner at 1.60 V lies 200 mV below the nominal 1.80 V. The block
+takes up to 2 x 54 = 108 mV of this, which leaves 92 mV for the supply
+tolerance and the chip's grid together.
+
+13.3 Feed points
+----------------
+
+The block is fed at both ends of every met5 strap, on the west and east die
+edges. With straps every 27.2 um there are 51 on each net for H = 1,393 um,
+and so 102 feed points on each net. At 36 mA each carries 0.35 mA on average.
+The east feed points of the straps that cross the keep-out lie at the east
+edge beside it. A net fed from one edge only sees its whole current through
+half the feed points and its drop from the far end, so every feed point is
+connected.
+
+14 Known limitations
+====================
+
+14.1 Whole-sample strobe error
+------------------------------
+
+The NSSS windows are placed from the strobe, and only the fraction of a
+sample at each window start is removed (section 7.3). An error of a whole
+sample in the strobe is not corrected. One sample of delay turns resource
+element k by 22.5 degrees x (k - 6), and the sum over the 12 subcarriers of a
+symbol falls to sin(135 deg) / (12 sin(11.25 deg)) = 0.30 of its value. A
+strobe one sample off therefore costs about 10 dB of correlation, and half a
+sample about 2 dB. The strobe must be accurate to well under one sample (4.2
+us).
+
+14.2 Frame counter drift
+------------------------
+
+The frame counter is aligned once, by the first strobe after ``rst_n``, and
+counts accepted samples from then on (section 4.1). The NSSS windows follow
+the counter, so a drift of d ppm between the sample clock and the received
+frame timing moves them by one sample every 10^6 / d samples. At 20 ppm (a
+Doppler shift of 40 kHz on a 2 GHz carrier) that is one sample in 0.21 s,
+and the drift adds up between searches. A reset of the core alone realigns
+the counter at the next strobe. It also empties the result register, so a
+record must be taken first.
+
+14.3 Rate and frequency at low SNR
+----------------------------------
+
+The rate of each pass comes from a single second product Q, which is noisy
+at low SNR. The frequency can pick the wrong 100 Hz alias at low SNR, which
+costs little correlation (100 Hz turns the phase by 36 degrees over the 1 ms
+window) but puts a 100 Hz error into the record. The reference model's
+accuracy sweep (``model/check_accuracy.py``, seed 11, rates of 0 and +-500
+Hz/s, offsets of -40 to +40 kHz) gives the figures in the table below, with
+the SNR in the 240 kHz sample band.
+
+======  ============  ======  ======================  =====================
+SNR     Offset step   Points  Worst rate error        100 Hz alias missed
+======  ============  ======  ======================  =====================
+30 dB   293 Hz        828     19.9 Hz/s               0
+3 dB    2,000 Hz      126     412 Hz/s                13
+0 dB    2,000 Hz      126     650 Hz/s                37
+======  ============  ======  ======================  =====================
+
+14.4 Lag of the frequency estimate
+----------------------------------
+
+F40 estimates the frequency at the middle of the 10 ms interval between the
+two NPSS captures, at the centre of the replica's weight (sample 146 of a
+capture). The NSSS window starts 960 - (146 - 1200) = 2,014 samples, or 8.39
+ms, later. The NCO starts the window at F40 and adds the rate only from
+there, so the frequency at the window start is off by the rate times about
+8.4 ms, which is 4.2 Hz at 500 Hz/s. This lag is the worst error of 4.3 Hz
+quoted in section 7.4. The freq field of the record carries the same lag,
+and the carrier at the window start is freq + rate x 8.39 ms.

@@ -41,14 +41,14 @@
     "plusargs": [
       "+test=workload",
       "+test=reps4",
-      "+test=stalls",
+      "+test=stalls +seed=2",
       "+test=reps16",
       "+test=freq_rate",
       "+test=missed_strobe",
       "+test=parity",
       "+test=timeout_stop",
       "+test=apb_reset",
-      "+test=reset_min"
+      "+test=reset_min +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

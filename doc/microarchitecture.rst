@@ -47,7 +47,10 @@ nco_rom             --       rotator table (generated)
 2 Unit ports
 ============
 
-Directions are seen from the unit. Widths are 1 unless given.
+Directions are seen from the unit. Widths are 1 unless given. The memory
+read requests (``rd_en``, ``rd_mask`` and ``rd_addr``) carry the bank mask
+as one bit a bank, and the memory bundles are ports named ``hist0_cs`` and
+so on.
 
 2.1 sample_in
 -------------
@@ -55,8 +58,7 @@ Directions are seen from the unit. Widths are 1 unless given.
 =================  ===  =====  =============================================
 Port               Dir  Width  Meaning
 =================  ===  =====  =============================================
-smp_valid .. smp_  --   --     the top-level sample ports
-strobe, smp_ready
+smp_*              --   --     the top-level sample ports
 s_valid, s_ready   out  1      output stream handshake (s_ready is in)
 s_re, s_im         out  12     sample
 s_strobe           out  1      the sample carried smp_strobe
@@ -83,7 +85,7 @@ win_freq           in   40     F40
 win_rate           in   20     R40
 d_valid, d_ready   out  1      output stream handshake (d_ready is in)
 d_re, d_im         out  12     raw sample
-d_rot_re, d_rot_im out  13     rotated sample (valid with d_nsss)
+d_rot_re, _im      out  13     rotated sample (valid with d_nsss)
 d_strobe           out  1      tag
 d_pos, d_frame     out  12, 8  tags
 d_aligned          out  1      tag
@@ -107,10 +109,10 @@ lock               in   2      bank is being read or queued for reading
 cap_done           out  1      pulse: a capture of 240 samples ended
 cap_frame          out  8      its frame number (bank = cap_frame[0])
 win_done           out  1      pulse: the last window sample was written
-rd_en, rd_mask     in   1, 2   history read request (mask selects banks)
-rd_addr            in   8      read address
-rd_data0, rd_data1 out  32     read data of bank 0 and 1, latency 1
-nw_valid, nw_ready out  1      NSSS sample write to fft_engine
+est_rd_*           in   --     history read request of rate_estimator
+fft_rd_*           in   --     history read request of fft_engine
+rd_data0, _data1   out  32     read data of bank 0 and 1, latency 1
+nw_valid, _ready   out  1      NSSS sample write to fft_engine
 nw_addr            out  8      position - 960
 nw_data            out  32     rotated sample, complex word
 hist0, hist1       --   --     memory bundles of u_hist_ram0 and 1
@@ -129,7 +131,7 @@ prod_done          out  1      pulse
 a_p, a_q           out  16     angles of P and Q (a_q valid with use_prev)
 rd_en, rd_mask,    out  --     history read request
 rd_addr
-rd_data0, rd_data1 in   32     history read data
+rd_data0, _data1   in   32     history read data
 comb_start         in   1      pulse: combine frequency and rate
 peak_bin           in   8      b
 x_m, x_0, x_p      in   32     X[b-1], X[b], X[b+1]
@@ -152,8 +154,8 @@ peak_bin           out  8      b
 x_m, x_0, x_p      out  32     X[b-1], X[b], X[b+1]
 rd_en, rd_mask,    out  --     history read request
 rd_addr
-rd_data0, rd_data1 in   32     history read data
-nw_valid, nw_ready in   1      NSSS sample write (nw_ready out), only while
+rd_data0, _data1   in   32     history read data
+nw_valid, _ready   in   1      NSSS sample write (nw_ready out), only while
                                idle
 nw_addr, nw_data   in   8, 32  write address and data
 nsss_start         in   1      pulse: eleven 16-point transforms and RE
@@ -199,7 +201,7 @@ lanes_active       out  1       clock enable of the lanes
 =================  ===  ======  ============================================
 
 nsss_lane takes ``grp_start``, ``re_valid``, ``re_last``, ``re_data``,
-``cell``, ``rho``, ``scale`` and ``lane_en``, and gives ``eng_valid`` and
+``lane_cell``, ``lane_rho``, ``lane_scale`` and ``lane_en``, and gives ``eng_valid`` and
 ``eng[11:0]`` a fixed number of cycles after ``re_last``.
 
 2.7 energy_store and peak_picker

@@ -609,12 +609,31 @@ module cell_searcher_tb;
     $display("workload: %0d cycles with smp_valid and not smp_ready", stall_cycles);
   endtask
 
+  // A search is started and stopped while the stream is held before the first
+  // strobe. It must leave nothing behind for the search of the case.
+  task automatic stopped_search(input string label);
+    apb_write(ADDR_CONFIG, case_words[0][31:0]);
+    apb_write(ADDR_RANGE, case_words[1][31:0]);
+    apb_write(ADDR_CTRL, 32'h1);
+    poll_busy(1'b1, 4);
+    wait_pclk(8);
+    apb_write(ADDR_CTRL, 32'h2);
+    wait_irq(64'd20_000);
+    apb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h2, {label, ": STATUS after a search stopped before any sample"});
+    apb_expect(ADDR_PASS_CYCLES, 32'hFFFF_FFFF, 32'h0, {label, ": PASS_CYCLES after a search without a pass"});
+    if (feed_index != 0) fail($sformatf("%s: %0d samples accepted before the start", label, feed_index));
+    wait_clk(4);
+    if (record_count != 0) fail({label, ": a record appeared for a stopped search"});
+    clear_irq();
+  endtask
+
   task automatic test_single(input string name, input longint limit);
     load_case(name);
     watchdog_limit = limit + 64'd100_000 + sample_count;
     power_on_reset();
     read_lanes();
     apb_write(ADDR_IRQ_ENABLE, 32'h1);
+    stopped_search(name);
     run_case(name, limit);
   endtask
 
@@ -934,6 +953,9 @@ module cell_searcher_tb;
     wait_feed(int'(case_words[6]) + 2400, 64'd100_000);
     @(negedge pclk);
     reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+    first_access(1'b0, ADDR_STATUS, '0, data);
+    if (data !== 32'h1)
+      fail($sformatf("first read of STATUS after presetn in mid-search: %h, expected BUSY alone", data));
     wait_pclk(4);
     read_registers();
     if (reg_values[2] !== CONFIG_RESET) fail($sformatf("CONFIG after presetn in mid-search: %h", reg_values[2]));

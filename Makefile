@@ -1,0 +1,179 @@
+# ============================================================================
+# Makefile               Implementation flow and checks of the cell searcher
+# ============================================================================
+
+SHELL      := /bin/bash
+DESIGN     := cell_searcher
+OUT_DIR    ?= build/$(DESIGN)
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM       := sky130_sram_1kbyte_1rw1r_32x256_8
+SDC_FUNC   := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT  := constraints/$(DESIGN)_shift.sdc
+CONFIG     := flow/config.tcl
+MACROS     := $(OUT_DIR)/macros
+DEMO_DIR   := $(OUT_DIR)/fail_demo
+
+OPENROAD   := openroad -no_init -exit
+STAMP      := python3 flow/stamp.py
+STAGE_TIME := 5400
+
+export OUT_DIR RTL_FILES
+
+# A stage runs its tool with a time-out, logs to OUT_DIR/NAME.log and
+# records its run time in OUT_DIR/NAME.seconds.
+define run_stage
+	@mkdir -p $(OUT_DIR)
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	timeout $(STAGE_TIME) $(2) > $(OUT_DIR)/$(1).log 2>&1; status=$$?; \
+	echo $$(( $$(date +%s) - start )) > $(OUT_DIR)/$(1).seconds; \
+	if [ $$status -ne 0 ]; then \
+	  tail -20 $(OUT_DIR)/$(1).log; echo "$(1) failed ($$status), see $(OUT_DIR)/$(1).log"; exit 1; \
+	fi
+endef
+
+.PHONY: all macros synth floorplan pdn place global ci-flow check-floorplan \
+        check-fail-demo cts route final FORCE
+
+all: place
+
+synth:     $(OUT_DIR)/synth.v
+floorplan: $(OUT_DIR)/floorplan.odb
+pdn:       $(OUT_DIR)/pdn.odb
+place:     $(OUT_DIR)/place.odb $(OUT_DIR)/place.png
+global:    $(OUT_DIR)/global.odb
+macros:    $(MACROS)/macros.list
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+$(OUT_DIR)/macros.key: FORCE
+	@$(STAMP) $@ scripts/install_macros.sh PDK_ROOT=$(PDK_ROOT)
+
+$(MACROS)/macros.list: $(OUT_DIR)/macros.key
+	scripts/install_macros.sh $(MACROS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(OUT_DIR)/synth.key: $(MACROS)/macros.list FORCE
+	@$(STAMP) $@ $(RTL_FILES) flow/synth.tcl "$(CONFIG):Design and kit,Synthesis" \
+	  $(MACROS)/macros.list $(MACROS)/$(SRAM).lib
+
+$(OUT_DIR)/synth.v: $(OUT_DIR)/synth.key
+	$(call run_stage,synth,yosys -c flow/synth.tcl)
+	@scripts/check_no_512.sh $@ $(MACROS)/macros.list || { rm -f $@; exit 1; }
+	@grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(OUT_DIR)/synth_stat.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid, placement
+# ----------------------------------------------------------------------------
+$(OUT_DIR)/floorplan.key: $(OUT_DIR)/synth.v FORCE
+	@$(STAMP) $@ $< flow/floorplan.tcl flow/common.tcl "$(CONFIG):Design and kit,Floorplan" \
+	  $(SDC_FUNC) $(MACROS)/$(SRAM).lef
+
+$(OUT_DIR)/floorplan.odb: $(OUT_DIR)/floorplan.key
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(OUT_DIR)/pdn.key: $(OUT_DIR)/floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/pdn.tcl flow/common.tcl "$(CONFIG):Design and kit,Floorplan,Power grid" $(SDC_FUNC)
+
+$(OUT_DIR)/pdn.odb: $(OUT_DIR)/pdn.key
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+PLACE_INPUTS = flow/place.tcl flow/scan.tcl flow/common.tcl \
+               "$(CONFIG):Design and kit,Placement,Routing" $(SDC_FUNC)
+
+$(OUT_DIR)/place.key: $(OUT_DIR)/pdn.odb FORCE
+	@$(STAMP) $@ $< $(PLACE_INPUTS)
+
+$(OUT_DIR)/place.odb: $(OUT_DIR)/place.key
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+	@sed -n '/^Layer .*Resource .*Demand/,/^Total/p' $(OUT_DIR)/place.log > $(OUT_DIR)/place_congestion.txt
+	@cat $(OUT_DIR)/place_metrics.txt $(OUT_DIR)/place_congestion.txt
+
+$(OUT_DIR)/place.png: $(OUT_DIR)/place.odb flow/picture.py
+	@$$PYTHON_EXE flow/picture.py $(OUT_DIR)/place.def $@ \
+	  $$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  $$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACROS)/$(SRAM).lef \
+	  > $(OUT_DIR)/picture.log 2>&1 || { cat $(OUT_DIR)/picture.log; exit 1; }
+	@tail -1 $(OUT_DIR)/picture.log
+
+# Placement stopped after global placement and scan stitching. It places by
+# wire length alone, which keeps the checks within the time of a landing.
+$(OUT_DIR)/global.key: $(OUT_DIR)/pdn.odb FORCE
+	@$(STAMP) $@ $< $(PLACE_INPUTS) PLACE_STOP=global PLACE_TIMING=0
+
+$(OUT_DIR)/global.odb: $(OUT_DIR)/global.key
+	$(call run_stage,global,env PLACE_STOP=global PLACE_TIMING=0 $(OPENROAD) flow/place.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-flow: $(OUT_DIR)/global.odb
+	@status=0; \
+	for mode in func shift; do \
+	  CHECK_MODE=$$mode CHECK_ODB=$< timeout 900 $(OPENROAD) flow/ci_checks.tcl \
+	    | grep -E '^(PASS|FAIL|[0-9]+ passed)'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; \
+	CHECK_ODB=$< timeout 900 $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|NOTE|[0-9]+ passed)'; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	if [ $$status -ne 0 ]; then echo "ci-flow: FAIL"; exit 1; fi; \
+	echo "ci-flow: PASS"
+
+check-floorplan: $(OUT_DIR)/place.odb
+	@CHECK_ODB=$< timeout 900 $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|NOTE|[0-9]+ passed)'; \
+	exit $${PIPESTATUS[0]}
+
+# Each check runs on a damaged copy and must fail on the item named.
+define expect_fail
+	@echo "== $(1): expecting FAIL $(2)"
+	@output=$$($(3) 2>&1); status=$$?; \
+	if [ $$status -eq 0 ]; then echo "$(1): the check passed a damaged input"; exit 1; fi; \
+	if ! echo "$$output" | grep -q "FAIL  $(2)"; then \
+	  echo "$$output" | tail -20; echo "$(1): no failure of $(2)"; exit 1; \
+	fi; \
+	echo "$$output" | grep "FAIL  $(2)" | head -3
+endef
+
+DAMAGES := macro_in_keepout orientation overlap cell_in_keepout keepout_wire \
+           pin_north chain_order supply_open
+
+$(DEMO_DIR)/%.odb: $(OUT_DIR)/place.odb flow/damage.tcl
+	@mkdir -p $(DEMO_DIR)
+	@DAMAGE=$* DAMAGE_IN=$< DAMAGE_OUT=$@ $(OPENROAD) flow/damage.tcl > $(DEMO_DIR)/$*.log 2>&1 \
+	  || { tail -5 $(DEMO_DIR)/$*.log; exit 1; }
+
+check-fail-demo: $(addprefix $(DEMO_DIR)/,$(addsuffix .odb,$(DAMAGES))) $(OUT_DIR)/synth.v
+	$(call expect_fail,macro_in_keepout,keepout/instances,CHECK_ODB=$(DEMO_DIR)/macro_in_keepout.odb $(CHECK_FLOORPLAN))
+	$(call expect_fail,orientation,macro/u_hist_ram0/orientation,CHECK_ODB=$(DEMO_DIR)/orientation.odb $(CHECK_FLOORPLAN))
+	$(call expect_fail,overlap,macro/overlap,CHECK_ODB=$(DEMO_DIR)/overlap.odb $(CHECK_FLOORPLAN))
+	$(call expect_fail,cell_in_keepout,keepout/instances,CHECK_ODB=$(DEMO_DIR)/cell_in_keepout.odb $(CHECK_FLOORPLAN))
+	$(call expect_fail,keepout_wire,keepout/signal,CHECK_ODB=$(DEMO_DIR)/keepout_wire.odb $(CHECK_FLOORPLAN))
+	$(call expect_fail,pin_north,pins/sides,CHECK_ODB=$(DEMO_DIR)/pin_north.odb $(CHECK_FLOORPLAN))
+	$(call expect_fail,chain_order,scan/stages,CHECK_ODB=$(DEMO_DIR)/chain_order.odb $(CHECK_FLOORPLAN))
+	@sed -e 's/^set max_routing_layer .*/set max_routing_layer      met5/' \
+	     -e 's/^set utilization_limit .*/set utilization_limit  10.0/' $(CONFIG) > $(DEMO_DIR)/config.tcl
+	$(call expect_fail,layers,layers/signal,CHECK_CONFIG=$(DEMO_DIR)/config.tcl CHECK_ODB=$(OUT_DIR)/place.odb $(CHECK_FLOORPLAN))
+	$(call expect_fail,utilization,utilization,CHECK_CONFIG=$(DEMO_DIR)/config.tcl CHECK_ODB=$(OUT_DIR)/place.odb $(CHECK_FLOORPLAN))
+	$(call expect_fail,no_database,check,CHECK_ODB=$(DEMO_DIR)/missing.odb $(CHECK_FLOORPLAN))
+	@grep -v result_outputs $(SDC_FUNC) > $(DEMO_DIR)/unconstrained.sdc
+	$(call expect_fail,unconstrained,check_setup/func,CHECK_MODE=func CHECK_SDC=$(DEMO_DIR)/unconstrained.sdc CHECK_ODB=$(OUT_DIR)/place.odb $(OPENROAD) flow/ci_checks.tcl)
+	@sed -e 's/smp_strobe /smp_start /' $(SDC_FUNC) > $(DEMO_DIR)/misnamed.sdc
+	$(call expect_fail,misnamed,sdc/func,CHECK_MODE=func CHECK_SDC=$(DEMO_DIR)/misnamed.sdc CHECK_ODB=$(OUT_DIR)/place.odb $(OPENROAD) flow/ci_checks.tcl)
+	$(call expect_fail,supply_open,supply/pins,CHECK_MODE=func CHECK_ODB=$(DEMO_DIR)/supply_open.odb $(OPENROAD) flow/ci_checks.tcl)
+	@sed -e '0,/sky130_sram_1kbyte_1rw1r_32x256_8 /s//sky130_sram_2kbyte_1rw1r_32x512_8 /' $(OUT_DIR)/synth.v > $(DEMO_DIR)/synth_512.v
+	$(call expect_fail,sram_512,.*withdrawn,scripts/check_no_512.sh $(DEMO_DIR)/synth_512.v $(MACROS)/macros.list)
+	@echo "check-fail-demo: every check failed on its damaged input"
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+cts route final:
+	@echo "make $@: the $@ stage is not written yet; the flow ends at placement" >&2
+	@exit 1

@@ -1,0 +1,65 @@
+# ============================================================================
+# common.tcl             Kit loading and helpers shared by the stages
+# ============================================================================
+source flow/config.tcl
+
+set_thread_count $threads
+
+proc read_kit {} {
+  global tech_lef cell_lef sram_lef slow_lib sram_lib
+  foreach view [list $tech_lef $cell_lef $sram_lef $slow_lib $sram_lib] {
+    if {![file exists $view]} { error "missing view $view" }
+  }
+  read_lef $tech_lef
+  read_lef $cell_lef
+  read_lef $sram_lef
+  read_liberty $slow_lib
+  read_liberty $sram_lib
+}
+
+proc bar_cells {} {
+  global dont_use
+  foreach pattern $dont_use {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
+
+proc load_stage {name} {
+  global out_dir sdc_func
+  read_kit
+  read_db $out_dir/$name.odb
+  read_sdc $sdc_func
+  bar_cells
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+}
+
+proc save_stage {name} {
+  global out_dir
+  write_db $out_dir/$name.odb.tmp
+  file rename -force $out_dir/$name.odb.tmp $out_dir/$name.odb
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# The SRAM instance whose name starts with the wrapper's, such as
+# u_hist_ram0.u_macro (flat) or u_hist_ram0/u_macro (hierarchical)
+proc find_macro {wrapper} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {[regexp "^[string map {. \\.} $wrapper]\[./\]" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one macro in $wrapper, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+

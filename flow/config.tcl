@@ -1,0 +1,122 @@
+# ============================================================================
+# config.tcl             Flow settings of the cell searcher by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+set design        cell_searcher
+set out_dir       [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/cell_searcher"}]
+set macro_dir     $out_dir/macros
+
+set platform_dir  $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir  $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set tech_lef      $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef      $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_lib      $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+set sram_master   sky130_sram_1kbyte_1rw1r_32x256_8
+set sram_lef      $macro_dir/$sram_master.lef
+set sram_lib      $macro_dir/$sram_master.lib
+set withdrawn_sram_pattern {sky130_sram_*32x512*}
+
+set site          unithd
+set tap_cell      sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell      sky130_fd_sc_hd__conb_1
+
+# Probe cells carry metal on every layer. Low-power cells need other
+# supplies, and delay cells are kept for hold repair.
+set dont_use {
+  sky130_fd_sc_hd__probe_p_*     sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*      sky130_fd_sc_hd__clkdlybuf4s*
+}
+set port_buffer   sky130_fd_sc_hd__buf_4
+
+set sdc_func      constraints/cell_searcher_func.sdc
+set sdc_shift     constraints/cell_searcher_shift.sdc
+set async_inputs  {rst_n presetn}
+set threads       4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_period_ps    13333
+set synth_abc_driver   sky130_fd_sc_hd__buf_1
+set synth_abc_load_ff  5
+set synth_adder_map    $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Flip-flops with an enable have a slow scan twin (sedfxtp), so enables are
+# mapped as a mux in front of a plain flip-flop.
+set synth_dont_use     {sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_width         2090.0
+set core_height        1393.0
+set die_margin         10.0
+
+set keepout_fraction   0.2
+set macro_halo         15.0
+set macro_edge_gap     10.0
+set south_strip        70.0
+set east_channel       100.0
+set soft_channel_max   60.0
+
+# A row shorter than the tap pitch gets no tap cell.
+set min_row_width      14.0
+
+# Instance, row, slot (0 is west), orientation. South row faces north (MX),
+# north row faces south (R0); the east stack stands on slot 3.
+set macro_plan {
+  u_hist_ram0 south 0 MX
+  u_fft_ram0  south 1 MX
+  u_eng_ram0  south 2 MX
+  u_eng_ram1  south 3 MX
+  u_hist_ram1 north 0 R0
+  u_fft_ram1  north 1 R0
+  u_eng_ram2  north 2 R0
+  u_eng_ram3  east  3 R0
+}
+
+# Pin order, west edge north to south and south edge west to east
+set pin_hor_layer      met3
+set pin_ver_layer      met2
+set west_pins          {clk rst_n smp_valid smp_ready smp_strobe smp_i[*] smp_q[*]}
+set south_pins         {res_* pclk presetn apb_* irq scan_en test_mode scan_in[*] scan_out[*]}
+set west_pin_pitch     6.8
+set south_pin_inset    40.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width         0.48
+set rail_pitch         5.44
+set met4_strap_width   1.6
+set met4_strap_pitch   27.14
+set met4_strap_offset  13.57
+set met5_strap_width   1.6
+set met5_strap_pitch   27.2
+set met5_strap_offset  13.6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.55
+set place_timing       [expr {[info exists ::env(PLACE_TIMING)] ? $::env(PLACE_TIMING) : 1}]
+set utilization_target 46.0
+set utilization_limit  60.0
+set slew_margin        20
+set cap_margin         20
+
+# Scan chains: eight, by clock domain, ports scan_in[i] and scan_out[i]
+set scan_chains        {0 clk 1 clk 2 clk 3 clk 4 clk 5 clk 6 clk 7 pclk}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set min_routing_layer      met1
+set max_routing_layer      met4
+set min_clk_routing_layer  met3
+set top_supply_layer       met5
+set layer_adjustments      {met1 0.45 met2 0.35 met3 0.1 met4 0.1}

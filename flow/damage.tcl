@@ -1,0 +1,117 @@
+# ============================================================================
+# damage.tcl             Damaged database copies for the checks' own tests
+# ============================================================================
+# DAMAGE names the fault, DAMAGE_IN and DAMAGE_OUT the databases.
+source flow/common.tcl
+
+read_kit
+read_db $::env(DAMAGE_IN)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+set keepout [expr {round($keepout_fraction * [$core dx])}]
+
+proc first_stage {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set q [$inst findITerm Q]
+    if {$q eq "NULL" || [$inst findITerm SCD] eq "NULL" || [$q getNet] eq "NULL"} continue
+    set d_loads {}
+    set scan_loads {}
+    foreach iterm [[$q getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      switch [[$iterm getMTerm] getName] {
+        D   { lappend d_loads $iterm }
+        SCD { lappend scan_loads $iterm }
+        default { lappend d_loads $iterm $iterm }
+      }
+    }
+    if {[llength $d_loads] == 1 && [llength $scan_loads] == 1 &&
+        [[lindex $d_loads 0] getInst] eq [[lindex $scan_loads 0] getInst]} {
+      return [list $inst [[lindex $d_loads 0] getInst]]
+    }
+  }
+  error "no stitched first stage found"
+}
+
+switch $::env(DAMAGE) {
+  macro_in_keepout {
+    # u_eng_ram3 moved up into the keep-out
+    set inst [find_macro u_eng_ram3]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {[$core yMax] - [[$inst getBBox] getDY]}]
+  }
+  orientation {
+    # u_hist_ram0 turned to face the south edge
+    set inst [find_macro u_hist_ram0]
+    $inst setPlacementStatus PLACED
+    lassign [$inst getLocation] x y
+    $inst setOrient R0
+    $inst setLocation $x $y
+  }
+  overlap {
+    # u_fft_ram0 slid onto u_hist_ram0
+    set inst [find_macro u_fft_ram0]
+    set other [find_macro u_hist_ram0]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[[$other getBBox] xMax] - 1000}] [lindex [$other getLocation] 1]
+  }
+  cell_in_keepout {
+    # One standard cell dropped into the keep-out
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [$inst isPlaced]} break
+    }
+    $inst setLocation [expr {[$core xMax] - $keepout / 2}] [expr {[$core yMax] - $keepout / 2}]
+  }
+  keepout_wire {
+    # A met2 signal wire across the keep-out
+    set net [lindex [$block getNets] 0]
+    foreach candidate [$block getNets] {
+      if {[$candidate getSigType] eq "SIGNAL"} { set net $candidate; break }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
+    set encoder [odb::new_dbWireEncoder]
+    $encoder append $wire
+    $encoder newPath [$tech findLayer met2] ROUTED
+    set x [expr {[$core xMax] - $keepout / 2}]
+    $encoder addPoint $x [expr {[$core yMax] - $keepout}]
+    $encoder addPoint $x [$core yMax]
+    $encoder end
+  }
+  pin_north {
+    # smp_valid moved to the north edge
+    set bterm [$block findBTerm smp_valid]
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    set x [expr {([$die xMin] + [$die xMax]) / 2}]
+    odb::dbBox_create $bpin [$tech findLayer $pin_ver_layer] \
+      [expr {$x - 140}] [expr {[$die yMax] - 1000}] [expr {$x + 140}] [$die yMax]
+    $bpin setPlacementStatus PLACED
+  }
+  chain_order {
+    # A synchronizer's first stage and its next stage swapped in the chain
+    lassign [first_stage] first second
+    set before [[$first findITerm SCD] getNet]
+    set after_second {}
+    foreach iterm [[[$second findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} { lappend after_second $iterm }
+    }
+    [$second findITerm SCD] connect $before
+    [$first findITerm SCD] connect [[$second findITerm Q] getNet]
+    foreach iterm $after_second { $iterm connect [[$first findITerm Q] getNet] }
+  }
+  supply_open {
+    # One cell's VPWR left unconnected
+    foreach inst [$block getInsts] {
+      set pin [$inst findITerm VPWR]
+      if {$pin ne "NULL"} { $pin disconnect; break }
+    }
+  }
+  default {
+    error "unknown damage $::env(DAMAGE)"
+  }
+}
+
+write_db $::env(DAMAGE_OUT)

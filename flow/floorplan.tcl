@@ -1,0 +1,197 @@
+# ============================================================================
+# floorplan.tcl          Outline, macros, keep-out, pins and taps
+# ============================================================================
+source flow/common.tcl
+
+read_kit
+read_verilog $out_dir/synth.v
+link_design $design
+read_sdc $sdc_func
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set W $core_width
+set H $core_height
+set core_x0 $die_margin
+set core_y0 $die_margin
+set core_x1 [expr {$core_x0 + $W}]
+set core_y1 [expr {$core_y0 + $H}]
+set die_x1  [expr {$core_x1 + $die_margin}]
+set die_y1  [expr {$core_y1 + $die_margin}]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/make_tracks.tcl
+
+# The core snaps to whole sites and rows, so the rest of the plan follows
+# the core that the rows cover.
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set W [expr {$core_x1 - $core_x0}]
+set H [expr {$core_y1 - $core_y0}]
+puts [format "core %.2f x %.2f um at (%.2f, %.2f)" $W $H $core_x0 $core_y0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set sram [[ord::get_db] findMaster $sram_master]
+set macro_w [um [$sram getWidth]]
+set macro_h [um [$sram getHeight]]
+
+# The SRAM's port-0 pins (din0, dout0, addr0[0], wmask0, clk0) lie on its
+# south face in R0, the rest of addr0 with csb0 and web0 on the west face
+# near the south corner. R0 therefore faces port 0 south and MX north.
+set south_gap [expr {($W - 2 * $macro_edge_gap - 4 * $macro_w) / 3.0}]
+set south_y   [expr {$core_y0 + $south_strip}]
+set north_y   [expr {$core_y1 - $macro_edge_gap - $macro_h}]
+set east_y    [expr {$south_y + $macro_h + $east_channel}]
+set keepout   [expr {$keepout_fraction * $W}]
+set keepout_x0 [expr {$core_x1 - $keepout}]
+set keepout_y0 [expr {$core_y1 - $keepout}]
+
+if {$south_gap < $macro_halo} {
+  error [format "south row gaps of %.2f um are narrower than the halo" $south_gap]
+}
+if {$east_y + $macro_h > $keepout_y0} {
+  error [format "the east stack ends at %.2f um, above the keep-out at %.2f um" \
+    [expr {$east_y + $macro_h - $core_y0}] [expr {$keepout_y0 - $core_y0}]]
+}
+
+foreach {wrapper row slot orient} $macro_plan {
+  set x [expr {$core_x0 + $macro_edge_gap + $slot * ($macro_w + $south_gap)}]
+  switch $row {
+    south { set y $south_y }
+    north { set y $north_y }
+    east  { set y $east_y }
+  }
+  set inst [find_macro $wrapper]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  puts [format "%-12s %-24s %-3s at (%8.2f, %8.2f)" $wrapper [$inst getName] $orient \
+    [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
+}
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+# No cells in the square, and no signal wires on met1 to met4 out to the die
+# edge. met5 stays free for the straps that cross it.
+odb::dbBlockage_create $block [dbu $keepout_x0] [dbu $keepout_y0] [dbu $core_x1] [dbu $core_y1]
+foreach layer {met1 met2 met3 met4} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [dbu $keepout_x0] [dbu $keepout_y0] [dbu $die_x1] [dbu $die_y1]
+}
+
+# ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+
+# Rows under the keep-out end at its west edge.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[um [$box yMax]] <= $keepout_y0 || [um [$box xMax]] <= $keepout_x0} continue
+  set row_site [$row getSite]
+  set site_w   [$row_site getWidth]
+  set name     [$row getName]
+  set orient   [$row getOrient]
+  lassign [$row getOrigin] row_x row_y
+  set sites [expr {([dbu $keepout_x0] - $row_x) / $site_w}]
+  odb::dbRow_destroy $row
+  if {$sites * $site_w >= [dbu $min_row_width]} {
+    odb::dbRow_create $block $name $row_site $row_x $row_y $orient HORIZONTAL $sites $site_w
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Soft blockages in narrow channels
+# ----------------------------------------------------------------------------
+# The placer would fill the narrow gaps between neighbouring macros with
+# logic, and global routing then overflows at their mouths. Buffers may still
+# go there.
+set macros {}
+foreach {wrapper row slot orient} $macro_plan { lappend macros [find_macro $wrapper] }
+foreach a $macros {
+  foreach b $macros {
+    if {$a eq $b} continue
+    set ba [$a getBBox]
+    set bb [$b getBBox]
+    set gap_x [expr {[$bb xMin] - [$ba xMax]}]
+    set gap_y [expr {[$bb yMin] - [$ba yMax]}]
+    set span_y0 [expr {max([$ba yMin], [$bb yMin])}]
+    set span_y1 [expr {min([$ba yMax], [$bb yMax])}]
+    set span_x0 [expr {max([$ba xMin], [$bb xMin])}]
+    set span_x1 [expr {min([$ba xMax], [$bb xMax])}]
+    if {$gap_x > 0 && [um $gap_x] <= $soft_channel_max && $span_y1 > $span_y0} {
+      set soft [odb::dbBlockage_create $block [$ba xMax] $span_y0 [$bb xMin] $span_y1]
+      $soft setSoft
+    }
+    if {$gap_y > 0 && [um $gap_y] <= $soft_channel_max && $span_x1 > $span_x0} {
+      set soft [odb::dbBlockage_create $block $span_x0 [$ba yMax] $span_x1 [$bb yMin]]
+      $soft setSoft
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc expand_ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group {}
+    foreach port [get_ports $pattern] { lappend group [get_full_name $port] }
+    if {![llength $group]} { error "no port matches $pattern" }
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+
+proc snap {value offset pitch} {
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
+}
+
+# West edge, north to south, centred on the street
+set street_mid [expr {($south_y + $macro_h + $north_y) / 2.0}]
+set west [expand_ports $west_pins]
+set y [expr {$street_mid + ([llength $west] - 1) * $west_pin_pitch / 2.0}]
+foreach name $west {
+  place_pin -pin_name $name -layer $pin_hor_layer -pin_size {1.0 0.3} \
+    -location [list 0 [snap $y 0.34 0.68]] -force_to_die_boundary
+  set y [expr {$y - $west_pin_pitch}]
+}
+
+# South edge, west to east, spread evenly
+set south [expand_ports $south_pins]
+set south_x0 [expr {$core_x0 + $south_pin_inset}]
+set south_pitch [expr {($W - 2 * $south_pin_inset) / ([llength $south] - 1)}]
+set x $south_x0
+foreach name $south {
+  place_pin -pin_name $name -layer $pin_ver_layer -pin_size {0.28 1.0} \
+    -location [list [snap $x 0.23 0.46] 0] -force_to_die_boundary
+  set x [expr {$x + $south_pitch}]
+}
+
+set placed [concat $west $south]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set count [llength [lsearch -all -exact $placed $name]]
+  if {$count != 1} { error "port $name is placed $count times" }
+}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set ::env(TAP_CELL_NAME) $tap_cell
+source $platform_dir/tapcell.tcl
+
+report_design_area
+save_stage floorplan

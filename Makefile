@@ -177,3 +177,10 @@ check-fail-demo: $(addprefix $(DEMO_DIR)/,$(addsuffix .odb,$(DAMAGES))) $(OUT_DI
 cts route final:
 	@echo "make $@: the $@ stage is not written yet; the flow ends at placement" >&2
 	@exit 1
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	scripts/ci.sh

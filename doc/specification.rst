@@ -26,8 +26,9 @@ OCV) as one flat level named ``cell_searcher``. It holds eight
 onto eight 256-word macros, and every memory interface keeps the cycle
 latency that it had in the 512-word plan (section 6).
 
-The parameter ``LANES`` sets the number of correlator lanes (3 to 6). The
-implemented value is 4.
+The parameter ``LANES`` sets the number of correlator lanes (3 to 6). It is
+set to the value whose placed cell count comes nearest the planned 38,000,
+and the implemented value is 3 (runs/ gives the placed counts).
 
 2 Clocks, resets and modes
 ==========================
@@ -489,7 +490,7 @@ Each group reads the 132 resource elements in order, one per cycle, and
 the next group follows with no idle cycle. The pass time is counted from the
 cycle of its first NSSS store read to the cycle of its last energy write,
 both included, and is given by ``PASS_CYCLES``. For the whole range and L =
-4 it is 504 x 132 = 66,528 cycles plus the pipeline.
+3 it is 168 x 4 x 132 = 88,704 cycles plus the pipeline.
 
 7.8 Record
 ----------
@@ -553,7 +554,8 @@ stays 1.
 =====================
 
 A pass over the full range takes ceil(504 / L) x 4 x 132 cycles plus the
-pipeline, 266,112 lane-cycles for L = 4 (0.887 ms at 75 MHz). The 256-point
+pipeline, 266,112 lane-cycles for every L that divides 504 (1.183 ms at 75 MHz for
+L = 3). The 256-point
 transform takes 1,024 butterflies, each of which needs two reads and two
 writes on the single port of ``u_fft_ram0``, so at least 4,096 port cycles
 plus the pipeline.

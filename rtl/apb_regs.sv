@@ -3,7 +3,7 @@
 // ============================================================================
 
 module apb_regs #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        pclk,
   input  logic        rst_n,

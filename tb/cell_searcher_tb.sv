@@ -763,7 +763,8 @@ module cell_searcher_tb;
       fail($sformatf("stop: STATUS %h, expected end code 1 and BUSY 0", status));
     if (status[8:4] < 1 || status[8:4] > 2)
       fail($sformatf("stop: %0d passes, expected 1 or 2", status[8:4]));
-    if (last_pass_cycles < 66528 || last_pass_cycles > 66528 + 512)
+    if (last_pass_cycles < ((504 + lanes - 1) / lanes) * 528 ||
+        last_pass_cycles > ((504 + lanes - 1) / lanes) * 528 + 512)
       fail($sformatf("stop: PASS_CYCLES %0d for the whole range", last_pass_cycles));
     wait_clk(4);
     if (record_count != search_record_base) fail("stop: a record appeared on res_data");

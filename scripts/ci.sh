@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh                  Checks run on every landing
+# ============================================================================
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+passed=0
+failed=0
+names=()
+
+verdict() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    echo "PASS  $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (see $log_dir/$name.log)"
+    tail -15 "$log_dir/$name.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+}
+
+# Function checks of the sign-off command, beside the flow
+signoff run signoff/cell_searcher.toml --only lock,design,bench,coverage,mutants -j 6 \
+  --out build/signoff_ci > "$log_dir/signoff_function.log" 2>&1 &
+function_job=$!
+
+# Flow through global placement with its own checks
+timeout 5400 make ci-flow > "$log_dir/ci_flow.log" 2>&1
+verdict ci_flow $?
+
+# Constraints and taps on the placed database
+timeout 3600 signoff run signoff/cell_searcher.toml --early build/cell_searcher/global.odb -j 6 \
+  > "$log_dir/signoff_early.log" 2>&1
+status=$?
+grep -q "^SIGNOFF PARTIAL" "$log_dir/signoff_early.log" || status=1
+verdict signoff_early $status
+
+# Own unit checks: memory latencies, control units, reset values
+timeout 1800 tests/unit/run_latency.sh > "$log_dir/latency.log" 2>&1
+verdict latency $?
+timeout 1800 tests/unit/run_top.sh > "$log_dir/control_units.log" 2>&1
+verdict control_units $?
+timeout 600 tests/xcheck/run_reset_x.sh > "$log_dir/reset_x.log" 2>&1
+verdict reset_x $?
+
+wait $function_job
+status=$?
+grep -q "^SIGNOFF PARTIAL" "$log_dir/signoff_function.log" || status=1
+verdict signoff_function $status
+grep -E "^(PASS|FAIL|figures)" "$log_dir/signoff_function.log" | sed 's/^/      /'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -231,6 +231,19 @@ proc clear_driver {net} {
   }
 }
 
+# A chain that ends on a flop without reset shows X on its scan output after
+# reset, so the last flop of a single-flop run that has a reset is moved to
+# the end of its chain. A synchronizer is never a single-flop run.
+proc end_on_reset_flop {chain single} {
+  for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+    set flop [lindex $chain $position]
+    if {![dict exists $single $flop]} continue
+    if {[$flop findITerm RESET_B] eq "NULL" && [$flop findITerm SET_B] eq "NULL"} continue
+    return [concat [lreplace $chain $position $position] [list $flop]]
+  }
+  return $chain
+}
+
 proc scan_stitch {chain_plan} {
   global scan_buffer
   set db    [ord::get_db]
@@ -252,7 +265,12 @@ proc scan_stitch {chain_plan} {
     if {![dict exists $ports $clock]} { error "no scan chain is planned for clock $clock" }
     set indices [lsort -integer [dict get $ports $clock]]
     set chains [order_chains $runs [llength $indices] [dbu 40]]
+    set single {}
+    foreach run $runs {
+      if {[llength $run] == 1} { dict set single [lindex $run 0] 1 }
+    }
     foreach index $indices chain $chains {
+      set chain [end_on_reset_flop $chain $single]
       if {![llength $chain]} { error "scan chain $index on $clock is empty" }
       set previous [port_net "scan_in\[$index\]"]
       foreach flop $chain {

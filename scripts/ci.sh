@@ -34,6 +34,15 @@ function_job=$!
 timeout 5400 make ci-flow > "$log_dir/ci_flow.log" 2>&1
 verdict ci_flow $?
 
+# Scan shift through every chain, and no unknown control output after reset,
+# on the placed netlist
+timeout 1800 tests/scan/run_scan_flush.sh build/cell_searcher/global.odb \
+  build/cell_searcher/scan_chains.rpt > "$log_dir/scan_flush.log" 2>&1
+verdict scan_flush $?
+timeout 1800 tests/xcheck/run_reset_x.sh build/cell_searcher/global.odb \
+  > "$log_dir/reset_x_netlist.log" 2>&1
+verdict reset_x_netlist $?
+
 # Constraints and taps on the placed database
 timeout 3600 signoff run signoff/cell_searcher.toml --early build/cell_searcher/global.odb -j 6 \
   > "$log_dir/signoff_early.log" 2>&1

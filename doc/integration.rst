@@ -169,10 +169,12 @@ must synchronize it.
 7 Hand-off views
 ================
 
-The views of the routed block are listed in the table below. ``make views``
-builds them, with every flow stage before them, from a clean checkout and
-writes them to ``build/cell_searcher/views/``. ``make signoff`` rebuilds the
-block from the same checkout and runs the sign-off checks on it.
+The views of the routed block are listed in the table below. They are
+written to ``build/cell_searcher/views/`` by ``make views``, which builds
+every flow stage before them from a clean checkout, and ``make signoff``
+rebuilds the block and runs the sign-off checks on it. Note that the clock
+tree, routing and view stages are not yet part of the Makefile, so none of
+these views has been built.
 
 =========  ===========================================  ============================
 View       File                                         Content

@@ -1,0 +1,260 @@
+# ============================================================================
+# cts.tcl                Clock trees, macro clock balance, timing repair
+# ============================================================================
+source flow/common.tcl
+
+set stage_threads 8
+set_thread_count $stage_threads
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# The SRAM has only its typical view, so the same copy serves both corners.
+# The corners are defined before the database is read, because the repair
+# commands fail on corners added later.
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+define_corners slow fast
+foreach view [list $tech_lef $cell_lef $sram_lef] { read_lef $view }
+read_liberty -corner slow $slow_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fast $sram_lib
+read_db $out_dir/place.odb
+read_sdc $sdc_func
+bar_cells
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Macro clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder gives macros a tree of their own, whose latency differs
+# from the registers' by more than the half-cycle read path can spare. The
+# clk0 pins are left out here and hung on the leaf nets of their read data
+# registers once the tree stands.
+set macro_clock_pin clk0
+set macro_roots {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm $macro_clock_pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  dict set macro_roots $inst [$net getName]
+  $iterm disconnect
+}
+puts "cts: [dict size $macro_roots] macro clock pins held back from the tree"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Non-default rules on the tree nets have stopped later repair and routing
+# (ODB-0445, GRT-0183), so the tree keeps the default rule.
+set clock_buffers {
+  sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+
+# Long trunk segments reached 0.52 ns at the slow corner, above the 0.5 ns
+# limit, so trunk buffers stand at most 150 um apart.
+set clock_buffer_distance 150
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clk_routing_layer-$max_routing_layer
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -distance_between_buffers $clock_buffer_distance -sink_clustering_enable \
+  -balance_levels -apply_ndr none -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# Macro clock pins onto the leaf nets
+# ----------------------------------------------------------------------------
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# True where the net reaches the root through buffers and inverters alone,
+# with no clock gate on the way
+proc ungated {net root} {
+  while {[$net getName] ne $root} {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} { return 0 }
+    if {![regexp {__(clk)?(buf|inv)_} [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 1
+}
+
+proc pin_distance {net iterm} {
+  set driver [clock_driver $net]
+  if {$driver eq "NULL"} { return 1e12 }
+  set box [$driver getBBox]
+  set pin [$iterm getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2) + \
+                abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]
+}
+
+# The read data registers are the first registers after dout0, whatever
+# logic the wrapper puts in between. Their clock pins come back as STA pins.
+proc read_register_clocks {inst} {
+  set clocks {}
+  foreach pin [get_fanout -from [get_pins [$inst getName]/dout0*] -endpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    foreach cell_pin [get_pins -of_objects $cell] {
+      if {[get_property $cell_pin lib_pin_name] eq "CLK"} { lappend clocks $cell_pin }
+    }
+  }
+  return [lsort -unique $clocks]
+}
+
+set macro_leaves {}
+foreach inst [dict keys $macro_roots] {
+  set root [dict get $macro_roots $inst]
+  set iterm [$inst findITerm $macro_clock_pin]
+  set counts {}
+  foreach clock_pin [read_register_clocks $inst] {
+    set leaf [[sta::sta_to_db_pin $clock_pin] getNet]
+    if {$leaf ne "NULL" && [ungated $leaf $root]} { dict incr counts $leaf }
+  }
+
+  # Most read data registers first, then the driver nearest the pin
+  set best NULL
+  set best_count 0
+  set best_distance 0
+  dict for {leaf count} $counts {
+    set distance [pin_distance $leaf $iterm]
+    if {$count > $best_count || ($count == $best_count && $distance < $best_distance)} {
+      set best $leaf
+      set best_count $count
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    puts "cts: no ungated leaf net serves the read data of [$inst getName], clk0 goes back on $root"
+    set best [$block findNet $root]
+  }
+  $iterm connect $best
+  dict set macro_leaves $inst [$best getName]
+  puts [format "cts: %-24s clk0 on %-28s with %d read data registers" [$inst getName] \
+    [$best getName] $best_count]
+}
+
+# The tree builder puts each root buffer at the centre of its sinks, up to
+# 700 um from the clock pin, and the port's driver alone cannot hold that
+# wire to the slew limit. A buffer at each clock pin drives it instead.
+# repair_clock_nets would do this, but it was seen to stop on an internal
+# assertion.
+set port_buffer_cell sky130_fd_sc_hd__clkbuf_16
+foreach clock_port {clk pclk} {
+  set pin [[$block findBTerm $clock_port] getBBox]
+  set x [um [expr {max([$pin xMin], [[$block getCoreArea] xMin])}]]
+  set y [um [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]]
+  insert_buffer -net $clock_port -buffer_cell $port_buffer_cell -location [list $x $y] \
+    -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_port
+}
+
+# ----------------------------------------------------------------------------
+# Constraints with the built tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean register arrival, so the SDC is read
+# again now that the latencies exist.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+estimate_parasitics -placement
+
+proc corner_summary {label} {
+  set line $label
+  foreach {corner side} {slow max fast min} {
+    set scene [sta::find_scene $corner]
+    set wns [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+    set tns [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+    append line [format "  %s %s %.3f/%.3f" $corner [expr {$side eq "max" ? "setup" : "hold"}] $wns $tns]
+  }
+  puts $line
+  return $line
+}
+set before_repair [corner_summary "cts: before repair"]
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+set hold_margin 0.1
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -verbose
+
+# Case analysis holds scan_en and test_mode, which hides the shift paths
+# from hold repair. The first hold pass runs without it, so that shift
+# paths get their buffers too.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+estimate_parasitics -placement
+corner_summary "cts: after the first pass"
+
+# The second pass sees the functional mode exactly.
+repair_timing -setup -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+global_connect
+save_stage cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set after_repair [corner_summary "cts: after repair"]
+
+report_cts -out_file $out_dir/cts_tree.rpt
+report_clock_skew -digits 3 > $out_dir/cts_skew.rpt
+report_clock_latency -digits 3 >> $out_dir/cts_skew.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
+  -digits 3 > $out_dir/cts_setup_slow.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} \
+  -digits 3 > $out_dir/cts_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $out_dir/cts_electrical.rpt
+
+# Clock arrival at each clk0 against the mean arrival at its read data
+# registers, worst corner
+set handle [open $out_dir/cts_macro_clocks.rpt w]
+puts $handle [format "%-24s %-28s %10s %10s %10s" macro leaf_net clk0_ns registers_ns skew_ns]
+foreach inst [dict keys $macro_leaves] {
+  set macro_arrival [get_property [get_pins [$inst getName]/$macro_clock_pin] arrival_max_rise]
+  set sum 0.0
+  set count 0
+  foreach pin [read_register_clocks $inst] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$count ? $sum / $count : 0.0}]
+  puts $handle [format "%-24s %-28s %10.3f %10.3f %10.3f" [$inst getName] \
+    [dict get $macro_leaves $inst] $macro_arrival $mean [expr {$mean - $macro_arrival}]]
+}
+close $handle
+
+set handle [open $out_dir/cts_metrics.txt w]
+puts $handle $before_repair
+puts $handle $after_repair
+set buffers 0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sky130_fd_sc_hd__clkbuf_* $master]} { incr buffers }
+  if {[regexp {__dly(gate|metal)} $master]} { incr hold_cells }
+}
+puts $handle [format "%-24s %d" clock_buffers $buffers]
+puts $handle [format "%-24s %d" delay_cells $hold_cells]
+close $handle

@@ -1,0 +1,220 @@
+# ============================================================================
+# eco.tcl                Timing and slew ECO rounds on the routed block
+# ============================================================================
+source flow/common.tcl
+
+set stage_threads 8
+set_thread_count $stage_threads
+
+set eco_from   [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_rounds 3
+set hold_margin 0.1
+set fast_lib   $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+define_corners slow fast
+foreach view [list $tech_lef $cell_lef $sram_lef] { read_lef $view }
+read_liberty -corner slow $slow_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fast $sram_lib
+read_db $out_dir/$eco_from.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+bar_cells
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+# The routing stage's adjustments, so that rerouted nets see the same
+# capacity
+set route_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clk_routing_layer-$max_routing_layer
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Extraction runs in a session of its own: it drops the router's patches
+# from the database that it works on, and this database is written back.
+# The rules hold no via resistance, so the cuts take the kit's nominal
+# values in ohms.
+set cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+
+proc extract_corners {odb} {
+  global out_dir cut_resistance rcx_rules stage_threads
+  set script $out_dir/eco_extract.tcl
+  set handle [open $script w]
+  puts $handle [list read_db $odb]
+  dict for {layer ohms} $cut_resistance {
+    puts $handle "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+  }
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  foreach {corner rules} {slow max fast min} {
+    puts $handle [list extract_parasitics -ext_model_file $rcx_rules.$rules.calibre]
+    puts $handle [list write_spef $out_dir/eco_$corner.spef]
+  }
+  close $handle
+  exec openroad -exit -no_splash -threads $stage_threads $script >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/eco_$corner.spef
+  }
+}
+
+proc violations {} {
+  global out_dir
+  set slow [sta::find_scene slow]
+  set fast [sta::find_scene fast]
+  report_check_types -max_slew -max_capacitance -violators > $out_dir/eco_electrical.rpt
+  set handle [open $out_dir/eco_electrical.rpt]
+  set electrical [regexp -all {VIOLATED} [read $handle]]
+  close $handle
+  return [list \
+    setup_wns [expr {[sta::worst_slack_scene $slow max] * 1e9}] \
+    setup_tns [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}] \
+    hold_wns  [expr {[sta::worst_slack_scene $fast min] * 1e9}] \
+    hold_tns  [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e9}] \
+    electrical $electrical]
+}
+
+# ----------------------------------------------------------------------------
+# Change tracking
+# ----------------------------------------------------------------------------
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $states
+}
+
+# Cells that are new or resized since the snapshot
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
+# Nets with a pin that was added, removed, resized or moved
+proc touched_nets {before} {
+  set block [ord::get_db_block]
+  set nets {}
+  set after [cell_states]
+  dict for {name state} $before {
+    if {![dict exists $after $name] || [lrange [dict get $after $name] 0 1] ne [lrange $state 0 1]} {
+      foreach net [lindex $state 2] { dict set nets $net 1 }
+    }
+  }
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [lrange $state 0 1]} {
+      foreach net [lindex $state 2] { dict set nets $net 1 }
+    }
+  }
+  set found {}
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { lappend found $net }
+  }
+  return $found
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+set diode_cell sky130_fd_sc_hd__diode_2
+set fill_cells {
+  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+set route_args [list -output_drc $out_dir/eco_drc.rpt -verbose 1]
+
+set log {}
+set round 0
+set source $out_dir/$eco_from.odb
+while 1 {
+  extract_corners $source
+  set found [violations]
+  lappend log [format "round %d  setup %.3f/%.3f  hold %.3f/%.3f  electrical %d" $round \
+    [dict get $found setup_wns] [dict get $found setup_tns] \
+    [dict get $found hold_wns] [dict get $found hold_tns] [dict get $found electrical]]
+  puts "eco: [lindex $log end]"
+  set clean [expr {[dict get $found setup_wns] >= 0 && [dict get $found hold_wns] >= 0 \
+    && [dict get $found electrical] == 0}]
+  if {$clean || $round == $eco_rounds} break
+  incr round
+
+  # Repair
+  set before [cell_states]
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -verbose
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # Only new and resized cells move in legalisation.
+  set movable [changed_cells $before]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $movable} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # Nets whose pins changed lose their wires and are routed again.
+  set touched [touched_nets $before]
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: round $round rips up [llength $touched] nets"
+  global_route -end_incremental
+  detailed_route {*}$route_args
+
+  set antenna_round 0
+  while {[check_antennas] > 0 && $antenna_round < 3} {
+    incr antenna_round
+    repair_antennas $diode_cell -ratio_margin 30
+    detailed_route {*}$route_args
+  }
+
+  filler_placement $fill_cells
+  global_connect
+  save_stage eco
+  set source $out_dir/eco.odb
+}
+
+if {$round == 0} { save_stage eco }
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set handle [open $out_dir/eco_metrics.txt w]
+puts $handle [join $log "\n"]
+if {$round} {
+  puts $handle [format "%-24s %d" drc_violations [drt::detailed_route_num_drvs]]
+}
+puts $handle [format "%-24s %d" antenna_violations [check_antennas -report_file $out_dir/eco_antenna.rpt]]
+close $handle

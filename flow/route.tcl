@@ -1,0 +1,208 @@
+# ============================================================================
+# route.tcl              Global and detailed routing, antennas, fill
+# ============================================================================
+source flow/common.tcl
+
+set stage_threads 8
+set_thread_count $stage_threads
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+define_corners slow fast
+foreach view [list $tech_lef $cell_lef $sram_lef] { read_lef $view }
+read_liberty -corner slow $slow_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fast $sram_lib
+read_db $out_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+bar_cells
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+proc timing_summary {} {
+  set setup [sta::find_scene slow]
+  set hold  [sta::find_scene fast]
+  return [format "setup_slow %.3f/%.3f  hold_fast %.3f/%.3f" \
+    [expr {[sta::worst_slack_scene $setup max] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd $setup max] * 1e9}] \
+    [expr {[sta::worst_slack_scene $hold min] * 1e9}] \
+    [expr {[sta::total_negative_slack_scene_cmd $hold min] * 1e9}]]
+}
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# With the placement stage's adjustments (0.45, 0.35, 0.1, 0.1) the first
+# detailed routing passes left over 9,000 shorts on met1 and took 35 minutes
+# to converge. Routing reserves more of met1 and met2 here.
+set route_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clk_routing_layer-$max_routing_layer
+
+set congestion_report $out_dir/route_congestion.rpt
+file delete -force $congestion_report
+if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
+  set regions 0
+  if {[file exists $congestion_report]} {
+    set handle [open $congestion_report]
+    set regions [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  puts "route: global routing overflows in $regions regions ($message)"
+  puts "route: detailed routing is not started; see $congestion_report"
+  write_db $out_dir/route_overflow.odb
+  exit 1
+}
+
+estimate_parasitics -global_routing
+set global_timing [timing_summary]
+puts "route: at global routing $global_timing"
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+  -digits 3 > $out_dir/route_global_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} \
+  -digits 3 > $out_dir/route_global_hold.rpt
+
+# ----------------------------------------------------------------------------
+# Timing repair at global routing
+# ----------------------------------------------------------------------------
+# Routed wires add about 1.7 ns to the longest lane paths over the placement
+# estimate. Repair here costs far less than an ECO after detailed routing.
+set hold_margin 0.1
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -verbose
+
+# As in the tree stage, the first hold pass sees the shift paths.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -verbose
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
+set repaired_timing [timing_summary]
+puts "route: after repair $repaired_timing"
+
+# ----------------------------------------------------------------------------
+# Antennas at global routing
+# ----------------------------------------------------------------------------
+# The SRAM inputs carry a gate area in the run-time LEF copy, so nets into
+# the macros are judged like any other.
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log \
+  -verbose 1]
+
+detailed_route {*}$route_args
+write_db $out_dir/route_detailed.odb
+
+# Every later repair costs a full pass of the router over the changed nets.
+set antenna_rounds 3
+set round 0
+set antenna_first [check_antennas]
+while {[check_antennas] > 0 && $round < $antenna_rounds} {
+  incr round
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  detailed_route {*}$route_args
+}
+set drc_count [drt::detailed_route_num_drvs]
+set antenna_count [check_antennas -report_file $out_dir/route_antenna.rpt]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fill only: decap cells placed after routing can break spacing to
+# the wires.
+set fill_cells {
+  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+# Diodes and fill carry no poly, so they may abut a tie cell. Antenna repair
+# after detailed routing puts diodes into the tie cells' padding, and the
+# padding is lifted here so that the check judges overlaps and rows alone.
+set_placement_padding -masters $tie_cell -left 0 -right 0
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage route
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Signal wires inside the keep-out square, which the obstruction should
+# have kept clear
+set core [$block getCoreArea]
+set keepout [dbu [expr {$keepout_fraction * [um [expr {[$core xMax] - [$core xMin]}]]}]]
+set keepout_x0 [expr {[$core xMax] - $keepout}]
+set keepout_y0 [expr {[$core yMax] - $keepout}]
+
+set wire_length 0
+set keepout_nets {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set inside 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape xMax] > $keepout_x0 && [$shape yMax] > $keepout_y0} { set inside 1 }
+      if {![$shape isVia]} {
+        set dx [expr {[$shape xMax] - [$shape xMin]}]
+        set dy [expr {[$shape yMax] - [$shape yMin]}]
+        set wire_length [expr {$wire_length + max($dx, $dy) - min($dx, $dy)}]
+      }
+    }
+  }
+  if {$inside} { lappend keepout_nets [$net getName] }
+}
+
+set diodes 0
+set fills 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $diode_cell} { incr diodes }
+  if {$master in $fill_cells} { incr fills }
+}
+
+set handle [open $out_dir/route_metrics.txt w]
+puts $handle [format "%-24s %d" global_overflow 0]
+puts $handle [format "%-24s %s" global_timing_ns $global_timing]
+puts $handle [format "%-24s %s" repaired_timing_ns $repaired_timing]
+puts $handle [format "%-24s %d" drc_violations $drc_count]
+puts $handle [format "%-24s %d" antenna_first_pass $antenna_first]
+puts $handle [format "%-24s %d" antenna_rounds $round]
+puts $handle [format "%-24s %d" antenna_violations $antenna_count]
+puts $handle [format "%-24s %d" antenna_diodes $diodes]
+puts $handle [format "%-24s %d" fill_cells $fills]
+puts $handle [format "%-24s %.0f" wire_length_um [um $wire_length]]
+puts $handle [format "%-24s %d" keepout_signal_nets [llength $keepout_nets]]
+close $handle
+
+if {[llength $keepout_nets]} {
+  puts "route: signal wires inside the keep-out on [join [lrange $keepout_nets 0 9] {, }]"
+}
+report_design_area

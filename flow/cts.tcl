@@ -161,6 +161,31 @@ foreach clock_port {clk pclk} {
 }
 
 # ----------------------------------------------------------------------------
+# Buffers at the SRAM inputs
+# ----------------------------------------------------------------------------
+# The run-time LEF gives each SRAM input 0.06 um2 of gate, so a long wire
+# into the pin breaks the antenna rule. Antenna repair then hung up to 55
+# diodes on such a net, and their load broke the slew limit. A buffer beside
+# each pin keeps that wire short. Port 1 is tied off and left alone.
+set sram_input_buffer sky130_fd_sc_hd__buf_2
+set sram_buffers 0
+foreach inst [dict keys $macro_roots] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    if {[[$iterm getMTerm] getName] eq $macro_clock_pin} continue
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || [[$driver getMaster] getName] eq $tie_cell} continue
+    set box [$iterm getBBox]
+    insert_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -buffer_cell $sram_input_buffer -location [list [um [$box xMin]] [um [$box yMin]]] \
+      -buffer_name sram_input
+    incr sram_buffers
+  }
+}
+puts "cts: $sram_buffers SRAM inputs buffered at the pin"
+
+# ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the mean register arrival, so the SDC is read

@@ -6,10 +6,10 @@ source flow/common.tcl
 set stage_threads 8
 set_thread_count $stage_threads
 
-set eco_from   [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
-set eco_rounds 3
+set eco_from    [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
+set eco_rounds  3
 set hold_margin 0.1
-set fast_lib   $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set fast_lib    $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
 # ----------------------------------------------------------------------------
 # Corners
@@ -27,7 +27,7 @@ bar_cells
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]
-set_placement_padding -masters $tie_cell -left 1 -right 1
+
 # The routing stage's adjustments, so that rerouted nets see the same
 # capacity
 set route_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
@@ -111,25 +111,51 @@ proc changed_cells {before} {
   return $changed
 }
 
-# Nets with a pin that was added, removed, resized or moved
+# Nets with a pin that was added, removed, resized or moved. The nets of the
+# cells beside a changed one go too: a routed pin that a new neighbour
+# blocks has no access point left, and the router stops on it (DRT-1231).
 proc touched_nets {before} {
   set block [ord::get_db_block]
-  set nets {}
   set after [cell_states]
+  set changed {}
   dict for {name state} $before {
     if {![dict exists $after $name] || [lrange [dict get $after $name] 0 1] ne [lrange $state 0 1]} {
-      foreach net [lindex $state 2] { dict set nets $net 1 }
+      dict set changed $name [lindex $state 2]
     }
   }
   dict for {name state} $after {
     if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [lrange $state 0 1]} {
-      foreach net [lindex $state 2] { dict set nets $net 1 }
+      dict set changed $name [lindex $state 2]
     }
+  }
+
+  set rows {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  set reach [dbu 2.0]
+  dict for {name nets} $changed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach cell [dict get $rows [$box yMin]] {
+      lassign $cell x0 x1 other
+      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+        dict set changed $other [lindex [dict get $after $other] 2]
+      }
+    }
+  }
+
+  set nets {}
+  dict for {name names} $changed {
+    foreach net $names { dict set nets $net 1 }
   }
   set found {}
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
-    if {$net ne "NULL"} { lappend found $net }
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend found $net }
   }
   return $found
 }
@@ -163,8 +189,11 @@ while 1 {
   set before [cell_states]
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+  # Setup goes first: the nets that repair_design rebuilds lose their
+  # extracted parasitics, and repair_timing then saw no setup miss at all.
   repair_timing -setup -verbose
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_margin -verbose
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -179,8 +208,13 @@ while 1 {
       lappend locked $inst
     }
   }
+  set_placement_padding -masters $tie_cell -left 1 -right 1
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # Antenna diodes of the routing stage may abut a tie cell, which is
+  # harmless, so the check runs without the padding.
+  set_placement_padding -masters $tie_cell -left 0 -right 0
   check_placement -verbose
 
   # Nets whose pins changed lose their wires and are routed again.

@@ -32,11 +32,12 @@ gds_files = [os.path.join(platform, "gds", "sky130_fd_sc_hd.gds")] + [
 # ----------------------------------------------------------------------------
 # Technology copy
 # ----------------------------------------------------------------------------
-# KLayout looks for the LEF files relative to the DEF's folder. A path that
-# does not resolve there only gives a warning, and the vias of that LEF are
-# lost, so every path is written relative to the DEF.
-def_folder = os.path.dirname(os.path.abspath(def_file))
-relative = [os.path.relpath(os.path.abspath(path), def_folder) for path in lef_files]
+# KLayout looks for the LEF files relative to the DEF's real folder, after
+# symbolic links (build/ is one). A path that does not resolve there only
+# gives a warning, and the vias of that LEF are lost, so every path is
+# written from the real folder.
+def_folder = os.path.dirname(os.path.realpath(def_file))
+relative = [os.path.relpath(os.path.realpath(path), def_folder) for path in lef_files]
 
 # The platform's map has no entry for fill shapes, which would otherwise land
 # on layers of their own. Each metal's fill goes to its fill datatype.

@@ -39,9 +39,9 @@ proc timing_summary {} {
 # ----------------------------------------------------------------------------
 # Global routing
 # ----------------------------------------------------------------------------
-# With the placement stage's adjustments (0.45, 0.35, 0.1, 0.1) the first
-# detailed routing passes left over 9,000 shorts on met1 and took 35 minutes
-# to converge. Routing reserves more of met1 and met2 here.
+# With the placement stage's adjustments (0.45, 0.35, 0.1, 0.1) the detailed
+# router's first passes left over 9,000 violations, mostly met1 shorts.
+# Routing reserves more of every layer here.
 set route_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -112,6 +112,8 @@ set route_args [list -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/ro
   -verbose 1]
 
 detailed_route {*}$route_args
+
+# Checkpoint ahead of the antenna rounds
 write_db $out_dir/route_detailed.odb
 
 # Every later repair costs a full pass of the router over the changed nets.

@@ -30,6 +30,11 @@ The parameter ``LANES`` sets the number of correlator lanes (3 to 6). It is
 set to the value whose placed cell count comes nearest the planned 38,000,
 and the implemented value is 3 (runs/ gives the placed counts).
 
+The RTL is frozen with ``LANES`` = 3, and the outline of section 11.1 is
+derived from its placed area. A later change to the RTL needs a reason from
+a report, a review finding or a failing test, and is recorded with it in
+the run records.
+
 2 Clocks, resets and modes
 ==========================
 
@@ -586,22 +591,28 @@ With H = 2W/3 the free area is (47/75) W^2, so::
 
    W = sqrt(75/47 x (A_cells / 0.46 + 1,743,448 um^2))
 
-The first estimate of the cell area is 456,000 um^2 (38,000 cells at 12 um^2),
-which gives W = 2,089 um. The flow uses a core of 2,090 x 1,393 um, which
-leaves 993,198 um^2 free and gives a utilization of 45.9%. The formula counts
-every halo whole, although the halos of the macros next to the core edge
-reach 5 um past it.
+The first estimate of the cell area was 456,000 um^2 (38,000 cells at 12
+um^2), which gave the planning outline of 2,090 x 1,393 um. At RTL freeze
+the three-lane design placed 62,708 cells in 428,890 um^2 of standard-cell
+area (logic, repair buffers and taps, no fill, run R3), so::
 
-The outline is fixed at RTL freeze from the placed standard-cell area (logic,
-buffers and taps, no fill) by the same formula. Until then the figures of
-this section are those of the 2,090 x 1,393 um estimate.
+   W = sqrt(75/47 x (428,890 / 0.46 + 1,743,448)) = 2,066.4 um
+   H = 2W/3 = 1,377.6 um
+
+The rows snap the core to 2,066.78 x 1,379.04 um at (10.12, 10.88) um. The
+die is 2,087.0 x 1,400.0 um, or 2,921,800 um^2, and the free area is
+935,862 um^2, which R3's cell area fills to 45.8%. The formula counts every
+halo whole, although the halos of the macros next to the core edge reach 5
+um past it. The outline is part of the frozen design, and a later change
+to it needs a reason from a report or a review finding.
 
 11.2 Keep-out
 -------------
 
 A square of W/5 on a side at the northeast corner of the core is kept free
-for the RF synthesizer PLL beyond it. For W = 2,090 um it is 418 um on a
-side, from x = 1,672 um and y = 975 um to the corner, in core coordinates. It
+for the RF synthesizer PLL beyond it. For W = 2,066.78 um it is 413.36 um
+on a side, from x = 1,653.42 um and y = 965.68 um to the corner, in core
+coordinates. It
 takes no cells, no macros and no signal wires. The obstruction on met1 to
 met4 runs on through the die margin to the die edge, and only met5 power
 straps cross the square. The lower edge of the square lies at H - W/5 =
@@ -618,34 +629,34 @@ east channel::
 
    g        = (W - 20 - 4 w) / 3          south row gap
    x(i)     = 10 + i (w + g)              slot i = 0 to 3, from the west
-   y_south  = s                           s = 70 um
+   y_south  = s                           s = 50 um
    y_north  = H - 10 - h
-   y_east   = s + h + c                   c = 100 um
+   y_east   = s + h + c                   c = 80 um
 
 The macro's port-0 pins (``din0``, ``dout0``, ``addr0[0]``, ``wmask0``,
 ``clk0``) lie on its south face in R0, and the rest of ``addr0`` with
 ``csb0`` and ``web0`` on its west face near the south corner. Every macro is
 turned so that its port-0 face opens into the street or the channel. The
 table below gives the placement and the positions of the lower-left corners
-for W = 2,090 um.
+in core coordinates for the frozen outline, as the placer snapped them.
 
 ============  ======  ======  ========  ========  ==================================
 Instance      Row     Orient  x (um)    y (um)    Port-0 face
 ============  ======  ======  ========  ========  ==================================
-u_hist_ram0   south   MX      10.00     70.00     north, into the street
-u_fft_ram0    south   MX      540.07    70.00     north, into the street
-u_eng_ram0    south   MX      1070.15   70.00     north, into the street
-u_eng_ram1    south   MX      1600.22   70.00     north, into the channel
-u_hist_ram1   north   R0      10.00     985.50    south, into the street
-u_fft_ram1    north   R0      540.07    985.50    south, into the street
-u_eng_ram2    north   R0      1070.15   985.50    south, into the street
-u_eng_ram3    east    R0      1600.22   567.50    south, across the channel
+u_hist_ram0   south   MX      10.15     50.47     north, into the street
+u_fft_ram0    south   MX      532.71    50.47     north, into the street
+u_eng_ram0    south   MX      1055.27   50.47     north, into the street
+u_eng_ram1    south   MX      1577.83   50.47     north, into the channel
+u_hist_ram1   north   R0      10.15     971.87    south, into the street
+u_fft_ram1    north   R0      532.71    971.87    south, into the street
+u_eng_ram2    north   R0      1055.27   971.87    south, into the street
+u_eng_ram3    east    R0      1577.83   527.83    south, across the channel
 ============  ======  ======  ========  ========  ==================================
 
-The south-row gaps are 50.29 um, and the north row ends at x = 1,549.9 um,
-122 um west of the keep-out. The east stack (the south strip, u_eng_ram1, the
+The south-row gaps are 42.55 um, and the north row ends at x = 1,535.1 um,
+118 um west of the keep-out. The east stack (the south strip, u_eng_ram1, the
 channel and u_eng_ram3) stands in slot 3 below the keep-out and ends at y =
-965.0 um, 10 um under it.
+925.3 um, 40 um under it.
 
 The arrangement holds while the gaps are at least one halo wide and the
 stack ends below the keep-out::
@@ -654,9 +665,9 @@ stack ends below the keep-out::
    s + 2 h + c <= 7W/15    gives  W >= 15 (s + 2 h + c) / 7
 
 With a 70 um strip and a 100 um channel the second condition gives W >=
-2,068 um, which is the floor of the arrangement as drawn. Below it the strip
-shrinks to 50 um and the channel to 80 um. The stack then needs W >= 1,982
-um and the gaps W >= 1,984 um, and this arrangement is used down to a floor
+2,068 um. The frozen W of 2,066.78 um lies below it, so the strip is 50 um
+and the channel 80 um. The stack then needs W >= 1,982 um and the gaps W >=
+1,984 um, and this arrangement is used down to a floor
 of W = 2,005 um, where the stack ends 10.7 um below the keep-out and the gaps
 are 22 um. The margin covers the snapping of the core to whole rows. A
 smaller outline needs a new arrangement of the macros. The floorplan script
@@ -670,14 +681,14 @@ cut around it. A channel of at most 60 um between two neighbouring macros
 gets a soft placement blockage, so that the placer keeps logic out and
 leaves the channel to buffers and wires. The macros block met1 to met4, so
 every signal between the street and the south strip passes through the
-south-row gaps. The 100 um channel between u_eng_ram1 and u_eng_ram3 is open
-to cells and joins the street at x = 1,600 um.
+south-row gaps. The 80 um channel between u_eng_ram1 and u_eng_ram3 is open
+to cells and joins the street at x = 1,578 um.
 
 11.5 Street and units
 ---------------------
 
 Data flows from west to east along the street, which lies between y = s + h
-and y = H - 10 - h (467.5 um to 985.5 um for H = 1,393 um). The units are
+and y = H - 10 - h (448.0 um to 971.9 um in core coordinates). The units are
 placed along it as listed in the table below.
 
 ==============================  ============================================
@@ -897,8 +908,9 @@ tolerance and the chip's grid together.
 ----------------
 
 The block is fed at both ends of every met5 strap, on the west and east die
-edges. With straps every 27.2 um there are 51 on each net for H = 1,393 um,
-and so 102 feed points on each net. At 36 mA each carries 0.35 mA on average.
+edges. With straps every 27.2 um over the frozen outline there are 50 on
+VDD and 51 on VSS, and so 100 and 102 feed points. At 36 mA each carries
+0.36 mA on average.
 The east feed points of the straps that cross the keep-out lie at the east
 edge beside it. A net fed from one edge only sees its whole current through
 half the feed points and its drop from the far end, so every feed point is

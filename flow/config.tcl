@@ -52,15 +52,19 @@ set synth_dont_use     {sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*}
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set core_width         2090.0
-set core_height        1393.0
+# Derived at RTL freeze from the placed standard-cell area of 428,890 um2
+# (run R3) by the formula of specification section 11.1: W = 2,066.4 um and
+# H = 2W/3 = 1,377.6 um. The core snaps down to whole sites and rows, so the
+# values asked for here lie a little above them.
+set core_width         2067.0
+set core_height        1380.0
 set die_margin         10.0
 
 set keepout_fraction   0.2
 set macro_halo         15.0
 set macro_edge_gap     10.0
-set south_strip        70.0
-set east_channel       100.0
+set south_strip        50.0
+set east_channel       80.0
 set soft_channel_max   60.0
 
 # A row shorter than the tap pitch gets no tap cell.
@@ -104,6 +108,9 @@ set met5_strap_offset  13.6
 # ----------------------------------------------------------------------------
 set place_density      0.55
 set place_timing       [expr {[info exists ::env(PLACE_TIMING)] ? $::env(PLACE_TIMING) : 1}]
+# Threads of the placement and later stages. Results repeat exactly only at
+# a fixed count, so it is pinned here.
+set place_threads      8
 set utilization_target 46.0
 set utilization_limit  60.0
 set slew_margin        20

@@ -95,10 +95,13 @@ foreach layer {met1 met2 met3 met4} {
 # ----------------------------------------------------------------------------
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
-# Rows under the keep-out end at its west edge.
+# Rows under the keep-out end at its west edge. A row whose top rail lies
+# within 1 um below the keep-out ends there too: pdngen leaves that rail out
+# beside the met1 obstruction, and the row's taps lose their supply.
+set keepout_rail_gap 1.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[um [$box yMax]] <= $keepout_y0 || [um [$box xMax]] <= $keepout_x0} continue
+  if {[um [$box yMax]] + $keepout_rail_gap <= $keepout_y0 || [um [$box xMax]] <= $keepout_x0} continue
   set row_site [$row getSite]
   set site_w   [$row_site getWidth]
   set name     [$row getName]

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/common.tcl
 source flow/scan.tcl
+set_thread_count $place_threads
 
 load_stage pdn
 set block [ord::get_db_block]

@@ -126,7 +126,9 @@ ci-flow: $(OUT_DIR)/global.odb
 	if [ $$status -ne 0 ]; then echo "ci-flow: FAIL"; exit 1; fi; \
 	echo "ci-flow: PASS"
 
-check-floorplan: $(OUT_DIR)/place.odb
+CHECK_STAGE ?= place
+
+check-floorplan: $(OUT_DIR)/$(CHECK_STAGE).odb
 	@CHECK_ODB=$< timeout 900 $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|NOTE|[0-9]+ passed)'; \
 	exit $${PIPESTATUS[0]}
 
@@ -172,15 +174,69 @@ check-fail-demo: $(addprefix $(DEMO_DIR)/,$(addsuffix .odb,$(DAMAGES))) $(OUT_DI
 	@echo "check-fail-demo: every check failed on its damaged input"
 
 # ----------------------------------------------------------------------------
-# Later stages
+# Clock tree, routing, ECO, final database, GDS and views
 # ----------------------------------------------------------------------------
-cts route final:
-	@echo "make $@: the $@ stage is not written yet; the flow ends at placement" >&2
-	@exit 1
+# Each stage reads the previous stage's database. The final stage takes the
+# routed database until the ECO round runs clean (FINAL_FROM=eco).
+FINAL_FROM ?= route
+BACK_DEPS   = flow/common.tcl "$(CONFIG):Design and kit,Placement,Routing" $(SDC_FUNC) $(SDC_SHIFT)
+
+$(OUT_DIR)/cts.key: $(OUT_DIR)/place.odb FORCE
+	@$(STAMP) $@ $< flow/cts.tcl $(BACK_DEPS)
+
+$(OUT_DIR)/cts.odb: $(OUT_DIR)/cts.key
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+	@cat $(OUT_DIR)/cts_metrics.txt
+
+$(OUT_DIR)/route.key: $(OUT_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/route.tcl $(BACK_DEPS)
+
+$(OUT_DIR)/route.odb: $(OUT_DIR)/route.key
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+	@cat $(OUT_DIR)/route_metrics.txt
+
+$(OUT_DIR)/eco.key: $(OUT_DIR)/route.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl $(BACK_DEPS)
+
+$(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.key
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
+$(OUT_DIR)/final.key: $(OUT_DIR)/$(FINAL_FROM).odb FORCE
+	@$(STAMP) $@ $< flow/final.tcl $(BACK_DEPS) FINAL_FROM=$(FINAL_FROM)
+
+$(OUT_DIR)/final.odb: $(OUT_DIR)/final.key
+	$(call run_stage,final,env FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl)
+	@cat $(OUT_DIR)/final_metrics.txt
+
+$(OUT_DIR)/final.gds: $(OUT_DIR)/final.odb flow/gds.py
+	$(call run_stage,gds,klayout -b -r flow/gds.py -rd out_dir=$(OUT_DIR))
+
+$(OUT_DIR)/views/$(DESIGN)_%.lib: $(OUT_DIR)/final.odb flow/views.tcl
+	$(call run_stage,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(OUT_DIR)/final.png: $(OUT_DIR)/final.odb flow/picture.py
+	@$$PYTHON_EXE flow/picture.py $(OUT_DIR)/final.def $@ \
+	  $$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  $$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACROS)/$(SRAM).lef \
+	  > $(OUT_DIR)/final_picture.log 2>&1 || { cat $(OUT_DIR)/final_picture.log; exit 1; }
+	@tail -1 $(OUT_DIR)/final_picture.log
+
+cts:   $(OUT_DIR)/cts.odb
+route: $(OUT_DIR)/route.odb
+eco:   $(OUT_DIR)/eco.odb
+final: $(OUT_DIR)/final.odb $(OUT_DIR)/final.png
+gds:   $(OUT_DIR)/final.gds
+views: $(OUT_DIR)/views/$(DESIGN)_slow.lib $(OUT_DIR)/views/$(DESIGN)_fast.lib
+.PHONY: eco gds views
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	scripts/ci.sh
+
+# Rebuilds every stage to GDS and the views, then runs the sign-off command
+# and the project's own checks. It takes hours.
+signoff:
+	scripts/signoff.sh

@@ -114,36 +114,41 @@ proc read_register_clocks {inst} {
   return [lsort -unique $clocks]
 }
 
+# The read data registers of a bank can stand 800 um from its clk0 pin,
+# and their leaf net then broke the clock slew limit with the wire to the
+# pin. The balanced tree gives every ungated leaf of a root nearly the same
+# latency, so clk0 goes on the ungated leaf whose driver is nearest.
+set leaves_by_root {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  dict for {inst root} $macro_roots {
+    if {[ungated $net $root]} { dict lappend leaves_by_root $root $net }
+  }
+}
+
 set macro_leaves {}
 foreach inst [dict keys $macro_roots] {
   set root [dict get $macro_roots $inst]
   set iterm [$inst findITerm $macro_clock_pin]
-  set counts {}
-  foreach clock_pin [read_register_clocks $inst] {
-    set leaf [[sta::sta_to_db_pin $clock_pin] getNet]
-    if {$leaf ne "NULL" && [ungated $leaf $root]} { dict incr counts $leaf }
-  }
-
-  # Most read data registers first, then the driver nearest the pin
   set best NULL
-  set best_count 0
   set best_distance 0
-  dict for {leaf count} $counts {
-    set distance [pin_distance $leaf $iterm]
-    if {$count > $best_count || ($count == $best_count && $distance < $best_distance)} {
-      set best $leaf
-      set best_count $count
-      set best_distance $distance
+  if {[dict exists $leaves_by_root $root]} {
+    foreach leaf [lsort -unique [dict get $leaves_by_root $root]] {
+      set distance [pin_distance $leaf $iterm]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
   }
   if {$best eq "NULL"} {
-    puts "cts: no ungated leaf net serves the read data of [$inst getName], clk0 goes back on $root"
+    puts "cts: no ungated leaf net of $root, clk0 of [$inst getName] goes back on the root"
     set best [$block findNet $root]
   }
   $iterm connect $best
   dict set macro_leaves $inst [$best getName]
-  puts [format "cts: %-24s clk0 on %-28s with %d read data registers" [$inst getName] \
-    [$best getName] $best_count]
+  puts [format "cts: %-24s clk0 on %-28s %.0f um from its driver" [$inst getName] \
+    [$best getName] [um $best_distance]]
 }
 
 # The tree builder puts each root buffer at the centre of its sinks, up to

@@ -7,7 +7,7 @@ set stage_threads 8
 set_thread_count $stage_threads
 
 set eco_from    [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
-set eco_rounds  3
+set eco_rounds  [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set hold_margin 0.1
 set fast_lib    $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
@@ -111,9 +111,8 @@ proc changed_cells {before} {
   return $changed
 }
 
-# Nets with a pin that was added, removed, resized or moved. The nets of the
-# cells beside a changed one go too: a routed pin that a new neighbour
-# blocks has no access point left, and the router stops on it (DRT-1231).
+# Nets with a pin that was added, removed, resized or moved, and the nets of
+# the cells beside a changed one, whose pin access the new cell can change
 proc touched_nets {before} {
   set block [ord::get_db_block]
   set after [cell_states]
@@ -160,6 +159,70 @@ proc touched_nets {before} {
   return $found
 }
 
+# Nets with a wire piece that stops on a gcell edge over one of their own
+# pins. The router cuts wires at its tile edges, and a piece that starts on a
+# pin whose access points all lie in the next tile stops the next run with
+# DRT-1231, so these nets are routed again.
+proc tile_edge_nets {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set edges_x {}
+  foreach x [$grid getGridX] { dict set edges_x $x 1 }
+  set edges_y {}
+  foreach y [$grid getGridY] { dict set edges_y $y 1 }
+
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set ends {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} continue
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        if {$x1 - $x0 > $y1 - $y0} {
+          set y [expr {($y0 + $y1) / 2}]
+          if {[dict exists $edges_x $x0]} { lappend ends $x0 $y }
+          if {[dict exists $edges_x $x1]} { lappend ends $x1 $y }
+        } else {
+          set x [expr {($x0 + $x1) / 2}]
+          if {[dict exists $edges_y $y0]} { lappend ends $x $y0 }
+          if {[dict exists $edges_y $y1]} { lappend ends $x $y1 }
+        }
+      }
+    }
+    if {![llength $ends]} continue
+
+    set hit 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      foreach {x y} $ends {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set hit 1
+        }
+      }
+    }
+    if {$hit} { lappend found $net }
+  }
+  return $found
+}
+
+proc rip_up {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
@@ -193,6 +256,12 @@ while 1 {
   # Setup goes first: the nets that repair_design rebuilds lose their
   # extracted parasitics, and repair_timing then saw no setup miss at all.
   repair_timing -setup -verbose
+
+  # repair_timing leaves the estimator on the routed source, and
+  # repair_design then builds its trees from the global routes read back from
+  # the guides, which stopped it on net _20104_ (RSZ-0074). It takes Steiner
+  # trees instead.
+  est::set_parasitics_src placement
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -219,11 +288,9 @@ while 1 {
 
   # Nets whose pins changed lose their wires and are routed again.
   set touched [touched_nets $before]
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "eco: round $round rips up [llength $touched] nets"
+  set cut [tile_edge_nets]
+  rip_up [concat $touched $cut]
+  puts "eco: round $round rips up [llength $touched] nets and [llength $cut] cut at a pin"
   global_route -end_incremental
   detailed_route {*}$route_args
 
@@ -231,6 +298,7 @@ while 1 {
   while {[check_antennas] > 0 && $antenna_round < 3} {
     incr antenna_round
     repair_antennas $diode_cell -ratio_margin 30
+    rip_up [tile_edge_nets]
     detailed_route {*}$route_args
   }
 

@@ -75,12 +75,16 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap
 # ----------------------------------------------------------------------------
 # Timing repair at global routing
 # ----------------------------------------------------------------------------
-# Routed wires add about 1.7 ns to the longest lane paths over the placement
-# estimate. Repair here costs far less than an ECO after detailed routing.
-set hold_margin 0.1
+# Only setup and hold are repaired here, which takes few enough cells for
+# incremental routing. Slew repair stays with the tree stage: after global
+# routing repair_design crashed the tool on placement estimates and made no
+# progress in 45 minutes on routed ones, and with wider margins ahead of
+# global routing it stalled in incremental levelization. Slew misses that
+# detailed routing leaves go to the ECO stage.
+set setup_margin 0.2
+set hold_margin 0.05
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
 
 # As in the tree stage, the first hold pass sees the shift paths.
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -93,6 +97,8 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 set repaired_timing [timing_summary]
 puts "route: after repair $repaired_timing"
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $out_dir/route_global_electrical.rpt
 
 # ----------------------------------------------------------------------------
 # Antennas at global routing

@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh             Full build to GDS, sign-off and own checks
+# ============================================================================
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff_checks
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+passed=0
+failed=0
+
+verdict() {
+  local name=$1
+  local status=$2
+  if [ "$status" -eq 0 ]; then
+    echo "PASS  $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (see $log_dir/$name.log)"
+    tail -15 "$log_dir/$name.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+}
+
+# Build
+# A failed stage stops here: the checks below need the final database.
+if ! make final gds views > "$log_dir/build.log" 2>&1; then
+  verdict build 1
+  echo "$passed passed, $failed failed"
+  exit 1
+fi
+verdict build 0
+
+# The sign-off command, every group in both modes
+signoff run signoff/cell_searcher.toml -j 8 --out build/signoff_full \
+  > "$log_dir/signoff.log" 2>&1
+status=$?
+grep -q "^SIGNOFF PASS" "$log_dir/signoff.log" || status=1
+verdict signoff $status
+grep -E "^(PASS|FAIL|SIGNOFF|figures)" "$log_dir/signoff.log" | sed 's/^/      /'
+
+# Own checks on the final database and netlist
+python3 scripts/splice_power_sources.py build/cell_searcher/power_sources.toml \
+  signoff/cell_searcher.toml --check > "$log_dir/feed_points.log" 2>&1
+verdict feed_points $?
+timeout 1800 make check-floorplan CHECK_STAGE=final > "$log_dir/floorplan.log" 2>&1
+verdict floorplan $?
+timeout 3600 make check-fail-demo > "$log_dir/fail_demo.log" 2>&1
+verdict fail_demo $?
+timeout 3600 tests/scan/run_scan_flush.sh build/cell_searcher/final.v \
+  build/cell_searcher/scan_chains.rpt > "$log_dir/scan_flush.log" 2>&1
+verdict scan_flush $?
+timeout 1800 tests/xcheck/run_reset_x.sh build/cell_searcher/final.v \
+  > "$log_dir/reset_x_netlist.log" 2>&1
+verdict reset_x_netlist $?
+timeout 1800 tests/unit/run_latency.sh > "$log_dir/latency.log" 2>&1
+verdict latency $?
+timeout 1800 tests/unit/run_top.sh > "$log_dir/control_units.log" 2>&1
+verdict control_units $?
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

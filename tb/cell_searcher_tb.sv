@@ -230,7 +230,9 @@ module cell_searcher_tb;
   // Each check waits for a second edge with the reset low, so that a reset
   // edge landing on a check edge is never judged.
   always @(negedge clk) begin
-    if (monitors_on && scan_out !== 8'h00) fail($sformatf("scan_out reads %h", scan_out));
+    // Outside test scan_out carries no meaning, and on the stitched netlist it
+    // follows the last flip-flop of each chain, so only unknown bits fail.
+    if (monitors_on && $isunknown(scan_out)) fail($sformatf("scan_out reads %b", scan_out));
     if (monitors_on && rst_n === 1'b0 && rst_n_seen_low) begin
       if (smp_ready !== 1'b0) fail("smp_ready high while rst_n is low");
       if (res_valid !== 1'b0) fail("res_valid high while rst_n is low");

@@ -90,6 +90,35 @@ from   = ["u_status_cdc.src_hold"]
 reason = "status word held in the source register until the acknowledge returns"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]",
+          "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]",
+          "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[25]", "apb_pwdata[26]",
+          "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+          "apb_pwdata[31]"]
+reason = "registers are word-addressed, and no register field lies in these write-data bits"
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register field lies in these bits, which read as zero"
+
+# ----------------------------------------------------------------------------
+# Registers moved by synthesis
+# ----------------------------------------------------------------------------
+# Yosys takes these pipeline registers into the registered read ports of the
+# sequence and twiddle tables, and recodes the row code of a lane group, so
+# the final netlist has no register of the same name and function.
+[[retimed]]
+registers = ["g_lane*.u_nsss_lane.s2_c*", "g_lane*.u_nsss_lane.s2_d_minus_c",
+             "g_lane*.u_nsss_lane.grp_row", "u_fft_engine.u_butterfly.coefficient_*",
+             "u_fft_engine.u_butterfly.multiplier"]
+reason    = "synthesis moves them into the read ports of the sequence and twiddle tables and recodes the row code"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

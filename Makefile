@@ -215,7 +215,7 @@ $(OUT_DIR)/views/$(DESIGN)_%.lib: $(OUT_DIR)/final.odb flow/views.tcl
 	$(call run_stage,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
 
 $(OUT_DIR)/final.png: $(OUT_DIR)/final.odb flow/picture.py
-	@$$PYTHON_EXE flow/picture.py $(OUT_DIR)/final.def $@ \
+	@$$PYTHON_EXE flow/picture.py --wires $(OUT_DIR)/final.def $@ \
 	  $$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	  $$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACROS)/$(SRAM).lef \
 	  > $(OUT_DIR)/final_picture.log 2>&1 || { cat $(OUT_DIR)/final_picture.log; exit 1; }

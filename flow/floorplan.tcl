@@ -53,7 +53,10 @@ set south_gap [expr {($W - 2 * $macro_edge_gap - 4 * $macro_w) / 3.0}]
 set south_y   [expr {$core_y0 + $south_strip}]
 set north_y   [expr {$core_y1 - $macro_edge_gap - $macro_h}]
 set east_y    [expr {$south_y + $macro_h + $east_channel}]
-set keepout   [expr {$keepout_fraction * $W}]
+# The side is rounded up to 10 nm. Left off the manufacturing grid, it put
+# the ends of the met4 straps that stop at the obstruction off the grid too
+# (x.1b OFFGRID in the deck).
+set keepout   [expr {ceil($keepout_fraction * $W * 100.0) / 100.0}]
 set keepout_x0 [expr {$core_x1 - $keepout}]
 set keepout_y0 [expr {$core_y1 - $keepout}]
 

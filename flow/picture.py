@@ -7,7 +7,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-def_file, png_file, *lef_files = sys.argv[1:]
+# With --wires the signal wires on met1 to met4 are drawn too, and fill,
+# tap and diode cells are left out so that the wiring shows.
+arguments = sys.argv[1:]
+wires = "--wires" in arguments
+def_file, png_file, *lef_files = [item for item in arguments if item != "--wires"]
 
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
@@ -36,6 +40,15 @@ layers = {
     "blockage": ("#d03030", "#d03030", 5),
     "pins": ("#e08000", "#e08000", 0),
 }
+wire_layers = {
+    "met1": ("#9ec5e8", "#9ec5e8", 1),
+    "met2": ("#e8b04a", "#e8b04a", 1),
+    "met3": ("#5aa05a", "#5aa05a", 1),
+    "met4": ("#b05ab0", "#b05ab0", 1),
+}
+if wires:
+    layers = {"die": layers["die"], "macros": layers["macros"], "cells": layers["cells"],
+              **wire_layers, "blockage": layers["blockage"], "pins": layers["pins"]}
 index = {name: picture.layer(db.LayerInfo(number, 0, name)) for number, name in enumerate(layers)}
 
 canvas.shapes(index["die"]).insert(top.bbox())
@@ -46,12 +59,17 @@ for instance in top.each_inst():
     if box.empty():
         continue
     big = box.width() * source.dbu > 100 and box.height() * source.dbu > 100
+    if wires and any(kind in instance.cell.name for kind in ("__fill_", "__tapvpwrvgnd", "__diode")):
+        continue
     canvas.shapes(index["macros" if big else "cells"]).insert(box)
 for layer_index in source.layer_indexes():
     info = source.get_info(layer_index)
     if info.name == "BLOCKAGE":
         for shape in top.shapes(layer_index).each():
             canvas.shapes(index["blockage"]).insert(shape.bbox())
+    elif wires and (info.name or "") in wire_layers:
+        for shape in top.shapes(layer_index).each():
+            canvas.shapes(index[info.name]).insert(shape.bbox())
     elif (info.name or "").endswith(".PIN"):
         for shape in top.shapes(layer_index).each():
             box = shape.bbox()

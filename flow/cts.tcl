@@ -190,6 +190,24 @@ foreach inst [dict keys $macro_roots] {
 }
 puts "cts: $sram_buffers SRAM inputs buffered at the pin"
 
+# A dout0 pin drives at most 27.6 fF, and read-data registers placed 250 um
+# away loaded four of them to 73 fF. A buffer beside each pin drives the
+# wire instead.
+set sram_output_buffer sky130_fd_sc_hd__buf_4
+set sram_outputs 0
+foreach inst [dict keys $macro_roots] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    if {![string match dout0* [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    insert_buffer -net [$net getName] -buffer_cell $sram_output_buffer \
+      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name sram_output
+    incr sram_outputs
+  }
+}
+puts "cts: $sram_outputs SRAM outputs buffered at the pin"
+
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
 # ----------------------------------------------------------------------------

@@ -40,9 +40,12 @@ proc timing_summary {} {
 # Global routing
 # ----------------------------------------------------------------------------
 # With the placement stage's adjustments (0.45, 0.35, 0.1, 0.1) the detailed
-# router's first passes left over 9,000 violations, mostly met1 shorts.
-# Routing reserves more of every layer here.
-set route_layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}
+# router's first passes left over 9,000 violations, mostly met1 shorts, so
+# met1 keeps a larger reserve. With 0.45 on met2 and 0.15 on met4 global
+# routing needed 26 extra passes to clear its overflow, and nets through the
+# south-row gaps, where only the vertical layers pass, took detours of up to
+# seven times their span, so the vertical layers keep less.
+set route_layer_adjustments {met1 0.6 met2 0.35 met3 0.15 met4 0.1}
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

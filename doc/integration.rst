@@ -97,18 +97,16 @@ south  168    west to east: ``res_data[0]`` to ``res_data[63]``,
 -------------
 
 The pins are placed by the rules of specification section 11.7, with the
-west group centred on the logic street between the two macro rows. For the
-estimated core of 2,090 x 1,393 um the west group spans 190.4 um about a
-centre 726.5 um above the south edge of the core, and the south pins stand at
-a pitch of 12.04 um. The pins sit on the die edge, 10 um outside the core.
-The positions move with the outline, which is fixed at RTL freeze
-(specification 11.1).
+west group centred on the logic street between the two macro rows. On the
+frozen core of 2,066.78 x 1,379.04 um the west group spans 190.4 um about a
+centre 709.6 um above the south edge of the core, and the south pins stand at
+a pitch of 11.90 um. The pins sit on the die edge, 10 um outside the core.
 
 4 Keep-out and PLL
 ==================
 
-The square of W/5 on a side at the northeast corner of the core, 418 um for
-W = 2,090 um, is a keep-out for the RF synthesizer PLL beyond it. It holds no
+The square of W/5 on a side at the northeast corner of the core, 413.36 um
+on the frozen outline, is a keep-out for the RF synthesizer PLL beyond it. It holds no
 cells, no macros and no signal wires. The block's obstruction on met1 to met4
 covers the square and runs on through the die margin to the north and east
 die edges. Only the block's met5 power straps cross it.
@@ -169,31 +167,33 @@ must synchronize it.
 7 Hand-off views
 ================
 
-The views of the routed block are listed in the table below. They are
-written to ``build/cell_searcher/views/`` by ``make views``, which builds
-every flow stage before them from a clean checkout, and ``make signoff``
-rebuilds the block and runs the sign-off checks on it. Note that the clock
-tree, routing and view stages are not yet part of the Makefile, so none of
-these views has been built.
+The views of the routed block are listed in the table below. ``make
+views`` writes them to ``build/cell_searcher/views/`` after every flow stage
+before them, and ``make gds`` writes the layout to
+``build/cell_searcher/final.gds``. ``make signoff`` rebuilds the block from a
+clean checkout and runs the sign-off checks on it. The views of run R5 exist
+but come from a block that is not signed off (see the README).
 
 =========  ===========================================  ============================
 View       File                                         Content
 =========  ===========================================  ============================
-GDS        ``cell_searcher.gds``                        layout with the eight SRAMs
+GDS        ``final.gds``                                layout with the eight SRAMs
                                                         merged
-LEF        ``cell_searcher.lef``                        abstract: outline, pins,
-                                                        met1 to met4 obstruction,
-                                                        met5 straps as supply pins
-Liberty    ``cell_searcher_<corner>.lib``               timing model of the
-                                                        functional mode at
-                                                        ss_100C_1v60, tt_025C_1v80
-                                                        and ff_n40C_1v95
-netlist    ``cell_searcher.v``                          final gate-level netlist
+LEF        ``views/cell_searcher.lef``                  abstract: outline, signal
+                                                        pins, the met5 strap ends
+                                                        on the west and east edges
+                                                        as supply pins, li1 to met5
+                                                        obstructed over the block
+Liberty    ``views/cell_searcher_<corner>.lib``         timing model of the
+                                                        functional mode, slow
+                                                        (ss_100C_1v60) and fast
+                                                        (ff_n40C_1v95)
+netlist    ``views/cell_searcher.v``                    final gate-level netlist
                                                         with the scan chains
-SPEF       ``cell_searcher_<corner>.spef``              extracted parasitics for
-                                                        each corner
-SDC        ``cell_searcher_func.sdc``,                  constraints of each mode
-           ``cell_searcher_shift.sdc``
+SPEF       ``views/cell_searcher_<corner>.spef``        extracted parasitics, slow
+                                                        and fast
+SDC        ``views/cell_searcher_func.sdc``,            constraints of each mode
+           ``views/cell_searcher_shift.sdc``
 =========  ===========================================  ============================
 
 Each Liberty view is written with one corner loaded. It includes the block's

@@ -6,19 +6,29 @@
 Run table
 #########
 
-Every run below was made with the committed scripts on the full-size RTL.
-Timing is setup at the slow corner (ss, 1.60 V, 100 C) in the functional
-mode with 5% derates and placement parasitics. Hold and DRC need a routed
-database, which no run has reached yet.
+Every run below was made with the committed scripts on the full-size RTL,
+except R4, which ran the back-end scripts on a development netlist. Setup
+is at the slow corner (ss, 1.60 V, 100 C) and hold at the fast corner (ff,
+1.95 V, -40 C), in the functional mode with 5% derates. Placement runs use
+placement parasitics, and routed runs the sign-off command's extraction.
+DRC is the count of the sign-off deck's markers.
 
-=====  =========  =====  ========  ===========  ========  ========  ====  ========  ===  ============  ======
-Run    Stage      Lanes  Mapping   Synthesized  Placed    WNS (ns)  TNS   Overflow  DRC  Std area um2  Record
-=====  =========  =====  ========  ===========  ========  ========  ====  ========  ===  ============  ======
-R1     placement  4      delay     64,849       72,767    +1.656    0     0         --   484,637       r01
-R2a    placement  4      area      41,932       51,446    -6.266    -316  0         --   452,479       r02
-R2b    synthesis  3      area      36,763       --        --        --    --        --   --            r02
-R3     placement  3      delay     55,925       62,708    +2.275    0     0         --   428,890       r03
-=====  =========  =====  ========  ===========  ========  ========  ====  ========  ===  ============  ======
+===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
+Run  Stage      Lanes  Mapping  Synthesized  Placed  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Std area um2  Record
+===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
+R1   placement  4      delay    64,849       72,767  +1.656    0         --         0         --   484,637       r01
+R2a  placement  4      area     41,932       51,446  -6.266    -316      --         0         --   452,479       r02
+R2b  synthesis  3      area     36,763       --      --        --        --         --        --   --            r02
+R3   placement  3      delay    55,925       62,708  +2.275    0         --         0         --   428,890       r03
+R4   GDS        --     delay    --           --      -0.524    -4.38     +0.071     0         --   242,640       r04
+R5   GDS        3      delay    55,925       62,510  +1.651    0         +0.052     0         30   426,288       r05
+===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
-1,525,728 um2 of the eight macros, with taps and repair buffers included.
+1,525,728 um2 of the eight macros, with taps and repair buffers included
+(for R4 the sign-off's cell area). R1 to R3 used the planning outline of
+2,090 x 1,390 um, and R5 the frozen outline of 2,066.78 x 1,379.04 um.
+
+The file ``signoff.csv`` in this folder holds the main figures of run R5. It
+is written by ``signoff run signoff/cell_searcher.toml --record``, and the
+sign-off's record check compares every later run with it.

@@ -10,11 +10,18 @@ best hypothesis leaves as one 64-bit record. Software controls it over APB.
 It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 256x32 SRAM macros in place of the four 512x32 banks of the earlier plan.
 
-![Placed block](runs/r03_place_l3.png)
+![Routed block, run R5](runs/r05_final_routed.png)
 
-**Status: not signed off.** The block is placed at full size on the planned
-floorplan. Clock tree, routing, GDS and the whole sign-off run are not done
-yet, so only the function checks of the sign-off command have passed.
+**Status: not signed off.** The RTL is frozen with three lanes, and the
+floorplan stands on the outline derived from the placed area (die 2,087.0 x
+1,400.0 um, 2,921,800 um2). Run R5 took the block through clock tree,
+routing and GDS, and the whole sign-off ran on it in both modes: 22 groups
+passed and 7 failed. Four of the failures (structure, gate-level simulation,
+RTL comparison, and power and IR through the workload) were fixed in the
+configuration and the testbench after R5 and passed in a partial run on the
+same database. Open are the slew and capacitance limits on long routed nets
+and 30 off-grid met4 markers of the DRC deck (signoff/pending). The figures
+below come from commit c857b86 (layout) and 23afecf (records).
 
 ## Targets
 
@@ -22,22 +29,29 @@ Each figure names the run that made it (runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | setup WNS +2.28 ns at placement | R3 |
-| Hold | 50 ps, slow and fast corners | not measured (no clock tree yet) | |
-| Sample and strobe input delay | 6.0 ns | in the SDC; met at placement | R3 |
-| Result output delay | 5.3 ns | in the SDC; met at placement | R3 |
-| APB input and output delay | 20 ns | in the SDC; met at placement | R3 |
-| Utilization | 46% of the area left by macros, halos and keep-out | 42.6% (outline not yet fixed) | R3 |
-| Static IR drop | 3% per rail, 5 mW per SRAM | not measured | |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | setup WNS +1.651 ns, routed and extracted, both modes | R5, sign-off |
+| Hold | 0.05 ns uncertainty, every corner | WNS +0.052 ns at ff | R5, sign-off |
+| Clock slew | 150 ps at typical | met on every clock pin | R5, sign-off |
+| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns | met | R5, sign-off |
+| Slew and capacitance | 0.5 ns, Liberty's capacitance | **missed**: 1,301 pins over the slew limit, 7 over capacitance at ss | R5, sign-off |
+| DRC | clean | **missed**: 30 met4 OFFGRID markers beside the keep-out | R5, sign-off |
+| LVS, antennas, routing | clean | clean | R5, sign-off |
+| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46% (45.8% by the specification's formula); 44.7% placed and 47.8% final by the floorplan check | R5 |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.25% (4.5 mV) at 82.4 mW | R5, sign-off |
 | Energy-store update | at most 4 cycles | 4 cycles | unit test `energy_store_tb` |
 | Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | unit tests, `tests/unit/run_latency.sh` |
 | Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench `+test=workload` |
 | Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench `+test=workload` |
-| Size | about 38,000 placed cells (ceiling 76,000 synthesized) | 55,925 synthesized, 62,708 placed | R3 |
+| Size | about 38,000 placed cells (ceiling 76,000 synthesized) | 55,925 synthesized, 62,510 placed | R5 |
 | 512x32 instances | none | none | synthesis check |
-| Size against plan | about 38,000 placed cells | 1.65 times the plan with the fewest lanes; see R2 | R2, R3 |
 | Coverage | 90% lines and branches | 99.4% lines, 98.5% branches | sign-off coverage |
 | Mutants | 85% general, 70% control | 93.3% and 70% | sign-off mutants |
+
+The placed count is 1.65 times the plan with the fewest lanes allowed (runs
+R2 and R3). The SRAM has only a typical timing view, so the figures of paths
+through the macros are estimates. The ECO stage (flow/eco.tcl) that is to
+repair the slew misses on the routed database has not finished a round on
+the full block, so the final database is the routed one.
 
 ## Tools
 
@@ -74,8 +88,15 @@ missing and calls it.
 ## Build
 
     make synth floorplan pdn place     # a database after each stage in build/cell_searcher
+    make cts route final gds views     # clock tree, routing, final database, GDS, hand-off views
     make check-floorplan               # outline, keep-out, pins, macros, layers, chains
     make check-fail-demo               # each floorplan and constraint check on a damaged copy
+    make signoff                       # every stage from a clean checkout, the sign-off and own checks
 
-`make cts`, `make route`, `make final` and `make signoff` are not written into
-the Makefile yet.
+`make eco` runs the ECO rounds on the routed database, and `make final
+FINAL_FROM=eco` takes their result. `make signoff` takes about two hours at
+8 threads. It runs `signoff run signoff/cell_searcher.toml`, which covers both
+modes at every corner, and then the project's own checks on the final
+database and netlist: the floorplan check, the damaged-input demonstration of
+each check, the scan flush through every chain, the four-state reset check,
+the memory latencies and the feed points of the sign-off configuration.

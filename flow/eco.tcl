@@ -3,7 +3,7 @@
 # ============================================================================
 source flow/common.tcl
 
-set stage_threads 8
+set stage_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
 set_thread_count $stage_threads
 
 set eco_from    [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
@@ -111,8 +111,10 @@ proc changed_cells {before} {
   return $changed
 }
 
-# Nets with a pin that was added, removed, resized or moved, and the nets of
-# the cells beside a changed one, whose pin access the new cell can change
+# Nets with a pin that was added, removed, resized or moved. Ripping up the
+# nets of every neighbour as well took 6,672 nets out of the full block in
+# one round, and incremental global routing then stopped on congestion
+# (GRT-0232).
 proc touched_nets {before} {
   set block [ord::get_db_block]
   set after [cell_states]
@@ -125,25 +127,6 @@ proc touched_nets {before} {
   dict for {name state} $after {
     if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [lrange $state 0 1]} {
       dict set changed $name [lindex $state 2]
-    }
-  }
-
-  set rows {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
-  }
-  set reach [dbu 2.0]
-  dict for {name nets} $changed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach cell [dict get $rows [$box yMin]] {
-      lassign $cell x0 x1 other
-      if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-        dict set changed $other [lindex [dict get $after $other] 2]
-      }
     }
   }
 

@@ -89,5 +89,18 @@ Causes and fixes
    read-data bits and the registers that synthesis moves into the table
    read ports are now listed with their reasons (commit daeadf2).
 
-Not run on this database: the ECO stage to its end, and the sign-off's
-power and IR checks (their workload failed as above).
+A partial sign-off run on the same database after fixes 3 and 4 (groups
+structure, gatesim, power, ir and rtl) passed all five: 20 of 20 gate-level
+runs, 82.4 mW on the workload and a static drop of 0.25% (4.5 mV).
+
+An ECO round on the routed database then found 1,116 slew and 23
+capacitance misses and added 107 buffers and 18 hold buffers, but with the
+nets of every neighbour of a changed cell it ripped up 6,672 nets, and
+incremental global routing stopped:
+
+::
+
+   eco: round 1 rips up 6672 nets and 688 cut at a pin
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The round now rips up only the nets of changed cells (commit 756bf35). Not run on this database: an ECO round to its end.

@@ -110,6 +110,12 @@ def case_list():
         Case("shift2", "First NSSS with shift 2, two repetitions",
              cell=166, first_frame=10, freq_hz=-12919, rate_hz_s=80, snr_db=3.0, reps=2,
              first_cell=160, last_cell=175, seed=29),
+        Case("lane2_row2", "True cell on the third lane with Hadamard row 63",
+             cell=290, first_frame=30, freq_hz=-4480, rate_hz_s=-150, snr_db=6.0, reps=1,
+             first_cell=288, last_cell=299, seed=30),
+        Case("lane2_row0", "True cell on the third lane with Hadamard row 0",
+             cell=80, first_frame=50, freq_hz=2650, rate_hz_s=210, snr_db=6.0, reps=1,
+             first_cell=78, last_cell=89, seed=31),
     ]
     return {case.name: case for case in cases}
 
@@ -216,6 +222,9 @@ def check_case(case, signal, results):
         expect(shift == 0, "first NSSS shift is not 0")
     if case.name == "shift2":
         expect(shift == 2, "first NSSS shift is not 2")
+    if case.name.startswith("lane2_row"):
+        expect(case.cell // 126 == int(case.name[-1]), "true cell uses another Hadamard row")
+        expect((case.cell - case.first_cell) % 3 == 2, "true cell is not on the third lane")
     if case.name == "freq1000":
         expect(abs(fields["freq_hz"] - 1000.0) < 20.0, "record frequency is not near 1,000 Hz")
     if case.name == "rate_first":
@@ -428,7 +437,24 @@ The model runs a case folder with::
    python3 model/cell_searcher_model.py tests/cases/NAME
 
 and the cases are written again with ``python3 model/make_cases.py``.
+
+3 Cases
+=======
+
+The cases are listed below.
+
+{case_table()}
 """
+
+
+def case_table():
+    rows = [(name, case.summary) for name, case in case_list().items()]
+    width = max(len("Case"), max(len(name) for name, _ in rows))
+    rule = "=" * width + "  " + "=" * max(len(summary) for _, summary in rows)
+    lines = [rule, f"{'Case':{width}}  Scenario", rule]
+    lines += [f"{name:{width}}  {summary}" for name, summary in rows]
+    lines.append(rule)
+    return "\n".join(lines)
 
 
 def write_case(case, directory):

@@ -25,6 +25,9 @@ module cell_searcher_tb;
   localparam real         PCLK_HALF_NS  = 20.0;
   localparam real         RESET_MIN_NS  = 160.0;
   localparam int          PASS_STALL    = 10000;
+  localparam int          FRAME_SAMPLES = 2400;
+  localparam int          WINDOW_END    = 1200;
+  localparam int          NSSS_CYCLES   = 11 * 32 * 4;
 
   // --------------------------------------------------------------------------
   // Ports
@@ -688,6 +691,15 @@ module cell_searcher_tb;
 
     load_case("rate_first");
     run_case("rate_first", 64'd500_000);
+
+    // true cells on the third lane
+    core_reset_between();
+    load_case("lane2_row0");
+    run_case("lane2_row0", 64'd500_000);
+
+    core_reset_between();
+    load_case("lane2_row2");
+    run_case("lane2_row2", 64'd500_000);
   endtask
 
   task automatic test_parity();
@@ -728,6 +740,13 @@ module cell_searcher_tb;
       @(negedge clk);
     end
   endtask
+
+  function automatic int first_strobe();
+    for (int i = 0; i < sample_count; i++) begin
+      if (samples[i][24]) return i;
+    end
+    return -1;
+  endfunction
 
   task automatic core_reset_between();
     feed_on = 1'b0;
@@ -802,6 +821,41 @@ module cell_searcher_tb;
     apb_write(ADDR_CTRL, 32'h1);
     apb_expect(ADDR_CONFIG, CONFIG_MASK, 32'h0000_0010, "CONFIG written during the search");
     end_search("start while busy", 64'd600_000, 1'b0);
+
+    // CTRL.STOP while the NSSS transforms run
+    core_reset_between();
+    stop_in_transforms();
+  endtask
+
+  // STOP follows the window of frame 2, the first NSSS taken, while the FFT
+  // engine runs its eleven 16-point transforms. Each of their butterflies needs
+  // two reads and two writes on the one port of the FFT buffer, so the search
+  // cannot end sooner than NSSS_CYCLES after the window.
+  task automatic stop_in_transforms();
+    logic [31:0] status;
+    int          window_end;
+    longint      window_cycle;
+    longint      elapsed;
+
+    load_case("reps4");
+    window_end = first_strobe() + 2 * FRAME_SAMPLES + WINDOW_END;
+    start_search(case_words[0][31:0], case_words[1][31:0], int'(case_words[6]), window_end);
+    wait_feed(window_end, 64'd100_000);
+    window_cycle = cycle;
+    apb_write(ADDR_CTRL, 32'h2);
+    wait_irq(64'd100_000);
+    elapsed = cycle - window_cycle;
+    apb_read(ADDR_STATUS, status);
+    $display("stop in transforms: STATUS %h (end code %0d, passes %0d), %0d clk cycles after the window",
+             status, status[2:1], status[8:4], elapsed);
+    if (status[8:0] !== 9'h002)
+      fail($sformatf("stop in transforms: STATUS %h, expected end code 1, no pass and BUSY 0", status));
+    if (elapsed < NSSS_CYCLES)
+      fail($sformatf("stop in transforms: search ended %0d clk cycles after the window, before the %0d of the transforms",
+                     elapsed, NSSS_CYCLES));
+    wait_clk(4);
+    if (record_count != search_record_base) fail("stop in transforms: a record appeared on res_data");
+    clear_irq();
   endtask
 
   // --------------------------------------------------------------------------

@@ -45,7 +45,13 @@ Each figure names the run that made it (runs/index.rst).
 | Size | about 38,000 placed cells (ceiling 76,000 synthesized) | 55,925 synthesized, 62,510 placed | R5 |
 | 512x32 instances | none | none | synthesis check |
 | Coverage | 90% lines and branches | 99.4% lines, 98.5% branches | sign-off coverage |
-| Mutants | 85% general, 70% control | 93.3% and 70% | sign-off mutants |
+| Mutants | 85% general, 70% control | 96.7% and 85% | sign-off mutants |
+
+Four mutants survive, each a change that the ports cannot show: the FFT
+memory's read flag without reset (the first clock edge clears it), the valid
+flags of two lanes without reset (their clock gate stays closed until a
+pass starts, and the group's first element clears the stray term), and the
+rate estimator's clock enable held on (its registers hold while idle).
 
 The placed count is 1.65 times the plan with the fewest lanes allowed (runs
 R2 and R3). The SRAM has only a typical timing view, so the figures of paths

@@ -171,7 +171,7 @@ The views of the routed block are listed in the table below. ``make
 views`` writes them to ``build/cell_searcher/views/`` after every flow stage
 before them, and ``make gds`` writes the layout to
 ``build/cell_searcher/final.gds``. ``make signoff`` rebuilds the block from a
-clean checkout and runs the sign-off checks on it. The views of run R5 exist
+clean checkout and runs the sign-off checks on it. The views of run R6 exist
 but come from a block that is not signed off (see the README).
 
 =========  ===========================================  ============================

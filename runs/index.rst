@@ -22,13 +22,15 @@ R2b  synthesis  3      area     36,763       --      --        --        --     
 R3   placement  3      delay    55,925       62,708  +2.275    0         --         0         --   428,890       r03
 R4   GDS        --     delay    --           --      -0.524    -4.38     +0.071     0         --   242,640       r04
 R5   GDS        3      delay    55,925       62,510  +1.651    0         +0.052     0         30   426,288       r05
+R6   GDS        3      delay    55,925       62,510  +2.482    0         +0.020     0         0    426,288       r06
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
 1,525,728 um2 of the eight macros, with taps and repair buffers included
 (for R4 the sign-off's cell area). R1 to R3 used the planning outline of
-2,090 x 1,390 um, and R5 the frozen outline of 2,066.78 x 1,379.04 um.
+2,090 x 1,390 um, and R5 and R6 the frozen outline of 2,066.78 x 1,379.04
+um.
 
-The file ``signoff.csv`` in this folder holds the main figures of run R5. It
+The file ``signoff.csv`` in this folder holds the main figures of run R6. It
 is written by ``signoff run signoff/cell_searcher.toml --record``, and the
 sign-off's record check compares every later run with it.

@@ -10,18 +10,17 @@ best hypothesis leaves as one 64-bit record. Software controls it over APB.
 It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 256x32 SRAM macros in place of the four 512x32 banks of the earlier plan.
 
-![Routed block, run R5](runs/r05_final_routed.png)
+![Routed block, run R6](runs/r06_final_routed.png)
 
 **Status: not signed off.** The RTL is frozen with three lanes, and the
 floorplan stands on the outline derived from the placed area (die 2,087.0 x
-1,400.0 um, 2,921,800 um2). Run R5 took the block through clock tree,
-routing and GDS, and the whole sign-off ran on it in both modes: 22 groups
-passed and 7 failed. Four of the failures (structure, gate-level simulation,
-RTL comparison, and power and IR through the workload) were fixed in the
-configuration and the testbench after R5 and passed in a partial run on the
-same database. Open are the slew and capacitance limits on long routed nets
-and 30 off-grid met4 markers of the DRC deck (signoff/pending). The figures
-below come from commit c857b86 (layout) and 23afecf (records).
+1,400.0 um, 2,921,800 um2). Run R6 rebuilt the block from synthesis to GDS
+with `make`, and the whole sign-off ran on it in both modes: 27 groups
+passed, among them timing, clocks, DRC, LVS, antennas, gate-level
+simulation, power and IR drop. One group is open: 1,056 pins miss the 0.5 ns
+slew limit at the slow corner on long routed nets (signoff/pending). With
+that row listed the verdict is SIGNOFF OPEN. The figures below come from
+commit 6c29c58 (layout of R6) and the records that follow it.
 
 ## Targets
 
@@ -29,20 +28,19 @@ Each figure names the run that made it (runs/index.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | setup WNS +1.651 ns, routed and extracted, both modes | R5, sign-off |
-| Hold | 0.05 ns uncertainty, every corner | WNS +0.052 ns at ff | R5, sign-off |
-| Clock slew | 150 ps at typical | met on every clock pin | R5, sign-off |
-| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns | met | R5, sign-off |
-| Slew and capacitance | 0.5 ns, Liberty's capacitance | **missed**: 1,301 pins over the slew limit, 7 over capacitance at ss | R5, sign-off |
-| DRC | clean | **missed**: 30 met4 OFFGRID markers beside the keep-out | R5, sign-off |
-| LVS, antennas, routing | clean | clean | R5, sign-off |
-| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46% (45.8% by the specification's formula); 44.7% placed and 47.8% final by the floorplan check | R5 |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.25% (4.5 mV) at 82.4 mW | R5, sign-off |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | setup WNS +2.482 ns, routed and extracted, both modes | R6, sign-off |
+| Hold | 0.05 ns uncertainty, every corner | WNS +0.020 ns at ff | R6, sign-off |
+| Clock slew | 150 ps at typical | met on every clock pin | R6, sign-off |
+| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns | met | R6, sign-off |
+| Slew and capacitance | 0.5 ns, Liberty's capacitance | **slew missed**: 1,056 pins over at ss, worst 2.319 ns; capacitance met | R6, sign-off |
+| DRC, LVS, antennas, routing | clean | clean | R6, sign-off |
+| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46% (45.8% by the specification's formula); 44.7% placed and 47.9% final by the floorplan check | R6 |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.25% (4.5 mV) at 82.4 mW | R6, sign-off |
 | Energy-store update | at most 4 cycles | 4 cycles | unit test `energy_store_tb` |
 | Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | unit tests, `tests/unit/run_latency.sh` |
 | Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench `+test=workload` |
 | Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench `+test=workload` |
-| Size | about 38,000 placed cells (ceiling 76,000 synthesized) | 55,925 synthesized, 62,510 placed | R5 |
+| Size | about 38,000 placed cells (ceiling 76,000 synthesized) | 55,925 synthesized, 62,510 placed | R6 |
 | 512x32 instances | none | none | synthesis check |
 | Coverage | 90% lines and branches | 99.4% lines, 98.5% branches | sign-off coverage |
 | Mutants | 85% general, 70% control | 96.7% and 85% | sign-off mutants |
@@ -56,8 +54,13 @@ rate estimator's clock enable held on (its registers hold while idle).
 The placed count is 1.65 times the plan with the fewest lanes allowed (runs
 R2 and R3). The SRAM has only a typical timing view, so the figures of paths
 through the macros are estimates. The ECO stage (flow/eco.tcl) that is to
-repair the slew misses on the routed database has not finished a round on
-the full block, so the final database is the routed one.
+buffer the slew misses on the routed database has not finished a round on
+the full block, so the final database is the routed one. The project's own
+checks (floorplan, damaged-input demonstration, scan flush through every
+chain, four-state reset on the final netlist, memory latencies) pass on
+R6. `make signoff` has not yet been run end to end in one call: R6 was
+built with `make final gds views` in an empty folder, and the sign-off and
+the own checks were then run one by one.
 
 ## Tools
 

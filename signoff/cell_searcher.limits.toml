@@ -111,3 +111,16 @@ figure = "pass_lane_cycles"
 value  = "bench_pass_cycles * bench_lanes"
 min    = 266112
 max    = 268000
+
+# ----------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ----------------------------------------------------------------------------
+# The die is a wide 3:2 rectangle. Its free area (the core less the eight
+# macros with their 15 um halos and the keep-out) is filled to 46% by the
+# 428,890 um2 of standard cells placed at RTL freeze, which gives about
+# 2,091.7 x 1,394.5 um. The bounds hold that utilization within 45.5% and
+# 46.5%.
+[[goal]]
+figure = "die_area_um2"
+min    = 2906000
+max    = 2928000

@@ -18,10 +18,14 @@ import gen_tables  # noqa: E402
 # ----------------------------------------------------------------------------
 SAMPLE_RATE     = 240000
 FRAME_LENGTH    = 2400
-CAPTURE_LENGTH  = 240
+NPSS_LENGTH     = 240
+STROBE_RANGE    = 2
+CAPTURE_LEAD    = STROBE_RANGE
+CAPTURE_LENGTH  = NPSS_LENGTH + 2 * STROBE_RANGE
+REFINE_ORDER    = (0, -1, 1, -2, 2)
 WINDOW_FIRST    = 960
 WINDOW_LENGTH   = 240
-LATEST_STROBE   = WINDOW_FIRST - CAPTURE_LENGTH
+WINDOW_HOLD     = WINDOW_FIRST - STROBE_RANGE
 CELLS           = 504
 SHIFTS          = 4
 RESOURCES       = 132
@@ -226,6 +230,38 @@ def estimate(capture, a_p, a_q, kappa=KAPPA):
 
 
 # ----------------------------------------------------------------------------
+# Strobe refinement
+# ----------------------------------------------------------------------------
+@dataclasses.dataclass
+class Refinement:
+    offset:  int               # chosen NPSS start, samples after the strobe
+    trials:  list              # (offset, peak bin, peak power) in the order run
+    peak:    tuple             # find_peak() of the chosen offset
+    buffer:  list              # transform left in the FFT buffer (the last one run)
+
+
+def npss_at(capture, offset):
+    """The 240 samples of a capture from offset samples after the strobe."""
+    first = CAPTURE_LEAD + offset
+    return capture[first:first + NPSS_LENGTH]
+
+
+def refine(capture, strobe_range=STROBE_RANGE):
+    """Offset whose replica transform has the largest peak; first in REFINE_ORDER on ties."""
+    trials, best, buffer = [], None, None
+    for offset in REFINE_ORDER:
+        if abs(offset) > strobe_range:
+            continue
+        buffer = npss_transform(npss_at(capture, offset))
+        peak = find_peak(buffer)
+        power = peak[2][0] ** 2 + peak[2][1] ** 2
+        trials.append((offset, peak[0], power))
+        if best is None or power > best[1]:
+            best = (offset, power, peak)
+    return Refinement(best[0], trials, best[2], buffer)
+
+
+# ----------------------------------------------------------------------------
 # Dechirp NCO
 # ----------------------------------------------------------------------------
 def dechirp(samples, f40, r40):
@@ -384,11 +420,12 @@ class Pass:
     number:       int
     frame:        int
     rotation:     int
-    window_index: int          # sample index of position 960
+    window_index: int          # sample index of the first window sample
     capture:      Capture
-    fft:          list         # 256 words in address order
+    fft:          list         # 256 words in address order after the refinement
     estimate:     Estimate
-    window:       list = None  # raw samples of positions 960 to 1199
+    refinement:   Refinement = None
+    window:       list = None  # raw samples of positions 960 + offset to 1199 + offset
     rotated:      list = None
     buffer:       list = None  # FFT buffer after the eleven 16-point transforms
     resources:    list = None
@@ -436,8 +473,10 @@ class Search:
 # Block model
 # ----------------------------------------------------------------------------
 class CellSearcher:
-    def __init__(self, kappa=KAPPA):
+    def __init__(self, kappa=KAPPA, strobe_range=STROBE_RANGE):
         self.kappa = kappa
+        self.strobe_range = strobe_range
+        self.recent = [(0, 0)] * CAPTURE_LEAD
         self.aligned = False
         self.position = 0
         self.frame = 0
@@ -474,6 +513,7 @@ class CellSearcher:
             self.aligned = True
         if self.search is not None:
             self._step(re, im, strobe)
+        self.recent = self.recent[1:] + [(re, im)]
         self.index += 1
 
     def run(self, samples, starts=(), stops=()):
@@ -499,16 +539,18 @@ class CellSearcher:
             bank = self.frame & 1
             search.capture = Capture(self.index, self.frame, bank)
             search.capture_samples = []
+        # The capture writes lag the stream by CAPTURE_LEAD samples
         if search.capture is not None:
-            search.capture_samples.append((re, im))
+            search.capture_samples.append((self.recent + [(re, im)])[0])
             if len(search.capture_samples) == CAPTURE_LENGTH:
                 self._capture_done()
 
         # Window
         window = search.window
+        first = WINDOW_FIRST + (window.refinement.offset if window is not None else 0)
         if (window is not None and self.frame == window.frame
-                and WINDOW_FIRST <= self.position < WINDOW_FIRST + WINDOW_LENGTH):
-            if self.position == WINDOW_FIRST:
+                and first <= self.position < first + WINDOW_LENGTH):
+            if self.position == first:
                 window.window_index = self.index
             window.window.append((re, im))
             if len(window.window) == WINDOW_LENGTH:
@@ -533,7 +575,7 @@ class CellSearcher:
         previous_frame = (capture.frame - 1) & 255
         other = self.banks[capture.bank ^ 1]
         if other is not None and other[1] == search.result.number and other[0] == previous_frame:
-            capture.p = product(samples, other[2])
+            capture.p = product(npss_at(samples, 0), npss_at(other[2], 0))
             capture.a_p = angle(capture.p)
             if search.last_product is not None and search.last_product[0] == previous_frame:
                 capture.q = second_product(capture.p, search.last_product[1])
@@ -545,16 +587,17 @@ class CellSearcher:
         if (capture.q is None or (capture.frame & 1) != settings.parity
                 or search.taken >= settings.reps or search.stopping):
             return
-        if self.position >= WINDOW_FIRST or self.frame != capture.frame:
+        if self.position >= WINDOW_HOLD or self.frame != capture.frame:
             raise ModelError(f"strobe at sample {capture.index} leaves no time for the NSSS window")
         if search.first_frame is None:
             search.first_frame = capture.frame
         rotation = (((capture.frame - search.first_frame) & 255) >> 1) & 3
-        fft, result = estimate(samples, capture.a_p, capture.a_q, self.kappa)
+        refinement = refine(samples, self.strobe_range)
+        result = combine(*refinement.peak, capture.a_p, capture.a_q, self.kappa)
         capture.taken = True
         search.taken += 1
-        search.window = Pass(search.taken, capture.frame, rotation, None, capture, fft, result,
-                             window=[])
+        search.window = Pass(search.taken, capture.frame, rotation, None, capture,
+                             refinement.buffer, result, refinement, window=[])
 
     def _nsss_done(self):
         search = self.search
@@ -742,6 +785,63 @@ def self_test():
 
 
 # ----------------------------------------------------------------------------
+# Strobe refinement sweep
+# ----------------------------------------------------------------------------
+SWEEP_SNRS = (3.0, 0.0, -3.0, -6.0, -9.0, -12.0)
+
+
+def sweep_point(job):
+    import nbiot_signal
+
+    snr, seed, freq_hz, rate_hz_s, error = job
+    lead = 300
+    scenario = nbiot_signal.Scenario(cell_id=271, num_samples=lead + FRAME_LENGTH + 300,
+                                     lead=lead, freq_hz=freq_hz, rate_hz_s=rate_hz_s,
+                                     snr_db=snr, amplitude=200.0, seed=seed)
+    signal = nbiot_signal.generate(scenario)
+    strobe = lead + FRAME_LENGTH - error
+    capture = [(re, im) for re, im, _ in signal.samples[strobe - CAPTURE_LEAD:
+                                                       strobe - CAPTURE_LEAD + CAPTURE_LENGTH]]
+    truth = signal.frequency_at(strobe + error + 146)
+
+    def gross(refinement):
+        coarse = combine(*refinement.peak, 0, 0).coarse * 100 / 65536
+        return abs(coarse - truth) > 1000.0
+
+    refined = refine(capture)
+    return snr, error, refined.offset == error, gross(refined), gross(refine(capture, 0))
+
+
+def strobe_sweep(frames, jobs):
+    """Chosen NPSS start and coarse frequency over SNR, offset, rate and strobe error."""
+    import multiprocessing
+    import random
+
+    work = []
+    for snr in SWEEP_SNRS:
+        draw = random.Random(int(snr * 10) + 500)
+        for number in range(frames):
+            work.append((snr, 1000 + number, draw.uniform(-40000.0, 40000.0),
+                         draw.choice((0.0, 500.0, -500.0)), number % 5 - STROBE_RANGE))
+    if jobs > 1:
+        with multiprocessing.Pool(jobs) as pool:
+            rows = pool.map(sweep_point, work)
+    else:
+        rows = [sweep_point(job) for job in work]
+
+    print(f"{frames} frames per SNR, offsets -40 to +40 kHz, rates 0 and +-500 Hz/s, "
+          f"NPSS start {-STROBE_RANGE} to +{STROBE_RANGE} samples from the strobe")
+    print(f"{'SNR dB':>7} {'wrong start':>12} {'exact strobes':>13} {'lost freq':>10} "
+          f"{'lost freq, no refinement':>25}")
+    for snr in SWEEP_SNRS:
+        chosen = [row for row in rows if row[0] == snr]
+        exact = [row for row in chosen if row[1] == 0]
+        print(f"{snr:>7.0f} {sum(not row[2] for row in chosen):>12} {len(exact):>13} "
+              f"{sum(row[3] for row in exact):>10} {sum(row[4] for row in exact):>25}")
+    return 0
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 def main():
@@ -753,10 +853,15 @@ def main():
     parser.add_argument("--cell-range", type=lambda text: int(text, 0), default=0x01F70000)
     parser.add_argument("--start", type=int, default=0)
     parser.add_argument("--kappa", type=int, default=KAPPA)
+    parser.add_argument("--strobe-sweep", type=int, metavar="FRAMES",
+                        help="refinement sweep with FRAMES frames per SNR")
+    parser.add_argument("--jobs", type=int, default=1, help="processes of the sweep")
     arguments = parser.parse_args()
 
     if arguments.self_test:
         return 1 if self_test() else 0
+    if arguments.strobe_sweep:
+        return strobe_sweep(arguments.strobe_sweep, arguments.jobs)
     if arguments.case:
         return 1 if run_case(arguments.case) else 0
     if arguments.samples:
@@ -767,6 +872,7 @@ def main():
         print(describe_record(result.record))
         for item in result.details:
             print(f"pass {item.number} frame {item.frame} r {item.rotation} "
+                  f"offset {item.refinement.offset:+d} "
                   f"bin {item.estimate.peak_bin} F40 {item.estimate.f40} "
                   f"R40 {item.estimate.r40} peak {item.peak}")
         return 0

@@ -41,6 +41,9 @@ class Case:
     tail:        int = TAIL
     notes:       list = dataclasses.field(default_factory=list)
     first_search: dict = None   # parity case: settings of the earlier search
+    strobe_offset: int = 0      # samples from the NPSS start to the strobe, + late
+    scale:       int = None     # SCALE, None to choose it from the true correlation
+    truth:       bool = False   # write truth.hex with the true cell and timing
 
 
 def generation_length(case):
@@ -67,6 +70,41 @@ PARITY_NOTES = [
     "frames. Its captures begin at frame 4, so it takes the NSSS of frames 6",
     "and 8 (expect.hex).",
 ]
+
+# Strobe error cases (review finding RV-4). One stream, one cell, one SCALE;
+# only the strobe moves. Late means that the strobe comes after the first
+# sample of the NPSS subframe, early that it comes before it.
+STROBE_RANGE  = 2              # whole samples either way the strobe may be off
+STROBE_SCALE  = 5              # SCALE of strobe_exact, used by every strobe case
+STROBE_CASES  = (("strobe_exact", 0), ("strobe_early1", -1), ("strobe_early2", -2),
+                 ("strobe_late1", 1), ("strobe_late2", 2), ("strobe_early3", -3))
+
+
+def strobe_notes(offset):
+    if offset == 0:
+        where = "The strobe marks the first sample of each NPSS subframe."
+    else:
+        where = (f"The strobe comes {abs(offset)} sample{'s' if abs(offset) > 1 else ''} "
+                 f"{'before' if offset < 0 else 'after'} the first sample of each NPSS subframe.")
+    lines = [
+        where,
+        "The stream, the cell and SCALE are those of strobe_exact; only the strobe",
+        "moves (review finding RV-4). The cell is weak: -6 dB SNR, one repetition.",
+    ]
+    if abs(offset) <= STROBE_RANGE:
+        lines += [
+            f"The strobe lies within the {STROBE_RANGE} samples either way that the",
+            "specification allows, so the record must give the true cell and timing",
+            "(truth.hex word 3 is 1).",
+        ]
+    else:
+        lines += [
+            f"The strobe lies outside the {STROBE_RANGE} samples either way that the",
+            "specification allows. The record is checked against the model only",
+            "(truth.hex word 3 is 0); the true cell is not required.",
+        ]
+    return lines
+
 
 TIMEOUT_NOTES = [
     "Strobes are given for block frames 0 to 2 only. The NSSS of frame 2 is",
@@ -117,6 +155,17 @@ def case_list():
              cell=80, first_frame=50, freq_hz=2650, rate_hz_s=210, snr_db=6.0, reps=1,
              first_cell=78, last_cell=89, seed=31),
     ]
+    for name, offset in STROBE_CASES:
+        if offset == 0:
+            summary = "Weak cell, strobe on the first NPSS sample"
+        else:
+            summary = (f"Weak cell, strobe {abs(offset)} sample{'s' if abs(offset) > 1 else ''} "
+                       f"{'early' if offset < 0 else 'late'}"
+                       + ("" if abs(offset) <= STROBE_RANGE else ", outside the range"))
+        cases.append(Case(name, summary, cell=215, first_frame=20, freq_hz=4100, rate_hz_s=-120,
+                          snr_db=-6.0, reps=1, first_cell=213, last_cell=224, seed=45, amplitude=200.0,
+                          strobe_offset=offset, scale=STROBE_SCALE, truth=True,
+                          notes=strobe_notes(offset)))
     return {case.name: case for case in cases}
 
 
@@ -158,6 +207,8 @@ def true_shift(signal, result):
 
 def choose_scale(case, signal):
     """Smallest SCALE that keeps the true correlation parts below PART_LIMIT."""
+    if case.scale is not None:
+        return case.scale
     result = simulate(case, signal, 0)[-1]
     shift = true_shift(signal, result)
     entry = model.CELLS * shift + case.cell
@@ -176,6 +227,14 @@ def expect_lines(config, cell_range, length, result, case):
     record = result.record if result.record is not None else 0
     words = [config, cell_range, length, record, result.end_code, result.passes, result.start,
              case.freq_hz, case.rate_hz_s]
+    return "".join(hex_word(word) + "\n" for word in words)
+
+
+def truth_lines(case, signal, result):
+    """True cell, true timing, strobe offset and whether the true cell is required."""
+    shift = true_shift(signal, result)
+    words = [case.cell, -1 if shift is None else shift, case.strobe_offset,
+             int(abs(case.strobe_offset) <= STROBE_RANGE)]
     return "".join(hex_word(word) + "\n" for word in words)
 
 
@@ -201,6 +260,8 @@ def check_case(case, signal, results):
     expect(len(signal.samples) < 200000, "case longer than 200,000 samples")
     for result in results:
         expect(result.end_code is not None, f"search {result.number} did not end")
+    if case.truth:
+        return problems + check_strobe_case(case, signal, final)
     if case.name == "timeout":
         expect(final.end_code == model.END_TIMEOUT, "timeout case did not end with code 2")
         expect(final.record is None, "timeout case loaded a record")
@@ -246,6 +307,33 @@ def check_case(case, signal, results):
     return problems
 
 
+def strobe_found_range():
+    """Strobe offsets for which the model's search sequence finds the weak cell."""
+    return model.STROBE_RANGE
+
+
+def check_strobe_case(case, signal, final):
+    problems = []
+    fields = model.decode_record(final.record) if final.record is not None else None
+    shift = true_shift(signal, final)
+    if final.end_code != model.END_FOUND or final.passes != case.reps or fields is None:
+        return ["strobe case did not end with code 0 after REPS passes"]
+    found = fields["cell"] == case.cell and fields["timing"] == shift
+    if abs(case.strobe_offset) <= strobe_found_range():
+        if not found:
+            problems.append(f"record cell {fields['cell']} timing {fields['timing']} is not "
+                            f"{case.cell} and {shift}")
+        entry = model.CELLS * shift + case.cell
+        if fields["metric"] != sum(item.energies[entry] for item in final.details):
+            problems.append("metric is not the sum of the true energies")
+    elif found:
+        problems.append(f"the model finds the cell with the strobe {case.strobe_offset} samples "
+                        "off, so the case does not show the strobe error")
+    if fields["tie"]:
+        problems.append("record peak is tied")
+    return problems
+
+
 # ----------------------------------------------------------------------------
 # Writers
 # ----------------------------------------------------------------------------
@@ -273,7 +361,12 @@ def case_text(case, signal, results, scale):
         f"  SNR                    {case.snr_db} dB in the 240 kHz sample band",
         f"  amplitude              {case.amplitude} LSB RMS before noise",
         f"  noise seed             {case.seed}",
-        f"  strobes                first sample of each NPSS subframe",
+        f"  strobes                first sample of each NPSS subframe"
+        if case.strobe_offset == 0 else
+        f"  strobes                {abs(case.strobe_offset)} sample"
+        f"{'s' if abs(case.strobe_offset) > 1 else ''} "
+        f"{'before' if case.strobe_offset < 0 else 'after'} the first sample of each NPSS "
+        "subframe",
     ]
     if case.missed:
         lines.append(f"  missing strobes        NPSS number {', '.join(map(str, case.missed))} "
@@ -347,6 +440,14 @@ def trace_text(case, signal, results):
             lines += [
                 f"  Pass {item.number}: frame {item.frame}, r {item.rotation}, window at sample "
                 f"{item.window_index}",
+            ]
+            if case.truth:
+                refinement = item.refinement
+                lines += [f"    offset {offset:+d}     peak bin {peak_bin:3}, power {power}"
+                          for offset, peak_bin, power in refinement.trials]
+                lines.append(f"    NPSS start    strobe {refinement.offset:+d}, window from "
+                             f"position {model.WINDOW_FIRST + refinement.offset}")
+            lines += [
                 f"    peak bin      {found.peak_bin}",
                 f"    X[b-1]        {complex_text(found.x_minus)}",
                 f"    X[b]          {complex_text(found.x_zero)}",
@@ -399,6 +500,9 @@ samples.hex       one sample per line, 7 hex digits: bit 24 strobe, bits
                   23:12 I, bits 11:0 Q (12-bit two's complement each)
 expect.hex        expected results of the search, 64-bit words in hex
 expect_first.hex  as expect.hex, for the earlier search of the parity case
+truth.hex         strobe cases only: true cell, true timing, strobe offset
+                  in samples (positive when late), 1 when the true cell is
+                  required (64-bit words in hex)
 case.txt          scenario parameters and the decoded expected record
 trace.txt         intermediate values of the model for debugging
 ================  ==========================================================
@@ -462,7 +566,7 @@ def write_case(case, directory):
         cell_id=case.cell, num_samples=generation_length(case), first_frame=case.first_frame,
         lead=case.lead, freq_hz=float(case.freq_hz), rate_hz_s=float(case.rate_hz_s),
         snr_db=case.snr_db, amplitude=case.amplitude, seed=case.seed, missed=case.missed,
-        strobe_count=case.strobe_count))
+        strobe_count=case.strobe_count, strobe_offset=case.strobe_offset))
     scale = choose_scale(case, signal)
 
     # Cut the stream a tail after the last end
@@ -483,6 +587,8 @@ def write_case(case, directory):
             starts[::-1], results[::-1], ("expect.hex", "expect_first.hex")):
         (directory / name).write_text(
             expect_lines(config, cell_range, len(signal.samples), result, case))
+    if case.truth:
+        (directory / "truth.hex").write_text(truth_lines(case, signal, results[-1]))
     (directory / "case.txt").write_text(case_text(case, signal, results, scale))
     (directory / "trace.txt").write_text(trace_text(case, signal, results))
     return results, problems

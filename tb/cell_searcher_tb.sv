@@ -123,6 +123,7 @@ module cell_searcher_tb;
   logic [63:0] expect_words   [0:15];
   logic [63:0] expect_first   [0:15];
   logic [63:0] case_words     [0:15];
+  logic [63:0] truth_words    [0:3];
   logic [31:0] reg_values     [0:7];
   int          sample_count   = 0;
 
@@ -719,6 +720,45 @@ module cell_searcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Strobe error
+  // --------------------------------------------------------------------------
+  // The record must match the model, and within the strobe range of the
+  // specification it must also give the true cell and timing of truth.hex.
+  task automatic test_strobe(input string name);
+    string       path;
+    string       where;
+    string       need;
+    int          offset;
+    logic [63:0] record;
+
+    load_case(name);
+    path = {case_root, "/", name, "/truth.hex"};
+    for (int i = 0; i < 4; i++) truth_words[i] = '1;
+    if (readable(path)) $readmemh(path, truth_words, 0, 3);
+    else                fail($sformatf("cannot read %s", path));
+    offset = int'($signed(truth_words[2]));
+
+    watchdog_limit = 64'd900_000 + sample_count;
+    power_on_reset();
+    read_lanes();
+    apb_write(ADDR_IRQ_ENABLE, 32'h1);
+    run_case(name, 64'd800_000);
+
+    record = record_data;
+    if (offset == 0)     where = "on the NPSS start";
+    else if (offset < 0) where = $sformatf("%0d early", -offset);
+    else                 where = $sformatf("%0d late", offset);
+    if (truth_words[3][0]) need = "true cell required";
+    else                   need = "outside the strobe range";
+    $display("%s: strobe %s, record cell %0d timing %0d, true cell %0d timing %0d, %s",
+             name, where, record[63:55], record[54:53], truth_words[0][8:0], truth_words[1][1:0], need);
+    if (truth_words[3][0] && record_count == search_record_base + 1
+        && (record[63:55] !== truth_words[0][8:0] || record[54:53] !== truth_words[1][1:0]))
+      fail($sformatf("%s: record gives cell %0d timing %0d, the true cell is %0d timing %0d",
+                     name, record[63:55], record[54:53], truth_words[0][8:0], truth_words[1][1:0]));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Ends of a search
   // --------------------------------------------------------------------------
   // Sixteen repetitions over the whole range on the reps4 stream. The window
@@ -1180,6 +1220,7 @@ module cell_searcher_tb;
     else if (test_name == "timeout_stop")  test_timeout_stop();
     else if (test_name == "apb_reset")     test_apb_reset();
     else if (test_name == "reset_min")     test_reset_min();
+    else if (test_name.len() > 7 && test_name.substr(0, 6) == "strobe_") test_strobe(test_name);
     else fail({"unknown test ", test_name});
 
     finish_bench();

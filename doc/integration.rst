@@ -10,50 +10,65 @@ Cell searcher integration notes
 ========
 
 The cell searcher is delivered as one hardened, flat block named
-``cell_searcher`` on sky130hd. It holds about 38,000 standard cells and eight
-``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, runs its core at 75 MHz and is
-controlled over APB at 25 MHz. Its outline is a wide 3:2 rectangle with a
-keep-out square at the northeast corner, behind which the RF synthesizer PLL
-is placed. All pins lie on the west and south edges.
+``cell_searcher`` on sky130hd. It holds about 62,500 placed standard cells
+(run R6) and eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, runs its
+core at 75 MHz and is controlled over APB at 25 MHz. Its outline is a wide
+rectangle with a keep-out square at the northeast corner, behind which the RF
+synthesizer PLL is placed, and its size is given in specification section
+11.1. All signal pins lie on the west and south edges.
 
 References in parentheses, such as (specification 11), are to sections of the
 Cell searcher specification. The ports and protocols are described in the
-Cell searcher interface datasheet.
+Cell searcher interface datasheet. The block is not signed off, and the
+figures of run R6 quoted here come from the records of that run.
 
-2 Clocks and resets
-===================
+2 Clocks, resets and modes
+==========================
 
 2.1 Clocks
 ----------
 
-The block has two clocks, listed in the table below. They are asynchronous to
-each other, and the block makes no assumption about their phase or the ratio
-of their frequencies beyond the periods given. Every path between them passes
-a two-flop synchronizer or a request and acknowledge crossing.
+The block has two clocks, listed in the table below with the uncertainties
+of the constraints of each mode. They are asynchronous to each other, and the
+block makes no assumption about their phase or the ratio of their
+frequencies beyond the periods given. Every path between them passes a
+two-flop synchronizer or a request and acknowledge crossing.
 
-=======  ========  ======================  ======================  =============
-Clock    Pin edge  Functional mode         Shift mode              Serves
-=======  ========  ======================  ======================  =============
-clk      west      13.333 ns (75 MHz)      50 ns (20 MHz)          sample path,
-                                                                   search, result
-pclk     south     40 ns (25 MHz)          50 ns (20 MHz)          APB slave,
-                                                                   interrupt
-=======  ========  ======================  ======================  =============
+=======  ========  =========  ==========  =========  =======  ====================
+Clock    Pin edge  ``func``   ``shift``   Setup      Hold     Serves
+                   period     period      uncert.    uncert.
+=======  ========  =========  ==========  =========  =======  ====================
+clk      west      13.333 ns  50 ns       0.4 ns     0.05 ns  sample path, search,
+                                                              result
+pclk     south     40 ns      50 ns       1.2 ns     0.05 ns  APB slave, interrupt
+=======  ========  =========  ==========  =========  =======  ====================
 
-The chip's clock jitter and its skew to the block's clock pins must stay
-inside the setup and hold uncertainties of specification section 2.
+The chip's clock jitter and its skew to the block's two clock pins must stay
+inside these uncertainties. Cell and net delays carry a derate of 5% early
+and late, and the SRAM, which has a typical view only, 10% (specification
+12.2, 12.3). The clock insertion delay of run R6 at the slow corner is 3.68
+ns on ``clk`` and 1.37 ns on ``pclk``, and the Liberty views carry it
+(section 7).
 
 2.2 Resets
 ----------
 
-``rst_n`` resets the core and ``presetn`` the APB side. Each is active low,
-asserted asynchronously and released through a two-flop synchronizer on each
-clock (specification 2.1). The two may be asserted and released in any order
-and at any time. A reset must be held low for at least 4 cycles of the slower
-clock with both clocks running (specification 2.3).
+The two resets are listed in the table below. Each is active low, asserted
+asynchronously and released through a two-flop synchronizer on each clock
+(specification 2.1). The two may be asserted and released in any order and
+at any time, and both clocks must run while a reset is held.
 
+=======  ================================  ======================================
+Reset    Clears                            Minimum low time
+=======  ================================  ======================================
+rst_n    the core: search, sample path,    4 cycles of the slower clock: 160 ns
+         result register                   in ``func``, 200 ns in ``shift``
+presetn  the APB registers and interrupt   as ``rst_n``
+=======  ================================  ======================================
+
+Either reset clears both ends of both clock crossings (specification 2.1).
 At power-up both resets are held low until both clocks run, and then for the
-minimum length. After the release the chip can proceed as follows:
+minimum time. After the release the chip can proceed as follows:
 
 1. An APB access may start in the first ``pclk`` cycle after ``presetn``
    rises. The slave inserts wait states until its reset synchronizer has
@@ -68,53 +83,124 @@ A reset of the core alone ends a running search with end code 3 and an
 interrupt. A reset of the APB side alone leaves a running search going
 (specification 2.2).
 
+2.3 Modes
+---------
+
+The block has the two modes listed in the table below, each with its own
+SDC (section 7). ``scan_en`` selects the scan input of every flip-flop and
+opens every clock gate through its test enable. ``test_mode`` makes each
+reset synchronizer pass its port reset straight through.
+
+=========  ===========  =============  ==============  ==========================
+Mode       ``scan_en``  ``test_mode``  Clocks          Use
+=========  ===========  =============  ==============  ==========================
+``func``   0            0              13.333, 40 ns   functional operation
+``shift``  1            1              50, 50 ns       scan shift (section 8)
+=========  ===========  =============  ==============  ==========================
+
+In functional use ``scan_en`` and ``test_mode`` are tied to 0.
+
 3 Pins
 ======
 
-3.1 Sides and order
+3.1 Sides and rules
 -------------------
 
-Every pin lies on the west or the south edge, and none on the north or east
-edge. The order is listed in the table below. Buses run from bit 0 upward.
+Every signal pin lies on the west or the south edge, on the die boundary,
+and none on the north or east edge. The west pins are on met3 and the south
+pins on met2. The rules that place them are given in specification section
+11.7.
 
-=====  =====  ===============================================================
-Edge   Count  Pins in order
-=====  =====  ===============================================================
-west   29     north to south: ``clk``, ``rst_n``, ``smp_valid``,
-              ``smp_ready``, ``smp_strobe``, ``smp_i[0]`` to
-              ``smp_i[11]``, ``smp_q[0]`` to ``smp_q[11]``
-south  168    west to east: ``res_data[0]`` to ``res_data[63]``,
-              ``res_ready``, ``res_valid``, ``pclk``, ``presetn``,
-              ``apb_paddr[0]`` to ``apb_paddr[11]``, ``apb_penable``,
-              ``apb_prdata[0]`` to ``apb_prdata[31]``, ``apb_pready``,
-              ``apb_psel``, ``apb_pslverr``, ``apb_pwdata[0]`` to
-              ``apb_pwdata[31]``, ``apb_pwrite``, ``irq``, ``scan_en``,
-              ``test_mode``, ``scan_in[0]`` to ``scan_in[7]``,
-              ``scan_out[0]`` to ``scan_out[7]``
-=====  =====  ===============================================================
+The table of section 3.2 is generated from the DEF of the final database
+by ``make pin-order``, and its header names the DEF. It is regenerated
+whenever the floorplan moves a pin, and is never edited by hand.
 
-3.2 Positions
+3.2 Pin table
 -------------
 
-The pins are placed by the rules of specification section 11.7, with the
-west group centred on the logic street between the two macro rows. On the
-frozen core of 2,066.78 x 1,379.04 um the west group spans 190.4 um about a
-centre 709.6 um above the south edge of the core, and the south pins stand at
-a pitch of 11.90 um. The pins sit on the die edge, 10 um outside the core.
+.. pin-order begin
 
-4 Keep-out and PLL
-==================
+The table below is generated by ``scripts/pin_order.py`` from
+``build/cell_searcher/final.def`` (design ``cell_searcher``). It lists the 197
+signal pins, 29 on the west edge, 168 on the south edge. Positions are the pin
+centres along the edge in die coordinates, and the order counts from the north
+end of the west edge and from the west end of the south edge. Bus bits that
+stand next to each other in bit order share one row.
 
-The square of W/5 on a side at the northeast corner of the core, 413.36 um
-on the frozen outline, is a keep-out for the RF synthesizer PLL beyond it. It holds no
-cells, no macros and no signal wires. The block's obstruction on met1 to met4
-covers the square and runs on through the die margin to the north and east
-die edges. Only the block's met5 power straps cross it.
+================  =====  =====  ==================  ==========
+Pin               Edge   Layer  Position (um)       Order
+================  =====  =====  ==================  ==========
+clk               west   met3   815.66              1
+rst_n             west   met3   808.86              2
+smp_valid         west   met3   802.06              3
+smp_ready         west   met3   795.26              4
+smp_strobe        west   met3   788.46              5
+smp_i[0:11]       west   met3   781.66 to 706.86    6 to 17
+smp_q[0:11]       west   met3   700.06 to 625.26    18 to 29
+res_data[0:63]    south  met2   49.91 to 799.71     1 to 64
+res_ready         south  met2   811.67              65
+res_valid         south  met2   823.63              66
+pclk              south  met2   835.13              67
+presetn           south  met2   847.09              68
+apb_paddr[0:11]   south  met2   859.05 to 990.15    69 to 80
+apb_penable       south  met2   1001.65             81
+apb_prdata[0:31]  south  met2   1013.61 to 1382.53  82 to 113
+apb_pready        south  met2   1394.49             114
+apb_psel          south  met2   1406.45             115
+apb_pslverr       south  met2   1418.41             116
+apb_pwdata[0:31]  south  met2   1430.37 to 1798.83  117 to 148
+apb_pwrite        south  met2   1810.79             149
+irq               south  met2   1822.75             150
+scan_en           south  met2   1834.71             151
+test_mode         south  met2   1846.67             152
+scan_in[0:7]      south  met2   1858.63 to 1941.89  153 to 160
+scan_out[0:7]     south  met2   1953.85 to 2037.11  161 to 168
+================  =====  =====  ==================  ==========
+
+The feed points of the supply pins lie at the strap ends listed below.
+
+* ``VDD``: 50 on the west edge on met5 and 50 on the east edge on met5
+* ``VSS``: 51 on the west edge on met5 and 51 on the east edge on met5
+
+.. pin-order end
+
+4 Keep-out and routing layers
+=============================
+
+4.1 Keep-out
+------------
+
+The square at the northeast corner of the block is a keep-out for the RF
+synthesizer PLL beyond it (specification 11.2). It holds no cells, no
+macros and no signal wires. The block's obstruction on met1 to met4 covers
+the square and runs on through the die margin to the north and east die
+edges. Only the block's met5 power straps cross it.
 
 The chip must route no signals over the keep-out or next to the PLL through
 this corner, and must bring no signal to the north or east edge of the block.
-The east feed points of the met5 straps in the top W/5 of the block lie at
-the east edge beside the keep-out, and are joined on met5 only (section 5).
+The east feed points of the met5 straps that cross the keep-out lie at the
+east edge beside it, and are joined on met5 only (section 5).
+
+4.2 Layers
+----------
+
+The use of each metal layer inside the block is given in the table below.
+
+==========  ==============================================================
+Layer       Use
+==========  ==============================================================
+met1        standard-cell rails, signal routing
+met2        signal routing, south pins
+met3        signal and clock routing, west pins
+met4        signal and clock routing, vertical power straps, SRAM rings
+met5        horizontal power straps across the whole die, no signal of
+            the block
+==========  ==============================================================
+
+Met1 to met4 are taken by the block over its whole area, so the chip routes
+no signal across it on these layers. On met5 the chip may route between the
+straps, except over the keep-out, and it joins the supplies only at the strap
+ends of section 5.
 
 5 Power
 =======
@@ -123,12 +209,13 @@ the east edge beside the keep-out, and are joined on met5 only (section 5).
 ---------------------
 
 The block has one supply, ``VDD`` and ``VSS`` at 1.8 V nominal. It presents
-them as horizontal met5 straps that run across the whole width of the die,
-the keep-out included (specification 11.8). The chip feeds the block at both
-ends of every met5 strap, on the west and the east die edges, and must
-connect every one of these feed points (specification 13.3). The grid and
-its drop figures assume all of them, and the current in the via next to a
-feed point stays low only when it is shared by all.
+them as horizontal met5 straps, 1.6 um wide, that run across the whole width
+of the die, the keep-out included (specification 11.8). The chip feeds the
+block at both ends of every met5 strap, on the west and the east die edges,
+and must connect every one of these feed points (specification 13.3). Their
+number is listed under the pin table of section 3.2. The grid and its drop
+figures assume all of them, and the current in the via next to a feed point
+stays low only when it is shared by all.
 
 The standard cells take ``VDD`` and ``VSS`` through met4 straps and met1
 rails. Each SRAM's ``vccd1`` and ``vssd1`` are joined to ``VDD`` and ``VSS``
@@ -139,84 +226,183 @@ No other supply pin is brought out.
 -----------
 
 In a hierarchy the static drops of the levels add, so the IR budget is
-shared between them. The block's limit of 3% per rail is its own share. It
-covers the drop from the feed points to every cell and macro supply pin,
-analysed with all feed points of a net held at one potential and with the
-current of specification section 13.1. The drop of the chip's grid from its
-pads to the feed points, and any spread between the feed points, are the
-chip's share and come on top. The two shares and the supply tolerance
+shared between them. The block's limit of 3% per rail (54 mV) is its own
+share. It covers the drop from the feed points to every cell and macro supply
+pin, analysed with all feed points of a net held at one potential, and with
+every SRAM at 5 mW or more (specification 13). The drop of the chip's grid
+from its pads to the feed points, and any spread between the feed points, are
+the chip's share and come on top. The two shares and the supply tolerance
 together must keep every cell of the block at or above the 1.60 V of the
 slow corner (specification 13.2).
+
+The drop of run R6, from the sign-off's static analysis on the workload test,
+is given in the table below. The analysis drew 82.4 mW in total, 46 mA at 1.8
+V, with 6.45 mW in each SRAM.
+
+=======  ==================  =======
+Net      Worst static drop   Limit
+=======  ==================  =======
+VDD      4.19 mV (0.23%)     54 mV
+VSS      4.50 mV (0.25%)     54 mV
+=======  ==================  =======
 
 6 Port timing
 =============
 
 Each interface has a share of its clock period outside the block, given as
-an input or output delay in specification section 12.5. The chip must
-deliver every input within its input delay after the clock edge, and the
-logic that an output feeds outside the block must take no more than the
-output delay before the next edge.
-The minimum delay is 0 on every port, so the hold of an input is checked at
-the edge itself. The delays count from the mean arrival of the clock at the
-block's port registers. Every input is assumed to be driven by a
-``sky130_fd_sc_hd__buf_4`` and every output to drive at most 20 fF.
+an input or output delay in specification section 12.5 and in the SDC of
+each mode. The chip must deliver every input within its input delay after the
+clock edge, and the logic that an output feeds outside the block must take no
+more than the output delay before the next edge. The minimum delay is 0 on
+every port, so the hold of an input is checked at the edge itself. The delays
+count from the mean arrival of the clock at the block's port registers. Every
+input is assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and every output
+to drive at most 20 fF.
 
 ``irq`` is a level on ``pclk``, and an interrupt controller on another clock
-must synchronize it.
+must synchronize it. ``rst_n`` and ``presetn`` are asynchronous inputs and
+need no timing from the chip beyond their minimum low time.
 
 7 Hand-off views
 ================
 
-The views of the routed block are listed in the table below. ``make
-views`` writes them to ``build/cell_searcher/views/`` after every flow stage
-before them, and ``make gds`` writes the layout to
-``build/cell_searcher/final.gds``. ``make signoff`` rebuilds the block from a
-clean checkout and runs the sign-off checks on it. The views of run R6 exist
-but come from a block that is not signed off (see the README).
+The views of the routed block are written from the final database by ``make
+views`` into ``build/cell_searcher/views/`` and are not committed. ``make
+check-views`` then holds them to the final DEF and netlist. ``make signoff``
+rebuilds the block from a clean checkout and runs the sign-off checks on it.
+The views built from the database of run R6 come from a block that is not
+signed off (see the README).
 
-=========  ===========================================  ============================
-View       File                                         Content
-=========  ===========================================  ============================
-GDS        ``final.gds``                                layout with the eight SRAMs
-                                                        merged
-LEF        ``views/cell_searcher.lef``                  abstract: outline, signal
-                                                        pins, the met5 strap ends
-                                                        on the west and east edges
-                                                        as supply pins, li1 to met5
-                                                        obstructed over the block
-Liberty    ``views/cell_searcher_<corner>.lib``         timing model of the
-                                                        functional mode, slow
-                                                        (ss_100C_1v60) and fast
-                                                        (ff_n40C_1v95)
-netlist    ``views/cell_searcher.v``                    final gate-level netlist
-                                                        with the scan chains
-SPEF       ``views/cell_searcher_<corner>.spef``        extracted parasitics, slow
-                                                        and fast
-SDC        ``views/cell_searcher_func.sdc``,            constraints of each mode
-           ``views/cell_searcher_shift.sdc``
-=========  ===========================================  ============================
+The views and their use at the chip level are listed in the table below.
 
-Each Liberty view is written with one corner loaded. It includes the block's
-clock insertion delay, so at the chip level the block is timed from its clock
-pins. The SDC of each mode holds the clocks, the case
-analysis of ``scan_en`` and ``test_mode``, the port delays and the bounds on
-the crossings and the reset ports.
+=======  ================================  ============================================
+View     File in ``views/``                Content and use
+=======  ================================  ============================================
+GDS      ``cell_searcher.gds``             layout for the chip's stream-out, with the
+                                           eight SRAM layouts and every via merged, a
+                                           copy of ``final.gds``
+LEF      ``cell_searcher.lef``             abstract for floorplanning and routing: the
+                                           die outline, every signal pin with its layer
+                                           and position, ``VDD`` and ``VSS`` as pins on
+                                           the full met5 straps, obstructions on li1 to
+                                           met4 over the whole die and on met5 over the
+                                           keep-out between the straps
+Liberty  ``cell_searcher_<corner>.lib``    timing model of the functional mode for the
+                                           chip's timing, at ss_100C_1v60, tt_025C_1v80
+                                           and ff_n40C_1v95
+netlist  ``cell_searcher.v``               gate-level netlist with the scan chains, for
+                                           simulation and equivalence checks
+netlist  ``cell_searcher_power.v``         the same netlist with ``VDD`` and ``VSS``
+                                           ports and supply connections, for LVS and
+                                           power-aware simulation
+SPEF     ``cell_searcher_<corner>.spef``   parasitics at the same three corners,
+                                           extracted with the max, nominal and min
+                                           rules as in sign-off
+SDC      ``cell_searcher_func.sdc``,       constraints of each mode, for timing the
+         ``cell_searcher_shift.sdc``       block with its netlist and parasitics
+=======  ================================  ============================================
+
+Fill and tap cells are left out of both netlists. The met5 obstruction over
+the keep-out keeps the chip's signal routes out of it (section 4), while the
+met5 straps stay open for the feed points (section 5.1).
+
+7.1 Timing models
+-----------------
+
+Each model is written in a timing session with one corner loaded. With two
+corners loaded, the fast model took the slow clock-to-output delays, which
+would hide hold violations at the chip level. The constraints are those of
+the functional mode without the driving cells, so that no port driver is
+counted into the arcs. Each input has a setup and a hold arc to its clock
+and each output a clock-to-output arc. The clock pins carry the block's
+insertion delay, so at the chip level the block is timed from its clock pins.
+The arcs include the block's derates, 5% on cells and nets and 10% on the
+SRAMs.
+
+The ports in the table below have fewer arcs, for the reasons given.
+
+=====================================  ==========  ===============================
+Ports                                  Arcs        Reason
+=====================================  ==========  ===============================
+``scan_en``, ``test_mode``             none        held at 0 in the functional
+                                                   mode
+``apb_paddr[1:0]``                     none        unread, the registers are
+                                                   word-addressed
+``apb_pwdata[15:10]``,                 none        unread, no register field lies
+``apb_pwdata[31:25]``                              in these bits
+``apb_prdata[29:26]``,                 none        constant 0, no register field
+``apb_prdata[31]``                                 lies in these bits
+``rst_n``, ``presetn``                 setup only  released through synchronizers,
+                                                   with no hold check
+=====================================  ==========  ===============================
+
+The SRAM has a typical Liberty view only. Every model times the SRAMs with
+that view and a derate of 10%, so the arcs of paths through the SRAMs are
+estimates at every corner, and each model says so in its header.
+
+7.2 Constraints
+---------------
+
+The mode SDCs of the design source a helper of the installed sign-off tool,
+which counts the port delays from the mean clock arrival at the registers
+(section 6). Integration does not have that helper (design review RV-7). The
+SDCs handed off are written by the timer from the mode SDCs on the final
+database and stand alone. They source nothing, and every port delay is a
+number, counted from the clock pin of the register nearest the mean arrival,
+which ``-reference_pin`` names. On run R6, read with the netlist and the SPEF
+of ss or ff in a fresh session, they gave the slacks of the final stage
+exactly. Each holds the clocks, the case analysis of ``scan_en`` and
+``test_mode``, the port delays, drivers and loads, the derates and the bounds
+on the crossings and the reset ports.
+
+7.3 View check
+--------------
+
+``make check-views`` passes only if all of the following hold:
+
+- every view exists and is not empty,
+- the LEF's size is the die of the final DEF, and its pins are the netlist's
+  ports with the layers and positions of the DEF,
+- the LEF's supply pins are the DEF's met5 shapes, and no obstruction covers
+  them,
+- the GDS holds the eight SRAM layouts,
+- each model has the arcs of section 7.1 and the clocks ``clk`` and ``pclk``,
+  and the ff model's clock-to-output delays are below the ss model's,
+- each SDC sources nothing and gives every port delay as a number.
+
+``make check-views-fail-demo`` damages copies of the views and expects the
+check to fail on each.
 
 8 Scan
 ======
 
 Every flip-flop is a scan flip-flop, stitched into eight chains by clock
-domain and location. Chains 0 to 6 run on ``clk`` and chain 7 on ``pclk``,
-each from ``scan_in[i]`` to ``scan_out[i]``. The chain lengths are known after
-scan insertion and are given in the run records.
+domain and location. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``.
+The chains of run R6 are listed in the table below, with the lengths that the
+scan flush check (``tests/scan/run_scan_flush.sh``) measured on the final
+netlist. Their 4,066 flip-flops are every flip-flop of the block.
 
-In the shift mode the tester holds ``scan_en`` = 1 and ``test_mode`` = 1, runs
-both clocks at 50 ns (20 MHz), and keeps ``rst_n`` and ``presetn`` high and
-steady. Every clock gate is then open through its test enable, and each reset
-synchronizer passes its port reset straight through, so a 0 shifted into a
-synchronizer stage never clears a domain (specification 2.1, 10). The stages
-of a synchronizer stay consecutive in their chain, and no chain ends on a
-first stage. In functional use ``scan_en`` and ``test_mode`` are tied to 0.
+=====  =======  ===============  ===============  ===========
+Chain  Clock    Input            Output           Flip-flops
+=====  =======  ===============  ===============  ===========
+0      clk      ``scan_in[0]``   ``scan_out[0]``  557
+1      clk      ``scan_in[1]``   ``scan_out[1]``  556
+2      clk      ``scan_in[2]``   ``scan_out[2]``  556
+3      clk      ``scan_in[3]``   ``scan_out[3]``  557
+4      clk      ``scan_in[4]``   ``scan_out[4]``  555
+5      clk      ``scan_in[5]``   ``scan_out[5]``  556
+6      clk      ``scan_in[6]``   ``scan_out[6]``  556
+7      pclk     ``scan_in[7]``   ``scan_out[7]``  173
+=====  =======  ===============  ===============  ===========
+
+In the shift mode the tester holds ``scan_en`` = 1 and ``test_mode`` = 1,
+runs both clocks at 50 ns (20 MHz), and keeps ``rst_n`` and ``presetn`` high
+and steady. Every clock gate is then open through its test enable, and each
+reset synchronizer passes its port reset straight through, so a 0 shifted
+into a synchronizer stage never clears a domain (specification 2.1, 10). The
+stages of a synchronizer stay consecutive in their chain, and no chain ends
+on a first stage. The chain lengths change with every placement and are
+taken from the scan chain report of the delivered database.
 
 9 Front end
 ===========
@@ -265,3 +451,43 @@ A search is run from software as follows:
 End code 1 follows a STOP, end code 2 a timeout (no pass ended within
 ``CONFIG.TIMEOUT`` frames, often because no strobes arrived), and end code 3
 a reset of the core. No record is delivered for these.
+
+11 Known limitations
+====================
+
+The limitations that concern integration are listed in the table below. The
+limitations of the algorithm are given in specification section 14.
+
+===============================  ===============================================
+Item                             Limitation
+===============================  ===============================================
+sign-off                         The block is not signed off. At the slow
+                                 corner 1,056 pins of run R6 miss the 0.5 ns
+                                 slew limit on long routed nets, and the ECO
+                                 stage that is to buffer them has not finished
+                                 a round. The hand-off views come from that
+                                 database.
+SRAM timing                      The SRAM has a typical timing view only, so
+                                 every path through a macro is an estimate at
+                                 the slow and fast corners (specification 12.3).
+size                             The block places about 62,500 cells against
+                                 the 38,000 of the plan, with three lanes, the
+                                 fewest allowed.
+pin table                        The table of section 3.2 is that of the last
+                                 final database. A floorplan that moves the
+                                 pins, such as one that groups the south pins
+                                 at the mouths of the south-row gaps
+                                 (specification 11.7), needs a new final
+                                 database and ``make pin-order`` before hand-off.
+timeout                          ``CONFIG.TIMEOUT`` counts accepted samples, so
+                                 a front end that delivers none holds a search
+                                 for ever. Software keeps its own time limit
+                                 (section 10).
+strobe and frame counter         A whole-sample error of ``smp_strobe`` is not
+                                 corrected, and the frame counter drifts
+                                 against the received timing between searches
+                                 (specification 14.1, 14.2).
+capture timing                   The constraints cover the functional mode and
+                                 the scan shift. A capture cycle with
+                                 ``test_mode`` = 1 has no mode of its own.
+===============================  ===============================================

@@ -62,16 +62,16 @@ and ``smp_ready`` rises again at the edge at which that sample moves on. The
 conditions that hold a sample are given in specification section 5.1 and are
 listed below.
 
-=====================================  ========================================
-Held sample                            Released when
-=====================================  ========================================
-strobe sample, capture bank still      the bank is no longer read for the
-being read                             previous estimate or transform
-sample at position 960 of a frame      the decision of step 3 is made and, for
-whose capture ended in this search     a taken NSSS, the NCO is loaded
-with the selected parity
-sample of a taken window               the FFT engine releases the FFT buffer
-=====================================  ========================================
+=========================  ====================================================
+Held sample                Released when
+=========================  ====================================================
+strobe sample              the capture bank is no longer read for the previous
+                           estimate or transform
+sample at position 960     for a frame whose capture ended in this search with
+                           the selected parity, the decision of step 3 is made
+                           and, for a taken NSSS, the NCO is loaded
+sample of a taken window   the FFT engine releases the FFT buffer
+=========================  ====================================================
 
 The NCO load waits for the FFT buffer, and the FFT buffer waits for a running
 pass, so at one sample per cycle a pass stalls the stream for up to one pass
@@ -123,9 +123,11 @@ window of the last pass (specification 14).
 
 A search that finds a record while the result register still holds an
 earlier record waits until the earlier record is taken (specification 5.2).
-During the wait ``STATUS.BUSY`` reads 1 and no end is reported. When the
-earlier record is taken, the new record is loaded and the search ends with
-end code 0. The wait does not stall the sample stream.
+During the wait ``STATUS.BUSY`` reads 1, no end is reported and no capture
+starts. When the earlier record is taken at edge E, the new record is loaded
+at edge E + 2, so ``res_valid`` is 0 for two cycles, and the search ends with
+end code 0. The end then crosses to ``pclk`` as usual. The wait does not
+stall the sample stream.
 
 A STOP or a timeout ends the wait. The search then ends with end code 1 or 2,
 the new record is discarded, and the earlier record stays in the result
@@ -184,7 +186,7 @@ Address  Register     Bits   Field         Access  Reset          Function
 =======  ===========  =====  ============  ======  =============  =================================
 0x000    ID           31:16  CODE          RO      0x4353         block code
                       15:8   VERSION       RO      0x01           version
-                      7:0    LANES         RO      4              correlator lanes
+                      7:0    LANES         RO      3              correlator lanes (``LANES``)
 0x004    CTRL         0      START         WO      0              write 1 to start a search
                       1      STOP          WO      0              write 1 to stop a search
 0x008    CONFIG       3:0    REPS_M1       RW      0              repetitions (1 to 16) less 1
@@ -202,9 +204,9 @@ Address  Register     Bits   Field         Access  Reset          Function
 0x01C    PASS_CYCLES  31:0   PASS_CYCLES   RO      0              cycles of the last pass
 =======  ===========  =====  ============  ======  =============  =================================
 
-With ``LANES`` = 4 the word values after reset are ``ID`` 0x43530104,
-``CONFIG`` 0x00400000, ``CELL_RANGE`` 0x01F70000 and 0 for every other
-register. ``STATUS.CORE_RESET`` reads 1 while the core is in reset, whatever
+With ``LANES`` = 3, as shipped, the word values after reset are ``ID``
+0x43530103, ``CONFIG`` 0x00400000, ``CELL_RANGE`` 0x01F70000 and 0 for every
+other register. ``ID.LANES`` reads the value of the parameter. ``STATUS.CORE_RESET`` reads 1 while the core is in reset, whatever
 the APB reset does.
 
 4.4 Reading each register
@@ -246,9 +248,14 @@ while the APB side is in reset.
 =================
 
 A write of 1 to ``CTRL.START`` while ``STATUS.BUSY`` and
-``STATUS.CORE_RESET`` read 0 starts a search. The search uses the values that
-``CONFIG`` and ``CELL_RANGE`` hold at T2 of that write. The command crosses to
-``clk`` with these values, and the search runs as in specification section 5.
+``STATUS.CORE_RESET`` read 0 starts a search. The command enters the
+crossing to ``clk`` at the first ``pclk`` edge after T2 at which the crossing
+is free, and takes ``CONFIG`` and ``CELL_RANGE`` as they stand before that
+edge. At the clock periods of specification section 2 that edge is T2 + 3 at
+the latest, even behind an earlier command, and a write that follows the
+START takes effect at T2 + 3 at the earliest. The search therefore uses the
+values held after T2 of the START write, and runs as in specification
+section 5.
 
 A write of 1 to ``CTRL.STOP`` while ``STATUS.BUSY`` reads 1 stops the search.
 No new pass starts once the command has reached the core, a pass already
@@ -261,43 +268,68 @@ and sets ``DONE`` as described in section 4.4.
 7 Requests that meet
 ====================
 
+Each table of this section and of section 8 gives the outcome of every pair
+of requests that can meet on one register, one word or the search. Where the
+outcome depends on which request reaches the core first, the order is free
+and both outcomes are correct. The Test column names the testbench that
+checks the outcome: ``apb_cdc_tb``, ``search_control_tb``, ``top_smoke_tb``,
+``pass_tb`` and ``energy_store_tb`` in ``tests/unit``, or a run of the
+top-level testbench (bench +test=NAME). An outcome marked untested is read
+from the RTL and checked by no test.
+
 7.1 Commands and settings
 -------------------------
 
-The outcome of every pair of requests that can meet on a register or on the
-search is given in the table below. Where the outcome depends on which request
-reaches the core first, the order is free and both outcomes are correct.
+The requests that meet on the search and its settings are listed in the
+table below.
 
-=========================================  ================================================
-Requests                                   Outcome
-=========================================  ================================================
-``CONFIG`` or ``CELL_RANGE`` written       The register takes the value and reads it back.
-while ``BUSY`` = 1                         The running search keeps the values it started
-                                           with, and the next START uses the new ones
-                                           (specification 5.2).
-START while ``BUSY`` = 1                   Ignored without an error. The running search and
-                                           its settings are unchanged (specification 5.2).
-START while ``CORE_RESET`` = 1             Ignored without an error. ``BUSY`` stays 0.
-STOP while ``BUSY`` = 0                    Ignored without an error.
-STOP during a pass that is not the last    The pass ends normally, no further pass starts,
-                                           and the search ends with end code 1. ``PASSES``
-                                           includes the pass. No record is delivered.
-STOP during the last pass                  The pass ends normally. If the result register
-                                           is empty the record is loaded and the search ends
-                                           with end code 0. Otherwise it ends with end code
-                                           1 and the record is discarded.
-STOP crossing while a pass starts          Order free. A pass that starts before the command
-                                           reaches the core runs to its end and counts in
-                                           ``PASSES``.
-START and STOP in one write,               A search starts and ends at once with end code 1,
-``BUSY`` = 0                               ``PASSES`` 0 and ``PASS_CYCLES`` 0. ``DONE`` is set
-                                           and no record is delivered.
-START and STOP in one write,               START is ignored and STOP stops the search.
-``BUSY`` = 1
-STOP and timeout in one search             Order free. The end code is that of the first to
-                                           reach the core (1 or 2).
-Timeout during a pass                      As a STOP during that pass, with end code 2.
-=========================================  ================================================
+================================  ==================================================  =======================
+Requests                          Outcome                                             Test
+================================  ==================================================  =======================
+settings written, ``BUSY`` = 1    A write of ``CONFIG`` or ``CELL_RANGE`` during a    ``apb_cdc_tb``,
+                                  search takes effect and reads back. The running     ``search_control_tb``,
+                                  search keeps the values it started with, and the    bench +test=timeout_stop
+                                  next START uses the new ones (specification 5.2).
+settings written after START      A write right after an accepted START does not      ``apb_cdc_tb`` with a
+                                  reach it. The search uses the values held at T2     free crossing, untested
+                                  of the START (section 6).                           with a busy one
+START, ``BUSY`` = 1               Ignored without an error. The running search and    ``apb_cdc_tb``,
+                                  its settings are unchanged (specification 5.2).     ``search_control_tb``,
+                                  ``BUSY`` stays 1 until the end has crossed to       ``top_smoke_tb``,
+                                  ``pclk``, so a START while the end crosses is       bench +test=timeout_stop
+                                  ignored as well.
+START, ``CORE_RESET`` = 1         Ignored without an error. ``BUSY`` stays 0 and no   ``apb_cdc_tb``
+                                  end is reported.
+STOP, ``BUSY`` = 0                Ignored without an error, and nothing crosses to    ``apb_cdc_tb``,
+                                  the core.                                           ``search_control_tb``
+STOP while the end crosses        A STOP written after the core has ended the         ``apb_cdc_tb`` (the
+                                  search, while ``BUSY`` still reads 1, crosses to    crossing),
+                                  the core, which is idle and ignores it. The search  ``search_control_tb``
+                                  keeps its end code.                                 (STOP while idle)
+STOP in a pass, not the last      The pass ends normally, no further pass starts,     ``search_control_tb``,
+                                  and the search ends with end code 1. ``PASSES``     bench +test=timeout_stop
+                                  includes the pass. No record is delivered.
+STOP in the last pass             The pass ends normally. If the result register is   ``search_control_tb``
+                                  empty the record is loaded and the search ends      (STOP at the end of the
+                                  with end code 0. Otherwise it ends with end code 1  pass), untested earlier
+                                  and the record is discarded.                        in the pass
+STOP as a pass ends               A STOP that reaches the core in the ``clk`` cycle   ``search_control_tb``
+                                  in which a pass ends acts as a STOP during that
+                                  pass (the two rows above). The pass counts in
+                                  ``PASSES``, and no further pass starts.
+STOP as a pass starts             Order free. A pass that starts before the command   untested
+                                  reaches the core, or in the same ``clk`` cycle,
+                                  runs to its end and counts in ``PASSES``.
+START and STOP, ``BUSY`` = 0      A write of both bits starts a search that ends at   ``apb_cdc_tb``,
+                                  once with end code 1, ``PASSES`` 0 and              ``search_control_tb``
+                                  ``PASS_CYCLES`` 0. ``DONE`` is set and no record
+                                  is delivered.
+START and STOP, ``BUSY`` = 1      START is ignored and STOP stops the search.         ``apb_cdc_tb``
+STOP and timeout                  Order free. The end code is that of the first to    untested
+                                  reach the core (1 or 2). In one ``clk`` cycle the
+                                  STOP wins.
+timeout in a pass                 As a STOP during that pass, with end code 2.        untested
+================================  ==================================================  =======================
 
 7.2 Interrupt bits
 ------------------
@@ -305,37 +337,73 @@ Timeout during a pass                      As a STOP during that pass, with end 
 The outcome of each write that meets an end at one ``pclk`` edge is given in
 the table below.
 
-=========================================  ================================================
-Requests                                   Outcome
-=========================================  ================================================
-write of 1 to ``IRQ_STATUS.DONE`` at the   ``DONE`` stays 1, and ``irq`` stays 1 if enabled
-edge at which an end arrives               (specification 8).
-write of 0 to ``IRQ_STATUS.DONE``          No effect.
-end while ``DONE`` is already 1            ``DONE`` stays 1, and ``STATUS`` shows the newer
-                                           end.
-write of ``IRQ_ENABLE`` at the edge at     ``irq`` takes the new enable and the new ``DONE``
-which an end arrives                       at that edge.
-=========================================  ================================================
+================================  ==================================================  =======================
+Requests                          Outcome                                             Test
+================================  ==================================================  =======================
+DONE cleared as an end arrives    After a write of 1 to ``IRQ_STATUS.DONE`` at the    ``apb_cdc_tb``
+                                  edge at which an end arrives, ``DONE`` stays 1,
+                                  and ``irq`` stays 1 if enabled (specification 8).
+write of 0 to ``DONE``            No effect.                                          ``apb_cdc_tb``
+end while ``DONE`` = 1            ``DONE`` stays 1, and ``STATUS`` and                ``apb_cdc_tb``
+                                  ``PASS_CYCLES`` show the newer end.
+enable written as an end arrives  After a write of ``IRQ_ENABLE`` at the edge at      ``apb_cdc_tb``
+                                  which an end arrives, ``irq`` takes the new enable
+                                  and the new ``DONE`` at that edge.
+================================  ==================================================  =======================
 
 7.3 Result register and sample stream
 -------------------------------------
 
-``res_ready`` held at 0 only holds the record and, at the end of a later
-search that found a record, the end of that search (section 3.3). A stall of
-the sample stream and a wait for the result register are independent, and
-neither delays the other.
+The requests that meet on the result register are listed in the table
+below. A stall of the sample stream and a wait for the result register are
+independent, and neither delays the other.
+
+================================  ==================================================  =======================
+Requests                          Outcome                                             Test
+================================  ==================================================  =======================
+record held                       While ``res_ready`` is 0, ``res_valid`` and         ``pass_tb``,
+                                  ``res_data`` hold the record (section 3.1).         ``top_smoke_tb``,
+                                                                                      bench +test=stalls
+next record ready                 A search that finds a record while the earlier      ``search_control_tb``
+                                  one is held waits for its end until that record     (sequencer), untested
+                                  is taken. The new record follows two cycles later   at the top level
+                                  (section 3.3).
+STOP or timeout in that wait      The search ends with end code 1 or 2, and the new   ``search_control_tb``
+                                  record is discarded (section 3.3).
+``rst_n`` in that wait            Both records are lost, and the search ends with     untested
+                                  end code 3 (section 8.1).
+================================  ==================================================  =======================
 
 7.4 Energy words
 ----------------
 
-Two updates of one energy word in consecutive cycles occur inside a group
-whenever an even entry and the next odd entry are updated one cycle apart.
-The second update takes the word from the write register of the first
-(forwarding at distance one, specification 7.6), and no bank is read and
-written in one cycle. This is not visible at any port or register. The sums
-of the pass, and therefore the ``metric``, ``cell`` and ``tie`` fields of the
+The requests that meet on one word of the energy store are listed in the
+table below. None of them is visible at a port or register. The sums of the
+pass, and therefore the ``metric``, ``cell`` and ``tie`` fields of the
 record, equal those of updates made one after another, and ``PASS_CYCLES`` is
 the same as without forwarding.
+
+================================  ==================================================  =======================
+Requests                          Outcome                                             Test
+================================  ==================================================  =======================
+one word, 1 cycle apart           Two updates of one word one cycle apart are an      ``energy_store_tb``,
+                                  even entry and the next odd entry of a group. The   which fails with the
+                                  second takes the word from the write register of    forwarding forced off
+                                  the first (forwarding at distance one,
+                                  specification 7.6), and no bank is read and
+                                  written in one cycle.
+one word, 2 or 3 cycles apart     Never issued. Within a group, entries two or more   not issued (groups in
+                                  apart lie in different words, and groups are 132    ``energy_store_tb``
+                                  cycles apart. The RTL does not serve it: at         stand 4 or more cycles
+                                  distance 2 the later sum would miss the earlier     apart), assertion
+                                  update, and at distance 3 the read would meet the   ``bank_port_single``
+                                  write on one bank, which the assertion              in ``pass_tb``
+                                  ``bank_port_single`` flags in simulation.
+one word, 4 or more cycles apart  The later update reads after the earlier one has    ``energy_store_tb``
+                                  written.
+first-pass update                 The update adds to zero, and the other half of the  ``energy_store_tb``
+                                  word comes from the read or the forwarding path.
+================================  ==================================================  =======================
 
 8 Resets
 ========
@@ -348,23 +416,25 @@ synchronizer on each clock (specification 2.1). Both clocks must run while a
 reset is held. The effect of each reset, alone and with the other, is given
 in the table below.
 
-===================  ==============================================================
-Reset                Effect
-===================  ==============================================================
-``rst_n`` alone      ``smp_ready`` and ``res_valid`` fall and an unread record is
-                     lost. A running search ends with end code 3 and ``DONE`` is set
-                     (specification 2.2). The APB slave answers normally, the
-                     registers keep their values and ``CORE_RESET`` reads 1. The frame
-                     counter waits for the next strobe to align.
-``presetn`` alone    The registers return to their reset values, and
-                     ``apb_pready``, ``apb_pslverr`` and ``irq`` are 0. A running
-                     search continues with the settings it started with, and ``BUSY``
-                     reads 1 until it ends. The sample and result ports are not
-                     affected.
-both                 Every register and port returns to its reset state, and no end
-                     is reported for a search that was running. ``STATUS`` reads 0
-                     except ``CORE_RESET`` while the core is still in reset.
-===================  ==============================================================
+===================  ==========================================================  =======================
+Reset                Effect                                                      Test
+===================  ==========================================================  =======================
+``rst_n`` alone      ``smp_ready`` and ``res_valid`` fall and an unread record   ``apb_cdc_tb``,
+                     is lost. A running search ends with end code 3 and          ``top_smoke_tb``,
+                     ``DONE`` is set (specification 2.2). The APB slave answers  bench +test=timeout_stop,
+                     normally, the registers keep their values and               bench +test=freq_rate
+                     ``CORE_RESET`` reads 1. The frame counter waits for the
+                     next strobe to align.
+``presetn`` alone    The registers return to their reset values, and             ``apb_cdc_tb``,
+                     ``apb_pready``, ``apb_pslverr`` and ``irq`` are 0. A        bench +test=apb_reset
+                     running search continues with the settings it started
+                     with, and ``BUSY`` reads 1 until it ends. The sample and
+                     result ports are not affected.
+both                 Every register and port returns to its reset state, and     ``apb_cdc_tb``,
+                     no end is reported for a search that was running.           bench +test=reset_min
+                     ``STATUS`` reads 0 except ``CORE_RESET`` while the core is
+                     still in reset.
+===================  ==========================================================  =======================
 
 8.2 Minimum length
 ------------------
@@ -374,34 +444,49 @@ section 2.3, 4 cycles of the slower clock. The same length holds when both
 resets are asserted together, and the two may be released in either order. A
 shorter reset is not supported.
 
-8.3 Accesses during and after a reset
--------------------------------------
+8.3 Accesses and crossings during a reset
+-----------------------------------------
 
-The outcome of an APB access that meets a reset is given in the table below.
+The outcome of an APB access or a crossing that meets a reset is given in the
+table below. Either reset clears both ends of both crossings at once, so a
+command or an end in flight is never half taken.
 
-=========================================  ================================================
-Access                                     Outcome
-=========================================  ================================================
-access started while ``presetn`` is low    ``apb_pready`` stays 0. The access completes after
-                                           the slave leaves reset, on the registers' reset
-                                           values (specification 8).
-access started in the first cycle after    Completes with at most three wait states, then one
-``presetn`` rises                          wait state from the next access on. The settings read
-                                           their reset values.
-access while ``rst_n`` is low              Completes normally with one wait state. START is
-                                           ignored (section 7.1).
-access in the first cycle after ``rst_n``  Completes normally. ``CORE_RESET`` may still read
-rises                                      1, and START is accepted once it reads 0.
-START in the crossing when ``presetn``     Order free. The START is lost, or its search runs
-falls                                      and ``BUSY`` reads 1 until it ends.
-end in the crossing when ``presetn``       The end is lost (specification 2.2). ``BUSY``
-falls                                      falls, ``DONE`` stays 0 and ``END_CODE`` reads its
-                                           reset value. A record is still delivered.
-START in the crossing, or end in the       ``BUSY`` reads 1, so the APB side ends the search
-crossing, when ``rst_n`` falls             with end code 3 and sets ``DONE``.
-=========================================  ================================================
+================================  ==================================================  =======================
+Request and reset                 Outcome                                             Test
+================================  ==================================================  =======================
+access during ``presetn``         An access started while ``presetn`` is low keeps    ``apb_cdc_tb``
+                                  ``apb_pready`` at 0 and completes after the slave
+                                  leaves reset, on the registers' reset values
+                                  (specification 8).
+access just after ``presetn``     An access started in the first cycle after          ``apb_cdc_tb``,
+                                  ``presetn`` rises completes with at most three      bench +test=apb_reset
+                                  wait states, then one wait state from the next
+                                  access on. The settings read their reset values.
+access during ``rst_n``           Completes normally with one wait state. START is    ``apb_cdc_tb``
+                                  ignored (section 7.1).
+access just after ``rst_n``       Completes normally. ``CORE_RESET`` may still read   ``apb_cdc_tb``
+                                  1, and START is accepted once it reads 0.
+``rst_n`` meets a START           A START that waits on the ``pclk`` side or crosses  ``apb_cdc_tb`` (ten
+                                  when ``rst_n`` falls is lost. ``BUSY`` reads 1, so  offsets), bench
+                                  the APB side ends the search with end code 3 and    +test=reset_min
+                                  sets ``DONE``. A STOP waiting there is dropped.
+``rst_n`` meets an end            An end that crosses when ``rst_n`` falls is lost.   ``apb_cdc_tb`` (ten
+                                  ``BUSY`` still reads 1, so the APB side ends the    offsets, each code 3)
+                                  search with end code 3 and sets ``DONE``. The
+                                  record, if any, is lost with the core reset.
+``presetn`` meets a START         Order free. A START that crosses when ``presetn``   ``apb_cdc_tb``,
+                                  falls is lost, or its search runs and ``BUSY``      bench +test=reset_min
+                                  reads 1 until it ends.
+``presetn`` meets an end          An end that crosses when ``presetn`` falls is lost  ``apb_cdc_tb``
+                                  (specification 2.2). ``BUSY`` falls, ``DONE``       (``BUSY``, ``DONE``,
+                                  stays 0, and ``END_CODE``, ``PASSES`` and           ``END_CODE``), the
+                                  ``PASS_CYCLES`` read their reset values. A record   record untested
+                                  is still delivered.
+================================  ==================================================  =======================
 
-After ``rst_n`` rises, ``smp_ready`` rises within four ``clk`` cycles.
+After ``rst_n`` rises, ``smp_ready`` rises within four ``clk`` cycles. This
+follows from the two synchronizer stages and the ready register, and no test
+measures it.
 
 9 Test ports
 ============

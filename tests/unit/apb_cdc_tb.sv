@@ -558,6 +558,136 @@ module apb_cdc_tb;
     check(met, "the clear never met an end");
   endtask
 
+  // Requests that meet on a register or a search, beside those above
+  task automatic test_meets();
+    int          starts;
+    int          stops;
+    int          commands;
+    logic [31:0] data;
+    bit          met;
+
+    // START while the core is in reset
+    apb_write(ADDR_IRQ_EN, 32'h1);
+    starts = core_starts;
+    @(negedge pclk);
+    rst_n = 1'b0;
+    wait_pclk(3);
+    apb_write(ADDR_CTRL, 32'h1);
+    expect_reg(ADDR_STATUS, 32'h9, 32'h8, "START while the core is in reset: STATUS");
+    rst_n = 1'b1;
+    wait_pclk(8);
+    check(core_starts == starts, "START while the core is in reset reached the core");
+    expect_reg(ADDR_STATUS, 32'h9, 32'h0, "STATUS after START while the core was in reset");
+    expect_reg(ADDR_IRQ, 32'hFFFF_FFFF, 32'h0, "DONE after START while the core was in reset");
+
+    // a settings write right behind an accepted START does not reach it
+    apb_write(ADDR_CONFIG, 32'h0011_0022);
+    apb_write(ADDR_RANGE, 32'h0033_0044);
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_write(ADDR_CONFIG, 32'h0055_0066);
+    apb_write(ADDR_RANGE, 32'h0077_0088);
+    wait_pclk(10);
+    check(core_config === 24'h11_0022 && core_range === 25'h033_0044,
+          $sformatf("settings written behind START crossed as %h %h", core_config, core_range));
+    @(negedge clk);
+    end_request = 1'b1;
+    wait_irq(100, "end of the search started before the settings write");
+    clear_done();
+
+    // an end while DONE is still set from the one before
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_pclk(10);
+    end_code_req = 2'd0;
+    passes_req   = 5'd3;
+    cycles_req   = 32'd1111;
+    @(negedge clk);
+    end_request = 1'b1;
+    wait_irq(100, "first end");
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_pclk(10);
+    check(core_running === 1'b1, "second search with DONE set did not start");
+    end_code_req = 2'd2;
+    passes_req   = 5'd5;
+    cycles_req   = 32'd2222;
+    @(negedge clk);
+    end_request = 1'b1;
+    poll_busy(1'b0, 40, "second end");
+    expect_reg(ADDR_STATUS, 32'h1FF, {23'd0, 5'd5, 1'b0, 2'd2, 1'b0}, "STATUS after an end with DONE set");
+    expect_reg(ADDR_PASS_CYCLES, 32'hFFFF_FFFF, 32'd2222, "PASS_CYCLES after an end with DONE set");
+    expect_reg(ADDR_IRQ, 32'hFFFF_FFFF, 32'h1, "DONE after an end with DONE set");
+    check(irq === 1'b1, "irq after an end with DONE set");
+    clear_done();
+
+    // START and STOP in one write while busy: the STOP alone crosses
+    apb_write(ADDR_CTRL, 32'h1);
+    wait_pclk(10);
+    starts = core_starts;
+    stops  = core_stops;
+    apb_write(ADDR_CTRL, 32'h3);
+    wait_irq(100, "START and STOP while busy");
+    check(core_starts == starts && core_stops == stops + 1, "START and STOP while busy: not a STOP alone");
+    expect_reg(ADDR_STATUS, 32'h1FF, 32'h2, "STATUS after START and STOP while busy");
+    clear_done();
+
+    // STOP written while the end of the search crosses: BUSY still reads 1,
+    // so the STOP crosses, and the core, already idle, ignores it.
+    met = 1'b0;
+    for (int offset = 0; offset < 4 && !met; offset++) begin
+      apb_write(ADDR_CTRL, 32'h1);
+      wait_pclk(10);
+      commands     = core_commands;
+      stops        = core_stops;
+      end_code_req = 2'd0;
+      passes_req   = 5'd1;
+      cycles_req   = 32'd3333;
+      @(negedge clk);
+      end_request = 1'b1;
+      #(10.0 * offset);
+      apb_write(ADDR_CTRL, 32'h2);
+      wait_irq(100, "STOP while the end crosses");
+      wait_pclk(12);
+      met = (core_commands == commands + 1);
+      if (met) begin
+        check(core_stops == stops, "STOP while the end crosses stopped the core");
+        expect_reg(ADDR_STATUS, 32'h1FF, {23'd0, 5'd1, 1'b0, 2'd0, 1'b0}, "STATUS after STOP while the end crosses");
+      end
+      clear_done();
+    end
+    check(met, "a STOP never crossed behind an end");
+
+    // IRQ_ENABLE written at the edge at which an end arrives
+    apb_write(ADDR_IRQ_EN, 32'h0);
+    met = 1'b0;
+    for (int offset = 0; offset < 8 && !met; offset++) begin
+      apb_write(ADDR_CTRL, 32'h1);
+      wait_pclk(10);
+      @(negedge clk);
+      end_request = 1'b1;
+      @(posedge u_status_cdc.src_req or negedge u_status_cdc.src_req);
+      @(negedge pclk);
+      wait_pclk(offset);
+      fork
+        apb_write(ADDR_IRQ_EN, 32'h1);
+        begin
+          while (apb_pready !== 1'b1) begin
+            @(posedge pclk);
+            if (apb_psel && apb_penable && !apb_pready && apb_sts_valid) begin
+              met = 1'b1;
+              @(negedge pclk);
+              check(irq === 1'b1, "irq not set at the edge of the enable and the end");
+            end
+          end
+        end
+      join
+      apb_write(ADDR_IRQ_EN, 32'h0);
+      clear_done();
+    end
+    check(met, "an IRQ_ENABLE write never met an end");
+    apb_write(ADDR_IRQ_EN, 32'h1);
+    apb_read(ADDR_STATUS, data);
+    check(data[0] === 1'b0, "BUSY after the requests that meet");
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     bit          error;
@@ -729,6 +859,18 @@ module apb_cdc_tb;
             check(data[2:1] === 2'd3 && irq === 1'b1,
                   $sformatf("%s sweep %0d: STATUS %h irq %b after START in flight", kinds[kind], offset, data, irq));
           end
+          // An end that the core reset meets is reported as its own or as
+          // code 3. One that an APB reset meets is lost.
+          if (phase == 1 && core && !apb) begin
+            check(irq === 1'b1 && (data[2:1] === 2'd3 || data[2:1] === end_code_req),
+                  $sformatf("%s sweep %0d: STATUS %h irq %b after an end in flight", kinds[kind], offset, data, irq));
+          end
+          if (phase == 1 && apb) begin
+            check(data[2:1] === 2'd0 && irq === 1'b0,
+                  $sformatf("%s sweep %0d: STATUS %h irq %b after an end in flight", kinds[kind], offset, data, irq));
+            expect_reg(ADDR_IRQ, 32'hFFFF_FFFF, 32'h0, $sformatf("%s sweep %0d: DONE after an end in flight",
+                                                                 kinds[kind], offset));
+          end
           if (data[0] === 1'b1) begin
             apb_write(ADDR_IRQ_EN, 32'h1);
             apb_write(ADDR_CTRL, 32'h2);
@@ -778,6 +920,7 @@ module apb_cdc_tb;
     test_registers();
     test_search_ends();
     test_clear_race();
+    test_meets();
     test_resets();
     test_reset_sweep();
     test_bypass();

@@ -622,6 +622,39 @@ module search_control_tb;
     check(comb_count == combs, "stop in transform: combination started after STOP");
   endtask
 
+  // STOP reaches the sequencer in the cycle in which a pass ends. Before the
+  // last pass the search ends stopped with that pass counted. At the last
+  // pass the record is loaded when the result register is empty.
+  task automatic scenario_stop_at_pass_end(input int reps, input int stop_pass, input bit result_full,
+                                           input string what);
+    pass_length   = 500;
+    result_hold   = result_full;
+    pp_emit_ready = !result_full;
+    strobes_ahead(40);
+    start(make_config(reps, 1'b0, 0, 0), {9'd503, 7'd0, 9'd0});
+    while (!(pass_count == stop_pass && pass_left == 1)) @(negedge clk);
+    @(negedge clk);
+    check(pass_done === 1'b1, {what, ": STOP not aligned with the pass end"});
+    cmd_valid = 1'b1;
+    cmd_stop  = 1'b1;
+    @(negedge clk);
+    cmd_valid = 1'b0;
+    cmd_stop  = 1'b0;
+    wait_end(100_000, what);
+    if (stop_pass < reps) begin
+      expect_end(2'd1, stop_pass, what);
+      check(emit_count == 0 && pass_count == stop_pass, {what, ": record or extra pass"});
+    end else if (!result_full) begin
+      expect_end(2'd0, reps, what);
+      check(emit_count == 1, {what, ": no record"});
+    end else begin
+      expect_end(2'd1, reps, what);
+      check(emit_count == 0, {what, ": record emitted into a full register"});
+    end
+    result_hold   = 1'b0;
+    pp_emit_ready = 1'b1;
+  endtask
+
   task automatic scenario_result_full(input int ending, input string what);
     pass_length   = 500;
     result_hold   = 1'b1;
@@ -720,6 +753,9 @@ module search_control_tb;
     scenario_result_full(0, "record waits");
     scenario_result_full(1, "record waits, STOP");
     scenario_result_full(2, "record waits, timeout");
+    scenario_stop_at_pass_end(3, 2, 1'b0, "STOP at the end of pass 2 of 3");
+    scenario_stop_at_pass_end(2, 2, 1'b0, "STOP at the end of the last pass");
+    scenario_stop_at_pass_end(1, 1, 1'b1, "STOP at the end of the last pass, register full");
     scenario_commands();
     scenario_core_reset();
 

@@ -174,7 +174,7 @@ check-fail-demo: $(addprefix $(DEMO_DIR)/,$(addsuffix .odb,$(DAMAGES))) $(OUT_DI
 	@echo "check-fail-demo: every check failed on its damaged input"
 
 # ----------------------------------------------------------------------------
-# Clock tree, routing, ECO, final database, GDS and views
+# Clock tree, routing, ECO, final database and GDS
 # ----------------------------------------------------------------------------
 # Each stage reads the previous stage's database. The final stage takes the
 # routed database until the ECO round runs clean (FINAL_FROM=eco).
@@ -211,9 +211,6 @@ $(OUT_DIR)/final.odb: $(OUT_DIR)/final.key
 $(OUT_DIR)/final.gds: $(OUT_DIR)/final.odb flow/gds.py
 	$(call run_stage,gds,klayout -b -r flow/gds.py -rd out_dir=$(OUT_DIR))
 
-$(OUT_DIR)/views/$(DESIGN)_%.lib: $(OUT_DIR)/final.odb flow/views.tcl
-	$(call run_stage,views_$*,env VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
-
 $(OUT_DIR)/final.png: $(OUT_DIR)/final.odb flow/picture.py
 	@$$PYTHON_EXE flow/picture.py --wires $(OUT_DIR)/final.def $@ \
 	  $$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
@@ -226,8 +223,78 @@ route: $(OUT_DIR)/route.odb
 eco:   $(OUT_DIR)/eco.odb
 final: $(OUT_DIR)/final.odb $(OUT_DIR)/final.png
 gds:   $(OUT_DIR)/final.gds
-views: $(OUT_DIR)/views/$(DESIGN)_slow.lib $(OUT_DIR)/views/$(DESIGN)_fast.lib
-.PHONY: eco gds views
+.PHONY: eco gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each view is written from the final database in a session of its own, so
+# that make -j4 writes them side by side.
+VIEWS        := $(OUT_DIR)/views
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FILES    = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef \
+                $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
+                $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) \
+                $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+CHECK_VIEWS   = $$PYTHON_EXE scripts/check_views.py $(OUT_DIR)
+
+$(OUT_DIR)/views.key: $(OUT_DIR)/final.odb FORCE
+	@$(STAMP) $@ $< $(OUT_DIR)/final_func.sdc $(OUT_DIR)/final_shift.sdc flow/views.tcl \
+	  flow/common.tcl "$(CONFIG):Design and kit" $(SDC_FUNC) $(MACROS)/$(SRAM).lef $(MACROS)/$(SRAM).lib
+
+$(VIEWS)/$(DESIGN).gds: $(OUT_DIR)/final.gds
+	$(call run_stage,views_gds,install -D -m 644 $< $@)
+
+$(VIEWS)/$(DESIGN).lef: $(OUT_DIR)/views.key
+	$(call run_stage,views_abstract,env VIEW=abstract $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v &: $(OUT_DIR)/views.key
+	$(call run_stage,views_netlist,env VIEW=netlist $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(OUT_DIR)/views.key
+	$(call run_stage,views_$*,env VIEW=model VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc &: $(OUT_DIR)/views.key
+	$(call run_stage,views_constraints,env VIEW=constraints $(OPENROAD) flow/views.tcl)
+
+views: $(VIEW_FILES)
+
+check-views: views
+	@$(CHECK_VIEWS)
+
+# Each check runs on a copy of the views with one file damaged or missing,
+# and must fail on the item named.
+VIEWS_DEMO := $(DEMO_DIR)/views
+DROP_PIN   := sed '/^  PIN smp_valid$$/,/^  END smp_valid$$/d'
+RESIZE     := sed 's/^  SIZE .*/  SIZE 2087 BY 1500 ;/'
+BURY       := sed 's/^    LAYER met5 ;$$/&\n      RECT 0 0 2087 1400 ;/'
+DROP_ARC   := sed '/pin("res_valid")/,/^    }/{/^      timing() {/,/^      }/d}'
+EMPTY_SRAM  = $$PYTHON_EXE -c 'import sys, klayout.db as db; layout = db.Layout(); \
+              layout.read(sys.argv[1]); layout.cell("$(SRAM)").clear(); \
+              options = db.SaveLayoutOptions(); options.format = "GDS2"; \
+              layout.write("/dev/stdout", options)'
+
+define damaged_views
+	@rm -rf $(VIEWS_DEMO)/$(1) && mkdir -p $(VIEWS_DEMO)/$(1)
+	@for file in $(VIEWS)/*; do ln -s $$(realpath $$file) $(VIEWS_DEMO)/$(1)/; done
+	@rm $(VIEWS_DEMO)/$(1)/$(2)
+	$(if $(3),@$(3) $(4) > $(VIEWS_DEMO)/$(1)/$(2))
+	$(call expect_fail,$(1),$(5),$(CHECK_VIEWS) --views $(VIEWS_DEMO)/$(1))
+endef
+
+check-views-fail-demo: views
+	$(call damaged_views,gds_sram,$(DESIGN).gds,$(EMPTY_SRAM),$(VIEWS)/$(DESIGN).gds,gds/macros)
+	$(call damaged_views,lef_pin,$(DESIGN).lef,$(DROP_PIN),$(VIEWS)/$(DESIGN).lef,lef/pins)
+	$(call damaged_views,lef_size,$(DESIGN).lef,$(RESIZE),$(VIEWS)/$(DESIGN).lef,lef/size)
+	$(call damaged_views,lef_buried,$(DESIGN).lef,$(BURY),$(VIEWS)/$(DESIGN).lef,lef/met5)
+	$(call damaged_views,lib_arc,$(DESIGN)_ss_100C_1v60.lib,$(DROP_ARC),$(VIEWS)/$(DESIGN)_ss_100C_1v60.lib,liberty/ss_100C_1v60/arcs)
+	$(call damaged_views,lib_corner,$(DESIGN)_ff_n40C_1v95.lib,cat,$(VIEWS)/$(DESIGN)_ss_100C_1v60.lib,liberty/corners)
+	$(call damaged_views,sdc_source,$(DESIGN)_func.sdc,cat,$(SDC_FUNC),sdc/func/source)
+	$(call expect_fail,sdc_source,sdc/func/delays,$(CHECK_VIEWS) --views $(VIEWS_DEMO)/sdc_source)
+	$(call damaged_views,missing,$(DESIGN)_tt_025C_1v80.spef,,,files/$(DESIGN)_tt_025C_1v80.spef)
+	@echo "check-views-fail-demo: every check failed on its damaged view"
+
+.PHONY: views check-views check-views-fail-demo
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -240,3 +307,31 @@ ci:
 # and the project's own checks. It takes hours.
 signoff:
 	scripts/signoff.sh
+
+# ----------------------------------------------------------------------------
+# Size report
+# ----------------------------------------------------------------------------
+# Reads the stage files of OUT_DIR and writes into SIZE_DIR. It rebuilds no
+# stage, so a missing database or report fails it.
+SIZE_DIR ?= $(OUT_DIR)
+
+.PHONY: size-report
+size-report:
+	@mkdir -p $(SIZE_DIR)
+	@rm -f $(SIZE_DIR)/size_by_unit.txt $(SIZE_DIR)/size_report.txt
+	@echo "== size_by_unit"
+	@timeout $(STAGE_TIME) env SIZE_DIR=$(SIZE_DIR) yosys -c flow/size_by_unit.tcl \
+	  > $(SIZE_DIR)/size_by_unit.log 2>&1 || { tail -20 $(SIZE_DIR)/size_by_unit.log; \
+	  echo "FAIL  size/synthesis: see $(SIZE_DIR)/size_by_unit.log"; exit 1; }
+	@timeout 1200 python3 scripts/size_report.py $(OUT_DIR) $(SIZE_DIR)
+
+# ----------------------------------------------------------------------------
+# Pin-order table
+# ----------------------------------------------------------------------------
+# Writes the pin table of the integration notes, section 3, from the DEF of
+# the final database. It builds nothing, so a missing DEF fails it.
+PIN_DEF ?= $(OUT_DIR)/final.def
+
+.PHONY: pin-order
+pin-order:
+	@python3 scripts/pin_order.py $(PIN_DEF) doc/integration.rst

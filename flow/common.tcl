@@ -47,6 +47,17 @@ proc dbu {um} {
   return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Keep-out square at the die's northeast corner, {x0 y0 x1 y1} in um. Its
+# side is rounded up to 10 nm: off the manufacturing grid, it put the ends
+# of the met4 straps that stop at it off the grid too (x.1b OFFGRID).
+proc keepout_box {} {
+  global keepout_fraction
+  set die [[ord::get_db_block] getDieArea]
+  set side [expr {ceil($keepout_fraction * [um [$die dx]] * 100.0) / 100.0}]
+  return [list [expr {[um [$die xMax]] - $side}] [expr {[um [$die yMax]] - $side}] \
+    [um [$die xMax]] [um [$die yMax]]]
+}
+
 # The SRAM instance whose name starts with the wrapper's, such as
 # u_hist_ram0.u_macro (flat) or u_hist_ram0/u_macro (hierarchical)
 proc find_macro {wrapper} {

@@ -53,13 +53,14 @@ set synth_dont_use     {sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*}
 # Floorplan
 # ----------------------------------------------------------------------------
 # Derived at RTL freeze from the placed standard-cell area of 428,890 um2
-# (run R3) by the formula of specification section 11.1: W = 2,066.4 um and
-# H = 2W/3 = 1,377.6 um. The core snaps down to whole sites and rows, so the
-# values asked for here lie a little above them.
-set core_width         2067.0
-set core_height        1380.0
+# (run R3) by the formula of specification section 11.1. The die is 3:2 with
+# a margin of 10 um on every side, and the core snaps to whole sites and rows
+# inside it.
+set die_width          2091.7
+set die_height         1394.5
 set die_margin         10.0
 
+# The keep-out square is measured from the die's northeast corner.
 set keepout_fraction   0.2
 set macro_halo         15.0
 set macro_edge_gap     10.0
@@ -83,13 +84,24 @@ set macro_plan {
   u_eng_ram3  east  3 R0
 }
 
-# Pin order, west edge north to south and south edge west to east
+# Pin order, west edge north to south. The south pins stand in groups at
+# the mouths of the south-row gaps (1 is the west gap), each group west to
+# east in the order given.
 set pin_hor_layer      met3
 set pin_ver_layer      met2
 set west_pins          {clk rst_n smp_valid smp_ready smp_strobe smp_i[*] smp_q[*]}
-set south_pins         {res_* pclk presetn apb_* irq scan_en test_mode scan_in[*] scan_out[*]}
 set west_pin_pitch     6.8
-set south_pin_inset    40.0
+set south_pin_groups {
+  1 {pclk presetn apb_* irq}
+  2 {res_*}
+  3 {scan_en test_mode scan_in[*] scan_out[*]}
+}
+set south_pin_pitch    0.92
+
+# The south strip takes no logic: a soft blockage keeps the placer out and
+# lets port buffers and repeaters in. Only the tie cells of the port-1 pins
+# that face the strip (clk1, addr1[0]) have a window, this far either side.
+set strip_tie_window   20.0
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -97,8 +109,10 @@ set south_pin_inset    40.0
 set rail_width         0.48
 set rail_pitch         5.44
 set met4_strap_width   1.6
-set met4_strap_pitch   27.14
-set met4_strap_offset  13.57
+# The met4 pairs repeat 19 times a macro slot (about 27.6 um), so that one
+# pair stands in the middle of every south-row gap and feeds the rows there.
+set met4_pairs_per_slot 19
+set met4_pair_spacing  4.4
 set met5_strap_width   1.6
 set met5_strap_pitch   27.2
 set met5_strap_offset  13.6
@@ -114,6 +128,10 @@ set place_threads      8
 set utilization_target 46.0
 set utilization_limit  60.0
 set slew_margin        20
+# A buf_4 drives 600 um of met2 or met3 (105 fF) within 0.47 ns at ss, so
+# 400 um leaves room for a routed detour of one and a half times the
+# estimate (specification section 11.9).
+set max_wire_length    400
 set cap_margin         20
 
 # Scan chains: eight, by clock domain, ports scan_in[i] and scan_out[i]

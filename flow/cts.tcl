@@ -234,7 +234,7 @@ set before_repair [corner_summary "cts: before repair"]
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 set hold_margin 0.1
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -verbose
 
 # Case analysis holds scan_en and test_mode, which hides the shift paths

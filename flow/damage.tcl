@@ -80,6 +80,26 @@ switch $::env(DAMAGE) {
     $encoder addPoint $x [$core yMax]
     $encoder end
   }
+  outline {
+    # The die of the first outline, 2,087.0 x 1,400.0 um, which is not 3:2
+    set scale [$block getDbUnitsPerMicron]
+    $block setDieArea [odb::new_Rect 0 0 [expr {int(2087 * $scale)}] [expr {int(1400 * $scale)}]]
+  }
+  pin_group {
+    # res_valid moved 300 um west of its group at the middle gap
+    set bterm [$block findBTerm res_valid]
+    set bpin [lindex [$bterm getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set x0 [expr {[$box xMin] - [dbu 300]}]
+    set x1 [expr {[$box xMax] - [dbu 300]}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+  }
   pin_north {
     # smp_valid moved to the north edge
     set bterm [$block findBTerm smp_valid]

@@ -245,7 +245,7 @@ while 1 {
   # the guides, which stopped it on net _20104_ (RSZ-0074). It takes Steiner
   # trees instead.
   est::set_parasitics_src placement
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_margin -verbose
   set_case_analysis 0 [get_ports {scan_en test_mode}]

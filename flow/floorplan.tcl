@@ -14,14 +14,12 @@ set tech  [ord::get_db_tech]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-set W $core_width
-set H $core_height
+set die_x1  $die_width
+set die_y1  $die_height
 set core_x0 $die_margin
 set core_y0 $die_margin
-set core_x1 [expr {$core_x0 + $W}]
-set core_y1 [expr {$core_y0 + $H}]
-set die_x1  [expr {$core_x1 + $die_margin}]
-set die_y1  [expr {$core_y1 + $die_margin}]
+set core_x1 [expr {$die_x1 - $die_margin}]
+set core_y1 [expr {$die_y1 - $die_margin}]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_x1 $die_y1] \
@@ -53,12 +51,7 @@ set south_gap [expr {($W - 2 * $macro_edge_gap - 4 * $macro_w) / 3.0}]
 set south_y   [expr {$core_y0 + $south_strip}]
 set north_y   [expr {$core_y1 - $macro_edge_gap - $macro_h}]
 set east_y    [expr {$south_y + $macro_h + $east_channel}]
-# The side is rounded up to 10 nm. Left off the manufacturing grid, it put
-# the ends of the met4 straps that stop at the obstruction off the grid too
-# (x.1b OFFGRID in the deck).
-set keepout   [expr {ceil($keepout_fraction * $W * 100.0) / 100.0}]
-set keepout_x0 [expr {$core_x1 - $keepout}]
-set keepout_y0 [expr {$core_y1 - $keepout}]
+lassign [keepout_box] keepout_x0 keepout_y0
 
 if {$south_gap < $macro_halo} {
   error [format "south row gaps of %.2f um are narrower than the halo" $south_gap]
@@ -147,6 +140,29 @@ foreach a $macros {
   }
 }
 
+# Strip, apart from windows under the port-1 pins of the south row
+set strip_y1 [expr {$south_y - $macro_halo}]
+set edges [list $core_x0]
+foreach {wrapper row slot orient} $macro_plan {
+  if {$row ne "south"} continue
+  set inst [find_macro $wrapper]
+  set x0 {}
+  set x1 {}
+  foreach pin {clk1 {addr1[0]}} {
+    set box [[$inst findITerm $pin] getBBox]
+    lappend x0 [um [$box xMin]]
+    lappend x1 [um [$box xMax]]
+  }
+  lappend edges [expr {[tcl::mathfunc::min {*}$x0] - $strip_tie_window}] \
+    [expr {[tcl::mathfunc::max {*}$x1] + $strip_tie_window}]
+}
+lappend edges $core_x1
+foreach {x0 x1} $edges {
+  if {$x1 <= $x0} continue
+  set soft [odb::dbBlockage_create $block [dbu $x0] [dbu $core_y0] [dbu $x1] [dbu $strip_y1]]
+  $soft setSoft
+}
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
@@ -175,15 +191,18 @@ foreach name $west {
   set y [expr {$y - $west_pin_pitch}]
 }
 
-# South edge, west to east, spread evenly
-set south [expand_ports $south_pins]
-set south_x0 [expr {$core_x0 + $south_pin_inset}]
-set south_pitch [expr {($W - 2 * $south_pin_inset) / ([llength $south] - 1)}]
-set x $south_x0
-foreach name $south {
-  place_pin -pin_name $name -layer $pin_ver_layer -pin_size {0.28 1.0} \
-    -location [list [snap $x 0.23 0.46] 0] -force_to_die_boundary
-  set x [expr {$x + $south_pitch}]
+# South edge, in groups centred on the mouths of the gaps
+set south {}
+foreach {gap patterns} $south_pin_groups {
+  set names [expand_ports $patterns]
+  set centre [expr {$core_x0 + $macro_edge_gap + $gap * ($macro_w + $south_gap) - $south_gap / 2.0}]
+  set x [expr {$centre - ([llength $names] - 1) * $south_pin_pitch / 2.0}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $pin_ver_layer -pin_size {0.28 1.0} \
+      -location [list [snap $x 0.23 0.46] 0] -force_to_die_boundary
+    set x [expr {$x + $south_pin_pitch}]
+  }
+  lappend south {*}$names
 }
 
 set placed [concat $west $south]

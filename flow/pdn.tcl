@@ -27,8 +27,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # that each can be fed at its west and east ends.
 define_pdn_grid -name core -voltage_domains CORE -pins {met5}
 add_pdn_stripe -grid core -layer met1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+set core [$block getCoreArea]
+set west_box [[find_macro u_hist_ram0] getBBox]
+set east_box [[find_macro u_fft_ram0] getBBox]
+set slot [um [expr {[$east_box xMin] - [$west_box xMin]}]]
+set met4_pitch [expr {round($slot / $met4_pairs_per_slot * 200.0) / 200.0}]
+set gap_centre [um [expr {([$west_box xMax] + [$east_box xMin]) / 2 - [$core xMin]}]]
+set pair_half [expr {$met4_strap_width + $met4_pair_spacing / 2.0}]
+set met4_offset [expr {round(fmod($gap_centre - $pair_half, $met4_pitch) * 200.0) / 200.0}]
+puts [format "met4 pairs: pitch %.3f um, offset %.3f um" $met4_pitch $met4_offset]
 add_pdn_stripe -grid core -layer met4 -width $met4_strap_width \
-  -pitch $met4_strap_pitch -offset $met4_strap_offset
+  -pitch $met4_pitch -spacing $met4_pair_spacing -offset $met4_offset
 add_pdn_stripe -grid core -layer met5 -width $met5_strap_width \
   -pitch $met5_strap_pitch -offset $met5_strap_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}

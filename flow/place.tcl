@@ -63,7 +63,7 @@ foreach port {scan_en test_mode} {
   insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${port}_input_buffer
 }
 
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_connect
 

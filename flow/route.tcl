@@ -78,15 +78,17 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap
 # ----------------------------------------------------------------------------
 # Timing repair at global routing
 # ----------------------------------------------------------------------------
-# Only setup and hold are repaired here, which takes few enough cells for
-# incremental routing. Slew repair stays with the tree stage: after global
-# routing repair_design crashed the tool on placement estimates and made no
-# progress in 45 minutes on routed ones, and with wider margins ahead of
-# global routing it stalled in incremental levelization. Slew misses that
-# detailed routing leaves go to the ECO stage.
+# Slew and capacitance are repaired on the global routes, whose detours
+# through the south-row gaps the placement estimate does not see. On the
+# R6 tree database this cut the slew misses at global routing from 487 to
+# 24 with 541 buffers, in two minutes. Setup and hold follow.
 set setup_margin 0.2
-set hold_margin 0.05
+# Sign-off read 42 ps less hold slack than this estimate on the core reset
+# synchronizer (0.020 against 0.062 ns), so hold keeps the tree stage's
+# margin.
+set hold_margin 0.1
 global_route -start_incremental
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -verbose
 
 # As in the tree stage, the first hold pass sees the shift paths.
@@ -161,10 +163,9 @@ save_stage route
 # ----------------------------------------------------------------------------
 # Signal wires inside the keep-out square, which the obstruction should
 # have kept clear
-set core [$block getCoreArea]
-set keepout [dbu [expr {$keepout_fraction * [um [expr {[$core xMax] - [$core xMin]}]]}]]
-set keepout_x0 [expr {[$core xMax] - $keepout}]
-set keepout_y0 [expr {[$core yMax] - $keepout}]
+lassign [keepout_box] keepout_x0 keepout_y0
+set keepout_x0 [dbu $keepout_x0]
+set keepout_y0 [dbu $keepout_y0]
 
 set wire_length 0
 set keepout_nets {}

@@ -54,9 +54,9 @@ set die  [$block getDieArea]
 set core [$block getCoreArea]
 set W [um [$core dx]]
 set H [um [$core dy]]
-set keepout [expr {round($keepout_fraction * [$core dx])}]
-set keepout_box [list [expr {[$core xMax] - $keepout}] [expr {[$core yMax] - $keepout}] \
-  [$core xMax] [$core yMax]]
+set keepout [expr {round(ceil($keepout_fraction * [um [$die dx]] * 100.0) / 100.0 * $scale)}]
+set keepout_box [list [expr {[$die xMax] - $keepout}] [expr {[$die yMax] - $keepout}] \
+  [$die xMax] [$die yMax]]
 
 proc some {names} {
   return [expr {[llength $names] ? ": [join [lrange $names 0 4] {, }]" : ""}]
@@ -95,6 +95,25 @@ proc union_area {rects} {
   }
   return $area
 }
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+result [expr {abs($die_w / $die_h - 1.5) <= 0.001}] outline/ratio \
+  [format "die %.2f x %.2f um, width to height %.4f (3:2 within 0.1%%)" $die_w $die_h [expr {$die_w / $die_h}]]
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+  [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+# The core snaps to whole rows (2.72 um) and sites, so a margin may stand
+# up to half a row off the plan.
+set uneven 0
+foreach margin $margins {
+  if {abs($margin - $die_margin) > 1.36} { set uneven 1 }
+}
+result [expr {!$uneven}] outline/margins \
+  [format "core margins %s um (west, south, east, north), planned %.1f um within 1.36 um" \
+    [join [lmap margin $margins {format %.2f $margin}] ", "] $die_margin]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -329,6 +348,36 @@ result [expr {![dict size $sides]}] pins/sides \
   [expr {[dict size $sides] ? [join $misplaced "; "] : "west: [llength $west_names] pins, south: the other [expr {$signal_pins - [llength $west_names]}]"}]
 result [expr {![llength $layers]}] pins/layers \
   [expr {[llength $layers] ? [lrange $layers 0 4] : "$signal_pins signal pins on $pin_hor_layer or $pin_ver_layer, supply pins on $supply_nets nets left out"}]
+
+# South groups at the mouths of the gaps
+set south_rows {u_hist_ram0 u_fft_ram0 u_eng_ram0 u_eng_ram1}
+foreach {gap patterns} $south_pin_groups {
+  set west_macro [lindex $south_rows [expr {$gap - 1}]]
+  set east_macro [lindex $south_rows $gap]
+  if {![dict exists $macros $west_macro] || ![dict exists $macros $east_macro]} {
+    result 0 pins/group$gap "macros of gap $gap not found"
+    continue
+  }
+  set centre [expr {([[[dict get $macros $west_macro] getBBox] xMax] + \
+                     [[[dict get $macros $east_macro] getBBox] xMin]) / 2.0}]
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+  }
+  set reach [expr {(([llength $names] - 1) * $south_pin_pitch / 2.0 + 1.0) * $scale}]
+  set far {}
+  foreach name $names {
+    set bterm [$block findBTerm $name]
+    set pins [expr {$bterm eq "NULL" ? {} : [$bterm getBPins]}]
+    if {![llength $pins]} { lappend far "$name:unplaced"; continue }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    if {abs($x - $centre) > $reach || [$box yMin] != [$die yMin]} { lappend far $name }
+  }
+  result [expr {[llength $names] && ![llength $far]}] pins/group$gap \
+    [format "%d pins within %.1f um of the gap's centre at x = %.2f um%s" [llength $names] \
+      [um $reach] [um $centre] [some $far]]
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers

@@ -132,3 +132,106 @@ Each held for the plan.
      - The first Doppler rate uses a product that does not exist or is left from an earlier search
      - An NSSS is taken only once two consecutive products of this search have given Q (specification 5)
      - ``+test=freq_rate``
+
+4 Findings on the implementation
+================================
+
+The seven findings below were raised against the frozen block after run
+R6. RV-3 and RV-4 change the RTL after freeze, and each change comes with
+its failing test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV-1
+     - high
+     - R6: 71 of the 202 nets over the slew limit run between the south strip and the street, with detours of up to seven times their span, because the south pins were spread over the whole south edge and the strip held logic
+     - South pins in three groups at the gap mouths (APB west, results middle, scan east); no logic in the strip, port registers at the street end of their gap; rows with repeaters and a met4 supply pair in each gap (specification 11.4, 11.5, 11.7, 11.8)
+     - ``make check-floorplan`` (``pins/group1`` to ``pins/group3``, seen to fail on ``pin_group``); runs R7 and R8
+   * - RV-2
+     - high
+     - Placement repaired slew on Steiner estimates with no wire length limit, and routing repaired none, so long nets routed far longer than estimated
+     - Repair wires capped at 400 um, derived from a buf_4 at ss (specification 11.9); ``repair_design`` on the global routes, which on the R6 tree database cut the misses at global routing from 487 to 24 in two minutes
+     - run R8, sign-off electrical
+   * - RV-3
+     - high
+     - The SRAM model held ``dout0`` from one read to the next, so RTL that took the data a cycle late passed
+     - The model follows the macro: ``dout0`` unknown 1 ns after every rising edge, data 3 ns after the falling edge. No RTL fault was found, because every unit reads through the wrapper's read data register. A wrapper without that register passes the rate estimator unit test with the old model and fails it with the new one
+     - bench (10 runs), unit tests, latency check, gate-level simulation 20 of 20
+   * - RV-4
+     - high
+     - A strobe one sample early or late: the replica peak lands about 28 kHz off and the cell is lost at any SNR
+     - NPSS start refined over -2 to +2 samples against the replica, on the sum over both banked captures, with the window placed from each capture's own strobe (specification 7.9). The change was reviewed before its RTL (section 5)
+     - ``tests/strobe/run_strobe.sh``: ``strobe_exact`` passes; the off-strobe runs fail on the RTL of the freeze and are listed misses until the RTL follows
+   * - RV-5
+     - low
+     - The die was 2,087.0 x 1,400.0 um (1.491:1); only the core was 3:2
+     - Die 2,091.7 x 1,394.5 um, 3:2, with 10 um margins, derived by the formula of specification 11.1; keep-out of D/5 from the die corner (11.2)
+     - ``make check-floorplan`` (``outline/ratio``, ``outline/margins``, seen to fail on ``outline``), sign-off goal ``die_area_um2``
+   * - RV-6
+     - medium
+     - 62,510 placed cells against the planned 38,000
+     - Breakdown by unit and by kind of cell, and a corrected planned size with its reason (specification 9.1)
+     - ``make size-report`` on the closing run
+   * - RV-7
+     - low
+     - The mode SDCs source a helper file of the installed sign-off tool, which integration does not have
+     - The handed-off SDCs are written by ``write_sdc`` on the final database: they source nothing and every port delay is a number
+     - ``make check-views`` (``sdc/func``, ``sdc/shift``), seen to fail on the source SDC
+
+5 Review of the strobe refinement
+=================================
+
+The refinement of RV-4 was reviewed by working concrete cases through the
+model before its RTL was written. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 40
+
+   * - ID
+     - Severity
+     - Case
+     - Outcome
+   * - CR-1
+     - none
+     - Exact strobe, two early, one late: trial metrics and window start
+     - Holds: every case puts the first window sample on sample 6277, and the exact strobe keeps its record
+   * - CR-2
+     - high
+     - First strobe exact, later strobes one late: the right start is chosen, but the window is placed from the frame counter and the cell is lost
+     - The window is placed from each capture's own strobe, and captures count as consecutive only with their strobes at one position
+   * - CR-3
+     - medium
+     - A strobe that falls before position 0, and a single moved strobe, had no defined record
+     - Defined in the specification and added as bench cases
+   * - CR-4
+     - high
+     - A decision taken before the comparison of bin 255 keeps the wrong start when the peak lies in bin 255
+     - Every trial searches all 256 bins before the comparison
+   * - CR-5
+     - medium
+     - A decision on one capture picks a wrong start in 23 of 1,000 frames at -9 dB
+     - The decision sums the peak powers of both banked captures (1 of 1,000 at -9 dB)
+   * - CR-6
+     - low
+     - Cycles of ten transforms against the 223,437 available
+     - Holds: about 58,400 cycles; pass time unchanged; no memory added
+   * - CR-7
+     - none
+     - STOP, reset or a stall during the trials
+     - Holds, provided rst_n and the start of a decision clear the trial state
+   * - CR-8
+     - none
+     - Zero and DC captures, the first capture after rst_n, missed strobes, three samples off
+     - Holds; three samples off gives a false cell, as specification 14.1 states
+   * - CR-9
+     - low
+     - Memory table and statements on capture pairs
+     - Corrected in specification sections 5.1, 6, 7.9 and 14.1

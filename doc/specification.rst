@@ -196,28 +196,45 @@ n_l     53   70   87   104  122  139  156  173  190  207  224
 d_l     3    2    1    0    6    5    4    3    2    1    0
 ======  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
+In the NSSS window n counts from the first window sample, which is accepted
+960 + o samples after the strobe sample of the taken frame, where o is the
+NPSS start chosen by the strobe refinement (section 7.9). The window then
+starts on the first sample of the NSSS subframe, so n_l and d_l hold for
+every strobe within the range of section 14.1.
+
 5 Search sequence
 =================
 
 Software writes ``CONFIG`` and ``CELL_RANGE`` and then writes 1 to
 ``CTRL.START``. The search then runs as follows.
 
-1. On each strobe while the search runs, the 240 samples starting with the
-   strobe sample are written to history bank (frame number mod 2), words 0
-   to 239. This is an NPSS capture of frame F.
-2. When the capture of frame F ends and the other bank holds the capture of
-   frame F-1, the rate estimator forms the product P(F) of the two captures
-   (section 7.2). If P(F-1) was formed in this search, it also forms the
-   second product Q(F) = P(F) x conj(P(F-1)). A capture that does not follow
-   the previous one by exactly one frame breaks the chain, and the next
-   Q needs two new consecutive products.
+1. On each strobe while the search runs, 244 samples are written to history
+   bank F mod 2, words 0 to 243. This is the NPSS capture of frame F, whose
+   frame number and strobe position are defined in section 7.9. Word n
+   holds the sample accepted n - 2 samples after the strobe sample, so words
+   0 and 1 hold the two samples accepted before it. These come from a
+   two-sample delay line that every accepted sample passes and that
+   ``rst_n`` clears. The writes trail the stream by the two samples of the
+   delay line, and the capture ends with the sample accepted 243 samples
+   after the strobe sample.
+2. When the capture of frame F ends and is consecutive to the previous
+   capture of the search, that of frame F-1 in the other bank (section
+   7.9), the rate estimator forms the product P(F) of the two captures
+   (section 7.2). If the capture of frame F-1 formed P(F-1), it also forms
+   the second product Q(F) = P(F) x conj(P(F-1)). A capture that is not
+   consecutive to the previous one breaks the chain, and the next Q needs
+   two new consecutive products.
 3. If frame F has the parity selected by ``CONFIG.PARITY`` and Q(F) was
-   formed, the NSSS of frame F is taken: the 256-point transform of the NPSS
-   capture times the NPSS replica gives the coarse frequency (section 7.3),
-   the frequency and rate are combined (section 7.4), and the NCO is loaded.
-   Otherwise the NSSS of frame F is not taken.
-4. Samples at positions 960 to 1199 of a taken frame are dechirped (section
-   7.1) and written to the FFT buffer, words 0 to 239.
+   formed, the NSSS of frame F is taken. The strobe refinement chooses the
+   NPSS start o among the five starts from two samples before to two
+   samples after the strobe, from the transforms of the captures of frames
+   F-1 and F times the NPSS replica (section 7.9). The transform of frame F
+   at that start gives the coarse frequency (section 7.3), the frequency and
+   rate are combined (section 7.4), and the NCO is loaded. Otherwise the
+   NSSS of frame F is not taken.
+4. The samples accepted 960 + o to 1199 + o samples after the strobe sample
+   of a taken frame are dechirped (section 7.1) and written to the FFT
+   buffer, words 0 to 239.
 5. After the window the eleven 16-point transforms run and the 132 resource
    elements are written to the NSSS store (section 7.3).
 6. The lanes run one pass over the hypotheses of ``CELL_RANGE`` and update
@@ -240,10 +257,10 @@ valid and ready, and the NCO phase advances only on a sample that moves.
 ``smp_ready`` falls while a stage cannot take the next sample:
 
 * a strobe sample whose capture bank is still being read for the previous
-  estimate or transform waits until the bank is free,
-* the sample at position 960 of a frame whose capture ended in this search
-  with the selected parity waits until the decision of step 3 is made and,
-  if the NSSS is taken, until the NCO is loaded,
+  estimate or decision waits until the bank is free,
+* the sample accepted 958 samples after the strobe sample of a frame whose
+  NSSS is taken waits until the decision of step 3 is made and the NCO is
+  loaded (958 is the earliest window start),
 * a sample of a taken window waits while the FFT engine holds the FFT
   buffer.
 
@@ -290,8 +307,10 @@ E + 1.
 ==============  ====================  ========================================
 Instance        Replaces (512x32)     Contents and map
 ==============  ====================  ========================================
-u_hist_ram0     NPSS history bank     capture of even frames, word n = sample n
-u_hist_ram1     NPSS history bank     capture of odd frames, word n = sample n
+u_hist_ram0     NPSS history bank     capture of even frames, words 0 to 243,
+                                      word n = sample n - 2 after the strobe
+u_hist_ram1     NPSS history bank     capture of odd frames, words 0 to 243,
+                                      word n = sample n - 2 after the strobe
 u_fft_ram0      FFT and NSSS bank,    256-point working buffer, then NSSS
                 lower half            samples, word n = sample n of window
 u_fft_ram1      FFT and NSSS bank,    132 resource elements,
@@ -316,8 +335,9 @@ Widths are in bits and all values are two's complement unless stated.
 
 The NCO holds a 32-bit phase ph (turns x 2^32) and a 40-bit frequency fr
 (cycles per sample x 2^40). The rate word rt is 20 bits (cycles per sample
-squared x 2^40). At the sample at position 960 of a taken frame, ph = 0 and
-fr = F40 (section 7.4), and for each moving sample of the window::
+squared x 2^40). At the first window sample of a taken frame, accepted 960 +
+o samples after its strobe sample (section 7.9), ph = 0 and fr = F40
+(section 7.4), and for each moving sample of the window::
 
    p     = ph[31:24]
    y_re  = (x_re * C[p] + x_im * S[p]) >>> 10
@@ -334,7 +354,11 @@ Samples outside a taken window are not rotated and do not move the NCO.
 
 For a capture pair, with a the newer and b the older capture::
 
-   P = sum over n = 0..239 of a[n] * conj(b[n])      (34-bit parts)
+   P = sum over n = 2..241 of a[n] * conj(b[n])      (34-bit parts)
+
+Words 2 to 241 hold the 240 samples from the strobe sample on. The products
+keep this nominal start whatever the strobe refinement chooses (section
+7.9).
 
 A normalized pair is formed from a complex value v with parts of any width:
 m = max(abs(v_re), abs(v_im)), s is the smallest shift with (m >> s) < 2^14, and
@@ -359,9 +383,10 @@ A_P is the angle of P(F) and A_Q that of Q(F).
 7.3 FFT engine
 --------------
 
-**Replica load.** The 256-point input is z[n] = (h[n] * conj(r[n])) >>> 6
-for n = 0 to 239, where h is the NPSS capture of frame F, and z[n] = 0 for n
-= 240 to 255. The replica r[n] is the NPSS (root 5, length 11, on
+**Replica load.** The 256-point input is
+z[n] = (h[n + 2 + o] * conj(r[n])) >>> 6 for n = 0 to 239, where h is the
+NPSS capture being transformed and o the NPSS start being tried (section
+7.9), and z[n] = 0 for n = 240 to 255. The replica r[n] is the NPSS (root 5, length 11, on
 subcarriers 0 to 10, cover code 1 1 1 1 -1 -1 1 1 1 -1 1 on symbols 3 to 13)
 at the sample times 8n of section 4.3, scaled so that its largest part is
 127 and rounded to 8 bits. Samples in symbols 0 to 2 are 0. The table is
@@ -380,9 +405,10 @@ m / 256)), and results kept to 16 bits (wrapping). In stage st of the
 256-point transform, h = 128 >> st and m = j << st for pair offset j. The
 16-point transform uses h = 8 >> st and m = (j << st) << 4.
 
-**Peak.** After the 256-point transform the engine finds the bin b (0 to
-255, first on ties) with the largest X_re^2 + X_im^2, and reads X[b-1], X[b]
-and X[b+1] (indices mod 256). Bin b lies at address bitrev8(b). The signed
+**Peak.** After each 256-point transform the engine finds the bin b (0 to
+255, first on ties) with the largest X_re^2 + X_im^2 over all 256 bins, and
+reads X[b-1], X[b] and X[b+1] (indices mod 256). Bin b lies at address
+bitrev8(b). The signed
 bin is b_s = b - 256 for b >= 128, else b.
 
 **NSSS transforms.** For l = 3 to 13 the 16 words at n_l to n_l + 15 are
@@ -518,6 +544,117 @@ Bits     Field   Meaning
 One unit of freq is 0.2289 Hz and one unit of rate is 0.838 Hz/s.
 ``res_valid`` stays 1 and ``res_data`` is held until the record is taken.
 
+7.9 Strobe refinement
+---------------------
+
+The strobe may lie up to two samples either way of the first sample of the
+NPSS subframe (section 14.1). The block therefore places every NSSS window
+from the strobe of its own capture and chooses the NPSS start among five
+candidates before the coarse frequency of a taken frame is estimated.
+
+**Strobe position and frame number.** Each capture latches the frame
+position p (0 to 2399, section 4.1) of its strobe sample. The frame number
+F of the capture is the frame number of the strobe sample when p is less
+than 1200, and one more (mod 256) when p is 1200 or more, so a strobe that
+comes before position 0 belongs to the frame that begins there. A capture
+is consecutive to the previous capture of the same search when its frame
+number is one more (mod 256) and its position p is equal, compared as a
+12-bit value. Only a consecutive capture forms P, a capture forms Q only
+when the previous capture formed P, and only a frame with Q can be taken
+(section 5). The three captures behind a taken frame therefore have their
+strobes at the same position, and they carry the same strobe error unless
+the received timing moved by a whole sample within 20 ms.
+
+**Trials.** Start o (-2 to +2) lies o samples after the strobe sample, so a
+strobe that comes early needs a positive o. The starts are tried in the
+order 0, -1, +1, -2, +2. For each start the FFT engine transforms the
+capture of frame F-1 and then that of frame F, each with the replica load
+of section 7.3 on capture words 2 + o to 241 + o, the 256-point transform
+and the peak search. The metric of a start is the sum of the two peak powers
+X_re^2 + X_im^2, each 32 bits unsigned, as a 33-bit unsigned sum. Start 0 is
+always held first, and a later start replaces the held one only when its
+metric is larger. A tie therefore keeps the start tried first, which is 0
+before any other, then the smaller error, and -1 before +1. The held start
+keeps the peak bin b and X[b-1], X[b] and X[b+1] of its frame F transform.
+Both history banks are locked from the end of the capture of frame F to the
+end of the last transform, so a strobe sample in that time waits (section
+5.1).
+
+The following must hold in the RTL and can be checked in simulation at the
+FFT engine's outputs:
+
+* the peak search of each transform covers all 256 bins before its power
+  enters the metric, so a peak in bin 255 counts,
+* ``rst_n`` and the start of each decision clear the trial counter, the held
+  metric and the held start,
+* the peak bin and the three values that leave the engine are those of the
+  frame F transform of the held start.
+
+The strobe position p and the chosen start o are used as listed in the
+table below. A sample accepted d samples after the strobe sample lies at
+frame position (p + d) mod 2400, so the held sample and the window can
+cross the end of a frame.
+
+=============================  ==========================================  =========
+Item                           Samples counted from the strobe sample      Section
+=============================  ==========================================  =========
+b, X[b-1], X[b], X[b+1]        from the transform of frame F at start o    7.3, 7.4
+Sample held for the decision   958 samples after                           5.1
+NCO load                       at the sample 960 + o after                 7.1
+NSSS window                    960 + o to 1199 + o after,                  4.3, 5
+                               FFT buffer words 0 to 239
+=============================  ==========================================  =========
+
+The symbol windows of section 4.3 count from the first window sample and do
+not change. The products P and Q keep the nominal start, capture words 2 to
+241. They are formed for every consecutive pair before a frame is taken,
+both captures of a pair carry the same strobe error by the rule above, and
+an error of two samples changes only 2 of their 240 terms. Later strobes do
+not move the frame counter, and the rotation index and the timing field use
+the frame numbers of the captures. The FFT buffer is left holding the frame
+F transform of start +2, the last one run, and the window then overwrites
+words 0 to 239. When every strobe of a search lies at position 0 and start 0
+is chosen for every taken frame, every value equals that of the sequence
+without refinement, so the record is the same.
+
+The ten transforms take 10 x 5,647 = 56,470 cycles in place of 5,647. The
+decision of a taken frame starts when its capture ends, 243 samples after
+the strobe sample, and the sample 958 after the strobe waits for it
+(section 5.1). At 240 ksps these 715 sample periods last 223,437 cycles, of
+which the products (about 1,350), the ten transforms and the combination
+(about 620) take about 58,400, or 26%. At one sample per cycle the stream
+waits about 50,800 cycles more at the held sample in each taken frame. A
+pass reads only the NSSS store and the energy banks, so the pass time of
+section 12.7 does not change. The capture uses 244 of the 256 words of a
+history bank, so no memory is added.
+
+The refinement follows design-review finding RV-4 and its change review
+(CR-2 to CR-9), and is a change to the search sequence made after RTL
+freeze. The RTL of the freeze places the windows from the frame counter
+and decides on one NPSS start. The testbench runs in the table below
+compare the record with the model's, and every run except
+``strobe_early3``, whose strobe lies outside the range, also requires the
+true cell. On the RTL of the freeze only ``strobe_exact`` and
+``strobe_single_early`` pass, because their taken frames have the strobe at
+position 0. The other runs stay listed misses until the RTL follows this
+section.
+
+=======================  ======================================================
+Run                      Strobe against the first sample of the NPSS subframe
+=======================  ======================================================
+``strobe_exact``         every strobe exact
+``strobe_early1``        every strobe one sample early
+``strobe_early2``        every strobe two samples early
+``strobe_late1``         every strobe one sample late
+``strobe_late2``         every strobe two samples late
+``strobe_early3``        every strobe three samples early, outside the range
+``strobe_step_late``     first strobe exact, every later one one sample late
+``strobe_step_early``    first strobe one sample late, every later one exact,
+                         so the later strobes lie at position 2399
+``strobe_single_early``  every strobe exact except that of frame 2, which is
+                         one sample early
+=======================  ======================================================
+
 8 APB registers
 ===============
 
@@ -565,6 +702,91 @@ transform takes 1,024 butterflies, each of which needs two reads and two
 writes on the single port of ``u_fft_ram0``, so at least 4,096 port cycles
 plus the pipeline.
 
+9.1 Size
+--------
+
+Size is counted in standard cells without fill, decap and tap cells, and the
+eight SRAM macros are counted apart. The first estimate was 38,000 cells with
+four lanes, about 36,700 cells of logic and the buffers and clock tree
+around it. Run R6 placed 62,510 cells with ``LANES`` = 3, the lowest value,
+and its final database holds 66,486. The figures below come from run R6
+through ``make size-report``, and the closing run will replace them.
+
+The synthesized cells of each unit are compared with the first estimate,
+taken for three lanes, in the table below. They come from a synthesis that
+keeps the hierarchy and gives 61,035 standard cells, where the flat netlist
+that the flow places has 55,917, because flat synthesis optimizes across
+unit boundaries. Each lane instance holds 9,146 cells.
+
+==================================================  =========  ======  ==============
+Unit                                                Instances  Cells   First estimate
+==================================================  =========  ======  ==============
+``nsss_lane``                                       3          27,438  12,000
+``fft_engine``                                      1          9,436   5,500
+``rate_estimator``                                  1          9,344   5,000
+``dechirp_nco``                                     1          7,142   3,500
+``energy_store``                                    1          1,207   1,500
+``search_control``                                  1          1,083   1,200
+``lane_scheduler``                                  1          1,028   500
+``sample_in``                                       1          668     600
+``npss_history``                                    1          592     400
+``apb_regs``                                        1          554     1,500
+``peak_picker``                                     1          436     700
+``cdc_handshake``, ``sync_2ff``, ``reset_sync``     7          850     300
+``sram_256x32`` wrappers, without the macros        8          1,232   --
+``clock_gate`` and top-level glue                   5          25      --
+total                                                          61,035  32,700
+==================================================  =========  ======  ==============
+
+The final database of run R6 holds the kinds of cell listed below.
+
+==================================================  ======  =============
+Kind                                                Cells   Area (mm^2)
+==================================================  ======  =============
+logic from synthesis                                49,777  0.2486
+scan flip-flops (every flip-flop)                   4,066   0.1106
+clock gates                                         4       0.0001
+tie cells                                           121     0.0005
+clock-tree buffers, inverters and dummy loads       887     0.0169
+port buffers                                        181     0.0016
+SRAM pin buffers                                    592     0.0036
+buffers of timing-driven global placement           7,757   0.0415
+buffers for wire length, slew and capacitance       613     0.0083
+hold buffers                                        421     0.0042
+antenna diodes                                      2,067   0.0052
+standard cells                                      66,486  0.4411
+tap cells, not counted                              12,594  0.0158
+==================================================  ======  =============
+
+The corrected planned size is about 62,500 cells at placement and 66,500
+standard cells in the final database, with about 12,600 tap cells beyond
+them, in place of the first estimate of 38,000 cells.
+
+Most of the difference is the mapping. With the area-oriented mapping the
+three-lane design synthesized to 36,763 cells (run R2), near the first
+estimate, and with the delay-oriented mapping to 55,925, of which eight are
+the macros. The area-oriented mapping missed setup by 6.27 ns at placement
+with four lanes (run R2), so the delay-oriented mapping is kept. The lanes,
+the FFT engine, the rate estimator and the NCO map to 1.7 to 2.3 times
+their first estimates. No mapping between the two has been tried, so the
+2.48 ns of setup slack at sign-off has not been traded for area.
+
+The rest comes from the back end. Timing-driven global placement inserts
+7,757 buffers while it repairs slew and capacitance, and placement removes
+1,941 buffers of the netlist. With the port buffers and the other repair
+buffers, 62,510 cells are placed. The clock tree, the SRAM pin
+buffers, the hold buffers, the antenna diodes and 9 more wire-length buffers
+are added after placement, 3,976 cells in all. Scan replacement changes no
+count, but every scan flip-flop is larger than the flip-flop that it
+replaces, which adds about 26,700 um^2.
+
+The cell area is close to the first estimate although the count is not.
+The estimate was 456,000 um^2 (38,000 cells at 12 um^2), and run R6 holds
+441,071 um^2 of standard cells and 15,758 um^2 of taps, about 456,800 um^2
+in all, because the delay-oriented mapping uses small cells (6.6 um^2 on
+average). The outline of section 11.1 is derived from the placed area of
+run R3, so the corrected count changes no floorplan figure.
+
 10 Clock gating and scan
 ========================
 
@@ -581,42 +803,38 @@ and location.
 11.1 Outline
 ------------
 
-The core is a wide 3:2 rectangle, W by H with H = 2W/3, and the die adds a
-margin of 10 um on every side. Its size follows from a utilization of 46% of
-the area that the macros, their 15 um halos and the keep-out leave free::
+The die is a wide 3:2 rectangle, D by 2D/3, and the core lies inside it
+with a margin of 10 um on every side, so that the core is W = D - 20 by H =
+2D/3 - 20. The size follows from a utilization of 46% of the area that the
+macros, their 15 um halos and the keep-out leave free::
 
    A_free = W H - (W/5)^2 - 8 x (479.78 + 30) x (397.5 + 30)  =  A_cells / 0.46
-
-With H = 2W/3 the free area is (47/75) W^2, so::
-
-   W = sqrt(75/47 x (A_cells / 0.46 + 1,743,448 um^2))
 
 The first estimate of the cell area was 456,000 um^2 (38,000 cells at 12
 um^2), which gave the planning outline of 2,090 x 1,393 um. At RTL freeze
 the three-lane design placed 62,708 cells in 428,890 um^2 of standard-cell
-area (logic, repair buffers and taps, no fill, run R3), so::
+area (logic, repair buffers and taps, no fill, run R3). With A_cells =
+428,890 um^2 the equation gives D = 2,091.7 um, so the die is 2,091.7 x
+1,394.5 um, or 2,916,876 um^2.
 
-   W = sqrt(75/47 x (428,890 / 0.46 + 1,743,448)) = 2,066.4 um
-   H = 2W/3 = 1,377.6 um
-
-The rows snap the core to 2,066.78 x 1,379.04 um at (10.12, 10.88) um. The
-die is 2,087.0 x 1,400.0 um, or 2,921,800 um^2, and the free area is
-935,862 um^2, which R3's cell area fills to 45.8%. The formula counts every
-halo whole, although the halos of the macros next to the core edge reach 5
-um past it. The outline is part of the frozen design, and a later change
-to it needs a reason from a report or a review finding.
+The rows snap the core to 2,071.38 x 1,373.60 um at (10.12, 10.88) um. The
+formula counts every halo whole and the keep-out as a square of W/5, so it
+slightly understates the free area that the floorplan check measures. The
+outline is part of the frozen design, and a change to it needs a reason
+from a report or a review finding. The die was first made 2,087.0 x 1,400.0
+um around a 3:2 core; review finding RV-5 made the die itself 3:2, with
+equal margins, because the die is the outline that integration receives.
 
 11.2 Keep-out
 -------------
 
-A square of W/5 on a side at the northeast corner of the core is kept free
-for the RF synthesizer PLL beyond it. For W = 2,066.78 um it is 413.36 um
-on a side, from x = 1,653.42 um and y = 965.68 um to the corner, in core
-coordinates. It
-takes no cells, no macros and no signal wires. The obstruction on met1 to
-met4 runs on through the die margin to the die edge, and only met5 power
-straps cross the square. The lower edge of the square lies at H - W/5 =
-7W/15 = 0.4667 W.
+A square of D/5 on a side at the northeast corner of the die is kept free
+for the RF synthesizer PLL beyond it. Rounded up to 10 nm it is 418.34 um
+on a side, from x = 1,673.36 um and y = 976.16 um to the die corner, in die
+coordinates. It takes no cells, no macros and no signal wires. The
+obstruction on met1 to met4 covers the whole square, the die margin
+included, and only met5 power straps cross it. Its lower edge lies at
+2D/3 - D/5 = 7D/15 of the die, which is 965.28 um in core coordinates.
 
 11.3 Macros
 -----------
@@ -644,34 +862,31 @@ in core coordinates for the frozen outline, as the placer snapped them.
 Instance      Row     Orient  x (um)    y (um)    Port-0 face
 ============  ======  ======  ========  ========  ==================================
 u_hist_ram0   south   MX      10.15     50.47     north, into the street
-u_fft_ram0    south   MX      532.71    50.47     north, into the street
-u_eng_ram0    south   MX      1055.27   50.47     north, into the street
-u_eng_ram1    south   MX      1577.83   50.47     north, into the channel
-u_hist_ram1   north   R0      10.15     971.87    south, into the street
-u_fft_ram1    north   R0      532.71    971.87    south, into the street
-u_eng_ram2    north   R0      1055.27   971.87    south, into the street
-u_eng_ram3    east    R0      1577.83   527.83    south, across the channel
+u_fft_ram0    south   MX      534.55    50.47     north, into the street
+u_eng_ram0    south   MX      1058.03   50.47     north, into the street
+u_eng_ram1    south   MX      1582.43   50.47     north, into the channel
+u_hist_ram1   north   R0      10.15     966.43    south, into the street
+u_fft_ram1    north   R0      534.55    966.43    south, into the street
+u_eng_ram2    north   R0      1058.03   966.43    south, into the street
+u_eng_ram3    east    R0      1582.43   527.83    south, across the channel
 ============  ======  ======  ========  ========  ==================================
 
-The south-row gaps are 42.55 um, and the north row ends at x = 1,535.1 um,
-118 um west of the keep-out. The east stack (the south strip, u_eng_ram1, the
-channel and u_eng_ram3) stands in slot 3 below the keep-out and ends at y =
-925.3 um, 40 um under it.
+The south-row gaps are 44.62, 43.70 and 44.62 um after snapping, and the
+north row ends at x = 1,537.8 um, 125 um west of the keep-out. The east
+stack (the south strip, u_eng_ram1, the channel and u_eng_ram3) stands in
+slot 3 below the keep-out and ends at y = 925.3 um, 40 um under it.
 
 The arrangement holds while the gaps are at least one halo wide and the
 stack ends below the keep-out::
 
-   g >= 15 um              gives  W >= 20 + 4 w + 45 = 1,984 um
-   s + 2 h + c <= 7W/15    gives  W >= 15 (s + 2 h + c) / 7
+   g >= 15 um                  gives  W >= 20 + 4 w + 45 = 1,984 um
+   s + 2 h + c <= 7D/15 - 10   gives  D >= 15 (s + 2 h + c + 10) / 7
 
-With a 70 um strip and a 100 um channel the second condition gives W >=
-2,068 um. The frozen W of 2,066.78 um lies below it, so the strip is 50 um
-and the channel 80 um. The stack then needs W >= 1,982 um and the gaps W >=
-1,984 um, and this arrangement is used down to a floor
-of W = 2,005 um, where the stack ends 10.7 um below the keep-out and the gaps
-are 22 um. The margin covers the snapping of the core to whole rows. A
-smaller outline needs a new arrangement of the macros. The floorplan script
-checks both conditions and stops when either fails.
+With s = 50 um and c = 80 um the stack needs D >= 2,004 um. A 70 um strip
+and a 100 um channel would need D >= 2,089 um, which leaves too little for
+the snapping of the core to whole rows, so the strip stays at 50 um and the
+channel at 80 um. A smaller outline needs a new arrangement of the macros.
+The floorplan script checks both conditions and stops when either fails.
 
 11.4 Halos and channels
 -----------------------
@@ -681,14 +896,16 @@ cut around it. A channel of at most 60 um between two neighbouring macros
 gets a soft placement blockage, so that the placer keeps logic out and
 leaves the channel to buffers and wires. The macros block met1 to met4, so
 every signal between the street and the south strip passes through the
-south-row gaps. The 80 um channel between u_eng_ram1 and u_eng_ram3 is open
-to cells and joins the street at x = 1,578 um.
+south-row gaps. Between the halos each gap keeps a column of rows about 14
+um wide, in which repair buffers are placed as repeaters, and a met4 supply
+pair feeds those rows (section 11.8). The 80 um channel between u_eng_ram1
+and u_eng_ram3 is open to cells and joins the street at x = 1,582 um.
 
 11.5 Street and units
 ---------------------
 
 Data flows from west to east along the street, which lies between y = s + h
-and y = H - 10 - h (448.0 um to 971.9 um in core coordinates). The units are
+and y = H - 10 - h (448.0 um to 966.4 um in core coordinates). The units are
 placed along it as listed in the table below.
 
 ==============================  ============================================
@@ -702,10 +919,21 @@ energy_store, peak_picker       east part of the street and the mouth of the
                                 channel, within about 780 um (Manhattan) of
                                 every port-0 pin of the four energy banks and
                                 680 um of their data pins
-apb_regs, result output         south strip, next to the south pins
-registers, pclk side of the
-crossings
+apb_regs, pclk side of the      street end of the west gap, above the APB
+crossings, search_control       pins
+result output registers         street end of the middle gap, above the
+                                result pins
 ==============================  ============================================
+
+No logic stands in the south strip. A soft placement blockage covers it,
+so that only port buffers and repeaters are placed there, and only the tie
+cells of the port-1 pins that face the strip (``clk1`` and ``addr1[0]`` of
+each south-row macro) get a window 20 um either side of their pins. The
+port budgets of section 12.5 leave room for a wire of about 450 um with
+one repeater between a pin and its register, so every port net runs
+straight up its gap to a register at the street end. With logic in the
+strip, the placer drew street logic along it, and the nets at the mouths of
+the west and middle gaps overflowed global routing (run R7).
 
 The read data register of each ``sram_256x32`` wrapper stands at its macro's
 ``dout0`` pins (section 12.3). The units not listed are placed by the
@@ -725,22 +953,52 @@ south-row gaps that the signals need.
 ---------
 
 Signals use met1 to met4. The west pins are on met3 at a pitch of 6.8 um,
-centred on the middle of the street. The south pins are on met2, spread
-evenly from 40 um inside the west edge of the core to 40 um inside its east
-edge. No pin is placed on the north or east edge. The order of the pins is
+centred on the middle of the street. The south pins are on met2 at a pitch
+of 0.92 um, in three groups, each centred on the mouth of a south-row gap.
+The groups are listed in the table below.
+
+===========  ============================================  =================
+Gap          Pins                                          Serves
+===========  ============================================  =================
+west (1)     ``pclk``, ``presetn``, ``apb_*``, ``irq``     APB slave
+middle (2)   ``res_*``                                     result register
+east (3)     ``scan_en``, ``test_mode``, ``scan_in[*]``,   scan chains
+             ``scan_out[*]``
+===========  ============================================  =================
+
+The results leave through the middle gap, which is the nearest to the lanes
+and the energy store. The APB group stands at the west gap, next to
+``search_control``. Spread evenly along the whole south edge, as first
+planned, the pins drew the port registers along the strip, and their nets
+wandered between gaps with detours of up to seven times their span (review
+finding RV-1). No pin is placed on the north or east edge. The order of the pins is
 given in the Cell searcher integration notes, section 3.
 
 11.8 Power grid
 ---------------
 
-The grid is on met4 and met5. Vertical met4 straps, 1.6 um wide with one
-``VDD`` and one ``VSS`` strap every 27.14 um, feed the met1 rails of the
-standard cells, and stop at the macros and at the keep-out. Horizontal met5
+The grid is on met4 and met5. Vertical met4 straps, 1.6 um wide, stand in
+``VDD`` and ``VSS`` pairs 4.4 um apart, one pair every 27.6 um, and feed the
+met1 rails of the standard cells. They stop at the macro halos and at the
+keep-out. The pitch is the macro slot (w + g = 524.4 um) divided by 19, so
+that one pair stands in the middle of every south-row gap and feeds the rows
+there. Horizontal met5
 straps, 1.6 um wide with one ``VDD`` and one ``VSS`` strap every 27.2 um, run
 across the whole die, the keep-out included. Each macro's ``vccd1`` and
 ``vssd1`` ring on met4 is joined to the met5 straps that cross it. The block
 is fed at both ends of every met5 strap, on the west and east edges (section
 13.3).
+
+11.9 Repeater spacing
+---------------------
+
+Repair buffers drive no more than 400 um of estimated wire. A buf_4 at ss
+(1.60 V, 100 C) drives 600 um of met2 or met3 (0.175 fF/um, 105 fF with the
+load) with an output slew of 0.47 ns, under the limit of 0.5 ns. The routed
+length of a net runs up to about 1.5 times the placement estimate where it
+passes a gap, so the estimate is held to 600 / 1.5 = 400 um. Every long net
+then gets a repeater at least every 400 um, in the street, in the gap rows
+or in the strip.
 
 12 Timing budgets
 =================
@@ -919,29 +1177,77 @@ connected.
 14 Known limitations
 ====================
 
-14.1 Whole-sample strobe error
-------------------------------
+14.1 Strobe accuracy
+--------------------
 
-The NSSS windows are placed from the strobe, and only the fraction of a
-sample at each window start is removed (section 7.3). An error of a whole
-sample in the strobe is not corrected. One sample of delay turns resource
-element k by 22.5 degrees x (k - 6), and the sum over the 12 subcarriers of a
-symbol falls to sin(135 deg) / (12 sin(11.25 deg)) = 0.30 of its value. A
-strobe one sample off therefore costs about 10 dB of correlation, and half a
-sample about 2 dB. The strobe must be accurate to well under one sample (4.2
-us).
+The strobe must mark the first sample of the NPSS subframe to within two
+samples (8.3 us) either way. The strobe refinement (section 7.9) finds the
+whole-sample part of such an error, and the fraction of a sample by which
+each symbol window starts late (d_l, section 4.3) is removed as before. A
+timing error of a fraction of a sample in the received signal is not
+removed, and half a sample costs about 2 dB of correlation. An error of more
+than two samples is not corrected, and the cell is then lost.
+
+A start one sample off costs more than the turn of the resource elements.
+The NPSS repeats one Zadoff-Chu sequence on every symbol, so a shift in time
+looks much like a shift in frequency, and the replica product of a start
+one sample off has its largest peak about 28 kHz from the true offset. The
+NCO then removes the wrong frequency and the NSSS is lost at any SNR. With
+the right frequency, a window one sample off still turns resource element k
+by 22.5 degrees x (k - 6), and the sum over the 12 subcarriers of a symbol
+falls to sin(135 deg) / (12 sin(11.25 deg)) = 0.30 of its value, which is
+about 10.4 dB.
+
+The strobe may differ from one frame to the next. Each move of the strobe
+position breaks the capture chain (section 7.9), so the three captures
+behind a taken frame share one error, and each move skips at most one NSSS
+of the selected parity. A strobe that comes before position 0 of the frame
+counter, for example when the first strobe after ``rst_n`` was one sample
+late and the later ones are exact, lies at position 2399 and belongs to the
+frame that begins one sample later, so the frame parity is kept (testbench
+run ``strobe_step_early``). A single strobe one sample off is two moves and
+skips two NSSS (``strobe_single_early``).
+
+The refinement decides on the two NPSS subframes of a capture pair, and
+without noise the peaks of the four wrong starts lie only about 3 to 5 dB
+below that of the true one. The reference model's sweep
+(``model/cell_searcher_model.py --strobe-sweep 500``, offsets of -40 to +40
+kHz, rates of 0 and +-500 Hz/s, starts of -2 to +2 samples, 100 capture
+pairs each) gives the figures in the table below, with the SNR in the 240
+kHz sample band. A frequency counts as lost when the coarse estimate is more
+than 1 kHz off.
+
+======  ============  ================  =================  =================
+SNR     Wrong start   Frequency lost,   The same with      Frequency lost,
+        (of 500)      exact strobe      start 0 alone      strobe 1 or 2 off
+                      (of 100)          (of 100)           (of 400)
+======  ============  ================  =================  =================
+3 dB    0             0                 0                  0
+0 dB    0             0                 0                  0
+-3 dB   0             0                 0                  0
+-6 dB   0             0                 0                  0
+-9 dB   0             0                 0                  0
+-12 dB  56            26                16                 87
+======  ============  ================  =================  =================
+
+Below about -9 dB in one capture pair the refinement therefore loses some
+frames that an exact strobe would have kept.
 
 14.2 Frame counter drift
 ------------------------
 
 The frame counter is aligned once, by the first strobe after ``rst_n``, and
-counts accepted samples from then on (section 4.1). The NSSS windows follow
-the counter, so a drift of d ppm between the sample clock and the received
-frame timing moves them by one sample every 10^6 / d samples. At 20 ppm (a
-Doppler shift of 40 kHz on a 2 GHz carrier) that is one sample in 0.21 s,
-and the drift adds up between searches. A reset of the core alone realigns
-the counter at the next strobe. It also empties the result register, so a
-record must be taken first.
+counts accepted samples from then on (section 4.1). The NSSS windows are
+placed from the strobe of each capture (section 7.9), so a drift of d ppm
+between the sample clock and the received frame timing does not move them
+as long as the strobe follows the received timing. The strobe position then
+steps by one sample every 10^6 / d samples, at 20 ppm (a Doppler shift of 40
+kHz on a 2 GHz carrier) once in 0.21 s, and each step skips at most one
+NSSS of the selected parity (section 14.1). The frame number of a capture
+follows the nearest position 0 of the counter, so the frame parity holds
+until the strobe has drifted by half a frame, which takes 250 s at 20 ppm.
+A reset of the core alone realigns the counter at the next strobe. It also
+empties the result register, so a record must be taken first.
 
 14.3 Rate and frequency at low SNR
 ----------------------------------
@@ -966,9 +1272,9 @@ SNR     Offset step   Points  Worst rate error        100 Hz alias missed
 ----------------------------------
 
 F40 estimates the frequency at the middle of the 10 ms interval between the
-two NPSS captures, at the centre of the replica's weight (sample 146 of a
-capture). The NSSS window starts 960 - (146 - 1200) = 2,014 samples, or 8.39
-ms, later. The NCO starts the window at F40 and adds the rate only from
+two NPSS captures, at the centre of the replica's weight (146 samples after
+the NPSS start). The NSSS window starts 960 - (146 - 1200) = 2,014 samples,
+or 8.39 ms, later, whichever start the strobe refinement chooses. The NCO starts the window at F40 and adds the rate only from
 there, so the frequency at the window start is off by the rate times about
 8.4 ms, which is 4.2 Hz at 500 Hz/s. This lag is the worst error of 4.3 Hz
 quoted in section 7.4. The freq field of the record carries the same lag,

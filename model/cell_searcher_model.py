@@ -25,7 +25,7 @@ CAPTURE_LENGTH  = NPSS_LENGTH + 2 * STROBE_RANGE
 REFINE_ORDER    = (0, -1, 1, -2, 2)
 WINDOW_FIRST    = 960
 WINDOW_LENGTH   = 240
-WINDOW_HOLD     = WINDOW_FIRST - STROBE_RANGE
+HALF_FRAME      = 1200
 CELLS           = 504
 SHIFTS          = 4
 RESOURCES       = 132
@@ -235,8 +235,8 @@ def estimate(capture, a_p, a_q, kappa=KAPPA):
 @dataclasses.dataclass
 class Refinement:
     offset:  int               # chosen NPSS start, samples after the strobe
-    trials:  list              # (offset, peak bin, peak power) in the order run
-    peak:    tuple             # find_peak() of the chosen offset
+    trials:  list              # (offset, bin F-1, power F-1, bin F, power F, sum) in run order
+    peak:    tuple             # find_peak() of frame F at the chosen offset
     buffer:  list              # transform left in the FFT buffer (the last one run)
 
 
@@ -246,18 +246,24 @@ def npss_at(capture, offset):
     return capture[first:first + NPSS_LENGTH]
 
 
-def refine(capture, strobe_range=STROBE_RANGE):
-    """Offset whose replica transform has the largest peak; first in REFINE_ORDER on ties."""
+def peak_power(peak):
+    re, im = peak[2]
+    return re * re + im * im
+
+
+def refine(capture, previous, strobe_range=STROBE_RANGE):
+    """Offset with the largest summed peak power of frames F-1 and F; first in REFINE_ORDER on ties."""
     trials, best, buffer = [], None, None
     for offset in REFINE_ORDER:
         if abs(offset) > strobe_range:
             continue
+        older = find_peak(npss_transform(npss_at(previous, offset)))
         buffer = npss_transform(npss_at(capture, offset))
         peak = find_peak(buffer)
-        power = peak[2][0] ** 2 + peak[2][1] ** 2
-        trials.append((offset, peak[0], power))
-        if best is None or power > best[1]:
-            best = (offset, power, peak)
+        total = peak_power(older) + peak_power(peak)
+        trials.append((offset, older[0], peak_power(older), peak[0], peak_power(peak), total))
+        if best is None or total > best[1]:
+            best = (offset, total, peak)
     return Refinement(best[0], trials, best[2], buffer)
 
 
@@ -408,6 +414,7 @@ class Capture:
     index:    int              # sample index of the strobe
     frame:    int
     bank:     int
+    position: int              # frame position of the strobe
     p:        tuple = None
     a_p:      int = None
     q:        tuple = None
@@ -461,7 +468,7 @@ class Search:
         self.settings = settings
         self.capture = None
         self.capture_samples = []
-        self.last_product = None
+        self.last_capture = None
         self.first_frame = None
         self.taken = 0
         self.window = None
@@ -535,9 +542,10 @@ class CellSearcher:
         search.idle += 1
 
         # Captures
+        # A strobe in the second half of a frame belongs to the frame that follows
         if strobe and search.capture is None and not search.stopping:
-            bank = self.frame & 1
-            search.capture = Capture(self.index, self.frame, bank)
+            frame = (self.frame + (self.position >= HALF_FRAME)) & 255
+            search.capture = Capture(self.index, frame, frame & 1, self.position)
             search.capture_samples = []
         # The capture writes lag the stream by CAPTURE_LEAD samples
         if search.capture is not None:
@@ -545,12 +553,11 @@ class CellSearcher:
             if len(search.capture_samples) == CAPTURE_LENGTH:
                 self._capture_done()
 
-        # Window
+        # Window, counted from the strobe of the taken capture
         window = search.window
-        first = WINDOW_FIRST + (window.refinement.offset if window is not None else 0)
-        if (window is not None and self.frame == window.frame
-                and first <= self.position < first + WINDOW_LENGTH):
-            if self.position == first:
+        first = window.capture.index + WINDOW_FIRST + window.refinement.offset if window else 0
+        if window is not None and first <= self.index < first + WINDOW_LENGTH:
+            if self.index == first:
                 window.window_index = self.index
             window.window.append((re, im))
             if len(window.window) == WINDOW_LENGTH:
@@ -571,28 +578,27 @@ class CellSearcher:
         search.result.captures.append(capture)
         self.banks[capture.bank] = (capture.frame, search.result.number, samples)
 
-        # Products
-        previous_frame = (capture.frame - 1) & 255
-        other = self.banks[capture.bank ^ 1]
-        if other is not None and other[1] == search.result.number and other[0] == previous_frame:
-            capture.p = product(npss_at(samples, 0), npss_at(other[2], 0))
+        # Products of consecutive captures, strobes at one frame position
+        last = search.last_capture
+        search.last_capture = capture
+        if (last is not None and last.frame == (capture.frame - 1) & 255
+                and last.position == capture.position):
+            previous = self.banks[capture.bank ^ 1][2]
+            capture.p = product(npss_at(samples, 0), npss_at(previous, 0))
             capture.a_p = angle(capture.p)
-            if search.last_product is not None and search.last_product[0] == previous_frame:
-                capture.q = second_product(capture.p, search.last_product[1])
+            if last.p is not None:
+                capture.q = second_product(capture.p, last.p)
                 capture.a_q = angle(capture.q)
-            search.last_product = (capture.frame, capture.p)
 
         # NSSS decision
         settings = search.settings
         if (capture.q is None or (capture.frame & 1) != settings.parity
                 or search.taken >= settings.reps or search.stopping):
             return
-        if self.position >= WINDOW_HOLD or self.frame != capture.frame:
-            raise ModelError(f"strobe at sample {capture.index} leaves no time for the NSSS window")
         if search.first_frame is None:
             search.first_frame = capture.frame
         rotation = (((capture.frame - search.first_frame) & 255) >> 1) & 3
-        refinement = refine(samples, self.strobe_range)
+        refinement = refine(samples, self.banks[capture.bank ^ 1][2], self.strobe_range)
         result = combine(*refinement.peak, capture.a_p, capture.a_q, self.kappa)
         capture.taken = True
         search.taken += 1
@@ -795,21 +801,25 @@ def sweep_point(job):
 
     snr, seed, freq_hz, rate_hz_s, error = job
     lead = 300
-    scenario = nbiot_signal.Scenario(cell_id=271, num_samples=lead + FRAME_LENGTH + 300,
+    scenario = nbiot_signal.Scenario(cell_id=271, num_samples=lead + 2 * FRAME_LENGTH + 300,
                                      lead=lead, freq_hz=freq_hz, rate_hz_s=rate_hz_s,
                                      snr_db=snr, amplitude=200.0, seed=seed)
     signal = nbiot_signal.generate(scenario)
+
+    def capture_at(strobe):
+        return [(re, im) for re, im, _ in signal.samples[strobe - CAPTURE_LEAD:
+                                                          strobe - CAPTURE_LEAD + CAPTURE_LENGTH]]
+
     strobe = lead + FRAME_LENGTH - error
-    capture = [(re, im) for re, im, _ in signal.samples[strobe - CAPTURE_LEAD:
-                                                       strobe - CAPTURE_LEAD + CAPTURE_LENGTH]]
+    capture, previous = capture_at(strobe), capture_at(strobe - FRAME_LENGTH)
     truth = signal.frequency_at(strobe + error + 146)
 
     def gross(refinement):
         coarse = combine(*refinement.peak, 0, 0).coarse * 100 / 65536
         return abs(coarse - truth) > 1000.0
 
-    refined = refine(capture)
-    return snr, error, refined.offset == error, gross(refined), gross(refine(capture, 0))
+    refined = refine(capture, previous)
+    return snr, error, refined.offset == error, gross(refined), gross(refine(capture, previous, 0))
 
 
 def strobe_sweep(frames, jobs):
@@ -829,15 +839,17 @@ def strobe_sweep(frames, jobs):
     else:
         rows = [sweep_point(job) for job in work]
 
-    print(f"{frames} frames per SNR, offsets -40 to +40 kHz, rates 0 and +-500 Hz/s, "
+    print(f"{frames} frame pairs per SNR, offsets -40 to +40 kHz, rates 0 and +-500 Hz/s, "
           f"NPSS start {-STROBE_RANGE} to +{STROBE_RANGE} samples from the strobe")
-    print(f"{'SNR dB':>7} {'wrong start':>12} {'exact strobes':>13} {'lost freq':>10} "
-          f"{'lost freq, no refinement':>25}")
+    print(f"{'SNR dB':>7} {'wrong start':>12} {'exact':>6} {'lost':>5} {'lost, start 0 only':>19} "
+          f"{'off':>5} {'lost':>5}")
     for snr in SWEEP_SNRS:
         chosen = [row for row in rows if row[0] == snr]
         exact = [row for row in chosen if row[1] == 0]
-        print(f"{snr:>7.0f} {sum(not row[2] for row in chosen):>12} {len(exact):>13} "
-              f"{sum(row[3] for row in exact):>10} {sum(row[4] for row in exact):>25}")
+        off = [row for row in chosen if row[1] != 0]
+        print(f"{snr:>7.0f} {sum(not row[2] for row in chosen):>12} {len(exact):>6} "
+              f"{sum(row[3] for row in exact):>5} {sum(row[4] for row in exact):>19} "
+              f"{len(off):>5} {sum(row[3] for row in off):>5}")
     return 0
 
 

@@ -41,7 +41,9 @@ class Case:
     tail:        int = TAIL
     notes:       list = dataclasses.field(default_factory=list)
     first_search: dict = None   # parity case: settings of the earlier search
-    strobe_offset: int = 0      # samples from the NPSS start to the strobe, + late
+    strobe_offset: object = 0   # samples from the NPSS start to the strobe, + late,
+                                # or {NPSS number: samples}
+    strobe_text: str = None     # strobes line of case.txt for a moving strobe
     scale:       int = None     # SCALE, None to choose it from the true correlation
     truth:       bool = False   # write truth.hex with the true cell and timing
 
@@ -78,6 +80,56 @@ STROBE_RANGE  = 2              # whole samples either way the strobe may be off
 STROBE_SCALE  = 5              # SCALE of strobe_exact, used by every strobe case
 STROBE_CASES  = (("strobe_exact", 0), ("strobe_early1", -1), ("strobe_early2", -2),
                  ("strobe_late1", 1), ("strobe_late2", 2), ("strobe_early3", -3))
+STROBE_COUNT  = 16             # NPSS numbers covered by a moving strobe
+
+
+def moving_strobe(first, later, single=None):
+    offsets = {number: later for number in range(STROBE_COUNT)}
+    offsets[0] = first
+    offsets.update(single or {})
+    return offsets
+
+
+# Moving strobes (change review CR-2 and CR-3)
+MOVING_CASES = (
+    ("strobe_step_late", "Weak cell, strobe exact once and then one sample late",
+     moving_strobe(0, 1), "first exact, every later one 1 sample after the NPSS start", [
+         "The first strobe marks the first sample of the NPSS subframe and aligns the",
+         "frame counter. Every later strobe comes one sample late and so lies at frame",
+         "position 1. The capture of frame 1 is not consecutive to that of frame 0,",
+         "so Q(2) is not formed. Frame 3 has the odd parity, and the NSSS of frame 4",
+         "is taken with start -1. Its window is placed from the strobe of frame 4,",
+         "not from the frame counter (change review CR-2).",
+     ]),
+    ("strobe_step_early", "Weak cell, strobe one sample late once and then exact",
+     moving_strobe(1, 0), "first 1 sample after the NPSS start, every later one exact", [
+         "The first strobe comes one sample late and aligns the frame counter, so every",
+         "later strobe lies at frame position 2399 and belongs to the frame that",
+         "begins one sample later. The capture of frame 1 is not consecutive to that",
+         "of frame 0, whose strobe lies at position 0, so Q(2) is not formed. Frame",
+         "3 has the odd parity, and the NSSS of frame 4 is taken with start 0",
+         "(change review CR-3).",
+     ]),
+    ("strobe_single_early", "Weak cell, one strobe one sample early",
+     moving_strobe(0, 0, {2: -1}), "exact, except that of frame 2, 1 sample before the NPSS start", [
+         "Every strobe marks the first sample of the NPSS subframe except that of",
+         "frame 2, which comes one sample early and lies at position 2399 of frame 1.",
+         "The capture of frame 2 is not consecutive to either neighbour, so the",
+         "chain starts again with frames 3 and 4, and the NSSS of frame 6 is taken",
+         "(change review CR-3).",
+     ]),
+)
+
+
+def strobe_offsets(case):
+    if isinstance(case.strobe_offset, dict):
+        return list(case.strobe_offset.values())
+    return [case.strobe_offset]
+
+
+def strobe_required(case):
+    """True cell required: every strobe within the range of the specification."""
+    return all(abs(offset) <= STROBE_RANGE for offset in strobe_offsets(case))
 
 
 def strobe_notes(offset):
@@ -166,6 +218,11 @@ def case_list():
                           snr_db=-6.0, reps=1, first_cell=213, last_cell=224, seed=45, amplitude=200.0,
                           strobe_offset=offset, scale=STROBE_SCALE, truth=True,
                           notes=strobe_notes(offset)))
+    for name, summary, offsets, text, notes in MOVING_CASES:
+        cases.append(Case(name, summary, cell=215, first_frame=20, freq_hz=4100, rate_hz_s=-120,
+                          snr_db=-6.0, reps=1, first_cell=213, last_cell=224, seed=45, amplitude=200.0,
+                          strobe_offset=offsets, strobe_text=text, scale=STROBE_SCALE, truth=True,
+                          notes=notes))
     return {case.name: case for case in cases}
 
 
@@ -195,14 +252,18 @@ def simulate(case, signal, scale):
     return searcher.run(signal.samples, starts_of(case, scale))
 
 
+def first_taken(signal, result):
+    """NPSS number of the first NSSS taken."""
+    capture = result.details[0].capture
+    return min(range(len(signal.npss_starts)),
+               key=lambda item: abs(signal.npss_starts[item] - capture.index))
+
+
 def true_shift(signal, result):
     """NSSS shift of the radio frame of the first NSSS taken."""
     if not result.details:
         return None
-    capture = result.details[0].capture
-    number = min(range(len(signal.npss_starts)),
-                 key=lambda item: abs(signal.npss_starts[item] - capture.index))
-    return nbiot_signal.nsss_shift(signal.radio_frames[number])
+    return nbiot_signal.nsss_shift(signal.radio_frames[first_taken(signal, result)])
 
 
 def choose_scale(case, signal):
@@ -231,10 +292,12 @@ def expect_lines(config, cell_range, length, result, case):
 
 
 def truth_lines(case, signal, result):
-    """True cell, true timing, strobe offset and whether the true cell is required."""
+    """True cell, true timing, strobe offset of the first NSSS taken, true cell required."""
     shift = true_shift(signal, result)
-    words = [case.cell, -1 if shift is None else shift, case.strobe_offset,
-             int(abs(case.strobe_offset) <= STROBE_RANGE)]
+    offset = case.strobe_offset
+    if isinstance(offset, dict):
+        offset = offset.get(first_taken(signal, result), 0) if result.details else 0
+    words = [case.cell, -1 if shift is None else shift, offset, int(strobe_required(case))]
     return "".join(hex_word(word) + "\n" for word in words)
 
 
@@ -307,11 +370,6 @@ def check_case(case, signal, results):
     return problems
 
 
-def strobe_found_range():
-    """Strobe offsets for which the model's search sequence finds the weak cell."""
-    return model.STROBE_RANGE
-
-
 def check_strobe_case(case, signal, final):
     problems = []
     fields = model.decode_record(final.record) if final.record is not None else None
@@ -319,7 +377,7 @@ def check_strobe_case(case, signal, final):
     if final.end_code != model.END_FOUND or final.passes != case.reps or fields is None:
         return ["strobe case did not end with code 0 after REPS passes"]
     found = fields["cell"] == case.cell and fields["timing"] == shift
-    if abs(case.strobe_offset) <= strobe_found_range():
+    if strobe_required(case):
         if not found:
             problems.append(f"record cell {fields['cell']} timing {fields['timing']} is not "
                             f"{case.cell} and {shift}")
@@ -329,6 +387,14 @@ def check_strobe_case(case, signal, final):
     elif found:
         problems.append(f"the model finds the cell with the strobe {case.strobe_offset} samples "
                         "off, so the case does not show the strobe error")
+    if case.name in ("strobe_step_late", "strobe_step_early"):
+        frames = [item.frame for item in final.details]
+        if frames != [4]:
+            problems.append(f"NSSS frames {frames} differ from the notes")
+    if case.name == "strobe_single_early":
+        frames = [item.frame for item in final.details]
+        if frames != [6]:
+            problems.append(f"NSSS frames {frames} differ from the notes")
     if fields["tie"]:
         problems.append("record peak is tied")
     return problems
@@ -361,6 +427,8 @@ def case_text(case, signal, results, scale):
         f"  SNR                    {case.snr_db} dB in the 240 kHz sample band",
         f"  amplitude              {case.amplitude} LSB RMS before noise",
         f"  noise seed             {case.seed}",
+        f"  strobes                {case.strobe_text}"
+        if case.strobe_text else
         f"  strobes                first sample of each NPSS subframe"
         if case.strobe_offset == 0 else
         f"  strobes                {abs(case.strobe_offset)} sample"
@@ -443,10 +511,12 @@ def trace_text(case, signal, results):
             ]
             if case.truth:
                 refinement = item.refinement
-                lines += [f"    offset {offset:+d}     peak bin {peak_bin:3}, power {power}"
-                          for offset, peak_bin, power in refinement.trials]
-                lines.append(f"    NPSS start    strobe {refinement.offset:+d}, window from "
-                             f"position {model.WINDOW_FIRST + refinement.offset}")
+                lines += [f"    offset {offset:+d}     F-1 bin {older_bin:3} power {older:>6}, "
+                          f"F bin {peak_bin:3} power {power:>6}, sum {total}"
+                          for offset, older_bin, older, peak_bin, power, total in refinement.trials]
+                lines.append(f"    NPSS start    strobe {refinement.offset:+d}, window from strobe "
+                             f"position {item.capture.position} + "
+                             f"{model.WINDOW_FIRST + refinement.offset}")
             lines += [
                 f"    peak bin      {found.peak_bin}",
                 f"    X[b-1]        {complex_text(found.x_minus)}",
@@ -501,8 +571,8 @@ samples.hex       one sample per line, 7 hex digits: bit 24 strobe, bits
 expect.hex        expected results of the search, 64-bit words in hex
 expect_first.hex  as expect.hex, for the earlier search of the parity case
 truth.hex         strobe cases only: true cell, true timing, strobe offset
-                  in samples (positive when late), 1 when the true cell is
-                  required (64-bit words in hex)
+                  of the first NSSS taken in samples (positive when late),
+                  1 when the true cell is required (64-bit words in hex)
 case.txt          scenario parameters and the decoded expected record
 trace.txt         intermediate values of the model for debugging
 ================  ==========================================================
@@ -605,10 +675,10 @@ def main():
     failed = 0
     for name in arguments.names or cases:
         results, problems = write_case(cases[name], out / name)
-        print(f"{name:14} " + "; ".join(f"end {item.end_code} passes {item.passes} "
+        print(f"{name:20} " + "; ".join(f"end {item.end_code} passes {item.passes} "
                                           f"{describe_result(item)}" for item in results))
         for problem in problems:
-            print(f"{'':14} FAIL {problem}")
+            print(f"{'':20} FAIL {problem}")
         failed += bool(problems)
     (out / "README.rst").write_text(readme_text())
     return 1 if failed else 0

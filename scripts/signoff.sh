@@ -60,5 +60,17 @@ verdict latency $?
 timeout 1800 tests/unit/run_top.sh > "$log_dir/control_units.log" 2>&1
 verdict control_units $?
 
+timeout 1800 make check-views > "$log_dir/views.log" 2>&1
+verdict views $?
+timeout 1800 make check-views-fail-demo > "$log_dir/views_fail_demo.log" 2>&1
+verdict views_fail_demo $?
+timeout 3600 tests/strobe/run_strobe.sh > "$log_dir/strobe.log" 2>&1
+verdict strobe $?
+timeout 1800 make size-report > "$log_dir/size.log" 2>&1
+verdict size_report $?
+python3 scripts/pin_order.py build/cell_searcher/final.def doc/integration.rst --check \
+  > "$log_dir/pin_order.log" 2>&1
+verdict pin_order $?
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -13,10 +13,12 @@ export BENCH_WORK=${BENCH_WORK:-build/strobe/bench}
 work=$BENCH_WORK
 mkdir -p "$work"
 
-runs=(strobe_exact strobe_early1 strobe_early2 strobe_late1 strobe_late2 strobe_early3)
+runs=(strobe_exact strobe_early1 strobe_early2 strobe_late1 strobe_late2 strobe_early3
+      strobe_step_late strobe_step_early strobe_single_early)
 
 # Runs that miss until the search sequence refines the strobe (RV-4)
-misses=" strobe_early1 strobe_early2 strobe_late1 strobe_late2 strobe_early3 "
+misses=" strobe_early1 strobe_early2 strobe_late1 strobe_late2 strobe_early3
+         strobe_step_late strobe_step_early "
 
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -53,10 +55,10 @@ for name in "${runs[@]}"; do
     failed=$((failed + 1))
   fi
   note=""
-  if [ $result = FAIL ] && [[ "$misses" == *" $name "* ]]; then
+  if [ $result = FAIL ] && [[ "$misses" == *[[:space:]]$name[[:space:]]* ]]; then
     note=" (listed miss until the RTL refines the strobe)"
   fi
-  printf "%-14s %s%s\n" "$name" "$result" "$note"
+  printf "%-20s %s%s\n" "$name" "$result" "$note"
   grep "^$name: strobe" "$log" | sed 's/^/    /'
   if [ $result = FAIL ]; then
     grep -m 3 "BENCH FAIL" "$log" | sed 's/^/    /'

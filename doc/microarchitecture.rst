@@ -78,9 +78,10 @@ acceptance.
 Port               Dir  Width  Meaning
 =================  ===  =====  =============================================
 s_*                in   --     stream from sample_in (s_ready out)
-win_frame          in   8      frame of the window under decision or taken
-win_pend           in   1      stall the position-960 sample of win_frame
-win_take           in   1      take the window of win_frame
+win_position       in   12     position of the marked sample
+win_frame          in   8      frame number of the marked sample
+win_pend           in   1      stall the marked sample
+win_take           in   1      start the window at the marked sample
 win_freq           in   40     F40
 win_rate           in   20     R40
 d_valid, d_ready   out  1      output stream handshake (d_ready is in)
@@ -90,12 +91,13 @@ d_strobe           out  1      tag
 d_pos, d_frame     out  12, 8  tags
 d_aligned          out  1      tag
 d_nsss             out  1      the sample lies in a taken window
+d_first            out  1      the sample is the first of its window
 active             out  1      clock enable of this unit
 =================  ===  =====  =============================================
 
-The sample at position 960 of frame ``win_frame`` stalls while ``win_pend``
-is 1. It and the 239 samples after it are in the window if ``win_take`` is
-1 when it moves.
+The marked sample stalls while ``win_pend`` is 1. If ``win_take`` is 1 when
+it moves, it and the 239 samples after it form the window, which a counter
+of window samples closes, so a window may cross the end of a frame.
 
 2.3 npss_history
 ----------------
@@ -106,17 +108,25 @@ Port               Dir  Width  Meaning
 d_*                in   --     stream from dechirp_nco (d_ready out)
 cap_en             in   1      captures are allowed (search running)
 lock               in   2      bank is being read or queued for reading
-cap_done           out  1      pulse: a capture of 240 samples ended
+cap_done           out  1      pulse: a capture of 244 words ended
 cap_frame          out  8      its frame number (bank = cap_frame[0])
+cap_position       out  12     frame position of its strobe sample
 win_done           out  1      pulse: the last window sample was written
 est_rd_*           in   --     history read request of rate_estimator
 fft_rd_*           in   --     history read request of fft_engine
 rd_data0, _data1   out  32     read data of bank 0 and 1, latency 1
 nw_valid, _ready   out  1      NSSS sample write to fft_engine
-nw_addr            out  8      position - 960
+nw_addr            out  8      window word, 0 with d_first
 nw_data            out  32     rotated sample, complex word
 hist0, hist1       --   --     memory bundles of u_hist_ram0 and 1
 =================  ===  =====  =============================================
+
+Every moving sample passes a two-sample delay line (2 x 24 bits, cleared by
+``rst_n``), and the capture writes take its older entry. The write of word 0
+therefore happens with the strobe sample and stores the sample two before
+it, and the write of word 243 happens with the sample 243 after the strobe.
+``cap_frame`` is the frame number of the strobe sample plus 1 when
+``cap_position`` is 1200 or more (specification section 7.9).
 
 2.4 rate_estimator
 ------------------
@@ -141,17 +151,20 @@ rate20             out  20     R40
 active             out  1      clock enable of this unit
 =================  ===  =====  =============================================
 
+The products read history words 2 to 241, one word pair every fourth cycle.
+
 2.5 fft_engine
 --------------
 
 =================  ===  =====  =============================================
 Port               Dir  Width  Meaning
 =================  ===  =====  =============================================
-f256_start         in   1      pulse: replica load, 256-point transform, peak
-f256_bank          in   1      history bank of the capture
+f256_start         in   1      pulse: the ten start trials
+f256_bank          in   1      history bank of frame F (F-1 in the other)
 f256_done          out  1      pulse
-peak_bin           out  8      b
-x_m, x_0, x_p      out  32     X[b-1], X[b], X[b+1]
+start_offset       out  3      held start o, two's complement
+peak_bin           out  8      b of the held start
+x_m, x_0, x_p      out  32     X[b-1], X[b], X[b+1] of the held start
 rd_en, rd_mask,    out  --     history read request
 rd_addr
 rd_data0, _data1   in   32     history read data
@@ -168,7 +181,23 @@ fft0, fft1         --   --     memory bundles of u_fft_ram0 and 1
 active             out  1      clock enable of this unit
 =================  ===  =====  =============================================
 
-2.6 lane_scheduler and nsss_lane
+The engine works in slots of four cycles. A trial is the replica load (256
+slots), eight butterfly stages (1,024), the peak scan (128), two drain slots
+and one peak slot that reads X[b-1], X[b] and X[b+1]. A 4-bit trial counter
+runs the ten trials without a gap: even trials read the capture of frame
+F-1 and odd trials that of F, and trial t reads history word n + 2 + o for
+the start o of index t >> 1 in the order 0, -1, +1, -2, +2. The run takes
+10 x 5,644 + 3 = 56,443 cycles (unit test figure ``fft256_cycles``).
+
+The scan compares bin 255 at the edge that starts the peak slot, so the
+decision is taken in phase 0 of that slot. An F-1 trial saves its peak
+power. An F trial adds it to its own (33 bits) and sets ``better`` when it
+is the first F trial or its sum is larger than the held sum. The same edge
+loads the held sum, ``start_offset`` and ``peak_bin``, and ``better``
+enables the writes of X[b-1] in phase 3 and of X[b] and X[b+1] in phases 0
+and 1 of the next slot. The scan's own peak register and power clear in
+every load slot. ``rst_n`` and ``f256_start`` clear the trial counter,
+``better``, the held sum and ``start_offset``.
 --------------------------------
 
 lane_scheduler:
@@ -231,6 +260,17 @@ gives ``emit_ready`` (the result register is empty) and drives
 
 2.8 search_control, apb_regs and crossings
 ------------------------------------------
+
+search_control counts a capture as consecutive when its ``cap_frame`` is one
+more than that of the previous capture and its ``cap_position`` is equal.
+While it decides on a taken frame, it holds both history banks locked from
+the product to the end of the trials. The mark ``win_position`` and
+``win_frame`` is loaded twice. When the decision starts, it is the sample
+958 after the strobe, counted from the strobe's own frame number. When the
+NCO is armed, it moves on by 2 + ``start_offset`` to the first window
+sample. Each step adds to the position and subtracts 2400 with a carry into
+the frame number when the sum reaches 2400. Since the held sample never
+lies after the window, an armed window always arrives.
 
 The command crossing carries ``{start, stop, config[23:0], cell_range
 [24:0]}`` from pclk to clk. The status crossing carries ``{end_code[1:0],

@@ -140,7 +140,9 @@ module cell_searcher #(
   logic [11:0] d_pos;
   logic [7:0]  d_frame;
   logic        d_nsss;
+  logic        d_first;
 
+  logic [11:0] win_position;
   logic [7:0]  win_frame;
   logic        win_pend;
   logic        win_take;
@@ -167,33 +169,35 @@ module cell_searcher #(
   );
 
   dechirp_nco u_dechirp_nco (
-    .clk       (nco_clk),
-    .rst_n     (core_rst_n),
-    .s_valid   (s_valid),
-    .s_ready   (s_ready),
-    .s_re      (s_re),
-    .s_im      (s_im),
-    .s_strobe  (s_strobe),
-    .s_pos     (s_pos),
-    .s_frame   (s_frame),
-    .s_aligned (s_aligned),
-    .win_frame (win_frame),
-    .win_pend  (win_pend),
-    .win_take  (win_take),
-    .win_freq  (win_freq),
-    .win_rate  (win_rate),
-    .d_valid   (d_valid),
-    .d_ready   (d_ready),
-    .d_re      (d_re),
-    .d_im      (d_im),
-    .d_rot_re  (d_rot_re),
-    .d_rot_im  (d_rot_im),
-    .d_strobe  (d_strobe),
-    .d_pos     (d_pos),
-    .d_frame   (d_frame),
-    .d_aligned (),
-    .d_nsss    (d_nsss),
-    .active    (nco_active)
+    .clk          (nco_clk),
+    .rst_n        (core_rst_n),
+    .s_valid      (s_valid),
+    .s_ready      (s_ready),
+    .s_re         (s_re),
+    .s_im         (s_im),
+    .s_strobe     (s_strobe),
+    .s_pos        (s_pos),
+    .s_frame      (s_frame),
+    .s_aligned    (s_aligned),
+    .win_position (win_position),
+    .win_frame    (win_frame),
+    .win_pend     (win_pend),
+    .win_take     (win_take),
+    .win_freq     (win_freq),
+    .win_rate     (win_rate),
+    .d_valid      (d_valid),
+    .d_ready      (d_ready),
+    .d_re         (d_re),
+    .d_im         (d_im),
+    .d_rot_re     (d_rot_re),
+    .d_rot_im     (d_rot_im),
+    .d_strobe     (d_strobe),
+    .d_pos        (d_pos),
+    .d_frame      (d_frame),
+    .d_aligned    (),
+    .d_nsss       (d_nsss),
+    .d_first      (d_first),
+    .active       (nco_active)
   );
 
   // ==========================================================================
@@ -203,6 +207,7 @@ module cell_searcher #(
   logic [1:0]  lock;
   logic        cap_done;
   logic [7:0]  cap_frame;
+  logic [11:0] cap_position;
   logic        win_done;
   logic        est_rd_en;
   logic [1:0]  est_rd_mask;
@@ -229,45 +234,47 @@ module cell_searcher #(
   logic [31:0] hist1_rdata;
 
   npss_history u_npss_history (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .d_valid     (d_valid),
-    .d_ready     (d_ready),
-    .d_re        (d_re),
-    .d_im        (d_im),
-    .d_rot_re    (d_rot_re),
-    .d_rot_im    (d_rot_im),
-    .d_strobe    (d_strobe),
-    .d_pos       (d_pos),
-    .d_frame     (d_frame),
-    .d_nsss      (d_nsss),
-    .cap_en      (cap_en),
-    .lock        (lock),
-    .cap_done    (cap_done),
-    .cap_frame   (cap_frame),
-    .win_done    (win_done),
-    .est_rd_en   (est_rd_en),
-    .est_rd_mask (est_rd_mask),
-    .est_rd_addr (est_rd_addr),
-    .fft_rd_en   (fft_rd_en),
-    .fft_rd_mask (fft_rd_mask),
-    .fft_rd_addr (fft_rd_addr),
-    .rd_data0    (hist_rd_data0),
-    .rd_data1    (hist_rd_data1),
-    .nw_valid    (nw_valid),
-    .nw_ready    (nw_ready),
-    .nw_addr     (nw_addr),
-    .nw_data     (nw_data),
-    .hist0_cs    (hist0_cs),
-    .hist0_we    (hist0_we),
-    .hist0_addr  (hist0_addr),
-    .hist0_wdata (hist0_wdata),
-    .hist0_rdata (hist0_rdata),
-    .hist1_cs    (hist1_cs),
-    .hist1_we    (hist1_we),
-    .hist1_addr  (hist1_addr),
-    .hist1_wdata (hist1_wdata),
-    .hist1_rdata (hist1_rdata)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .d_valid      (d_valid),
+    .d_ready      (d_ready),
+    .d_re         (d_re),
+    .d_im         (d_im),
+    .d_rot_re     (d_rot_re),
+    .d_rot_im     (d_rot_im),
+    .d_strobe     (d_strobe),
+    .d_pos        (d_pos),
+    .d_frame      (d_frame),
+    .d_nsss       (d_nsss),
+    .d_first      (d_first),
+    .cap_en       (cap_en),
+    .lock         (lock),
+    .cap_done     (cap_done),
+    .cap_frame    (cap_frame),
+    .cap_position (cap_position),
+    .win_done     (win_done),
+    .est_rd_en    (est_rd_en),
+    .est_rd_mask  (est_rd_mask),
+    .est_rd_addr  (est_rd_addr),
+    .fft_rd_en    (fft_rd_en),
+    .fft_rd_mask  (fft_rd_mask),
+    .fft_rd_addr  (fft_rd_addr),
+    .rd_data0     (hist_rd_data0),
+    .rd_data1     (hist_rd_data1),
+    .nw_valid     (nw_valid),
+    .nw_ready     (nw_ready),
+    .nw_addr      (nw_addr),
+    .nw_data      (nw_data),
+    .hist0_cs     (hist0_cs),
+    .hist0_we     (hist0_we),
+    .hist0_addr   (hist0_addr),
+    .hist0_wdata  (hist0_wdata),
+    .hist0_rdata  (hist0_rdata),
+    .hist1_cs     (hist1_cs),
+    .hist1_we     (hist1_we),
+    .hist1_addr   (hist1_addr),
+    .hist1_wdata  (hist1_wdata),
+    .hist1_rdata  (hist1_rdata)
   );
 
   sram_256x32 u_hist_ram0 (
@@ -337,6 +344,7 @@ module cell_searcher #(
   logic        f256_start;
   logic        f256_bank;
   logic        f256_done;
+  logic [2:0]  start_offset;
   logic        nsss_start;
   logic        nsss_done;
   logic        re_rd_en;
@@ -355,40 +363,41 @@ module cell_searcher #(
   logic [31:0] fft1_rdata;
 
   fft_engine u_fft_engine (
-    .clk        (fft_clk),
-    .rst_n      (core_rst_n),
-    .f256_start (f256_start),
-    .f256_bank  (f256_bank),
-    .f256_done  (f256_done),
-    .peak_bin   (peak_bin),
-    .x_m        (x_m),
-    .x_0        (x_0),
-    .x_p        (x_p),
-    .rd_en      (fft_rd_en),
-    .rd_mask    (fft_rd_mask),
-    .rd_addr    (fft_rd_addr),
-    .rd_data0   (hist_rd_data0),
-    .rd_data1   (hist_rd_data1),
-    .nw_valid   (nw_valid),
-    .nw_ready   (nw_ready),
-    .nw_addr    (nw_addr),
-    .nw_data    (nw_data),
-    .nsss_start (nsss_start),
-    .nsss_done  (nsss_done),
-    .re_rd_en   (re_rd_en),
-    .re_rd_addr (re_rd_addr),
-    .re_rd_data (re_rd_data),
-    .fft0_cs    (fft0_cs),
-    .fft0_we    (fft0_we),
-    .fft0_addr  (fft0_addr),
-    .fft0_wdata (fft0_wdata),
-    .fft0_rdata (fft0_rdata),
-    .fft1_cs    (fft1_cs),
-    .fft1_we    (fft1_we),
-    .fft1_addr  (fft1_addr),
-    .fft1_wdata (fft1_wdata),
-    .fft1_rdata (fft1_rdata),
-    .active     (fft_active)
+    .clk          (fft_clk),
+    .rst_n        (core_rst_n),
+    .f256_start   (f256_start),
+    .f256_bank    (f256_bank),
+    .f256_done    (f256_done),
+    .start_offset (start_offset),
+    .peak_bin     (peak_bin),
+    .x_m          (x_m),
+    .x_0          (x_0),
+    .x_p          (x_p),
+    .rd_en        (fft_rd_en),
+    .rd_mask      (fft_rd_mask),
+    .rd_addr      (fft_rd_addr),
+    .rd_data0     (hist_rd_data0),
+    .rd_data1     (hist_rd_data1),
+    .nw_valid     (nw_valid),
+    .nw_ready     (nw_ready),
+    .nw_addr      (nw_addr),
+    .nw_data      (nw_data),
+    .nsss_start   (nsss_start),
+    .nsss_done    (nsss_done),
+    .re_rd_en     (re_rd_en),
+    .re_rd_addr   (re_rd_addr),
+    .re_rd_data   (re_rd_data),
+    .fft0_cs      (fft0_cs),
+    .fft0_we      (fft0_we),
+    .fft0_addr    (fft0_addr),
+    .fft0_wdata   (fft0_wdata),
+    .fft0_rdata   (fft0_rdata),
+    .fft1_cs      (fft1_cs),
+    .fft1_we      (fft1_we),
+    .fft1_addr    (fft1_addr),
+    .fft1_wdata   (fft1_wdata),
+    .fft1_rdata   (fft1_rdata),
+    .active       (fft_active)
   );
 
   sram_256x32 u_fft_ram0 (
@@ -668,6 +677,7 @@ module cell_searcher #(
     .lock            (lock),
     .cap_done        (cap_done),
     .cap_frame       (cap_frame),
+    .cap_position    (cap_position),
     .win_done        (win_done),
     .prod_start      (prod_start),
     .prod_bank       (prod_bank),
@@ -680,8 +690,10 @@ module cell_searcher #(
     .f256_start      (f256_start),
     .f256_bank       (f256_bank),
     .f256_done       (f256_done),
+    .start_offset    (start_offset),
     .nsss_start      (nsss_start),
     .nsss_done       (nsss_done),
+    .win_position    (win_position),
     .win_frame       (win_frame),
     .win_pend        (win_pend),
     .win_take        (win_take),

@@ -15,6 +15,7 @@ module dechirp_nco (
   input  logic [7:0]  s_frame,
   input  logic        s_aligned,
 
+  input  logic [11:0] win_position,
   input  logic [7:0]  win_frame,
   input  logic        win_pend,
   input  logic        win_take,
@@ -32,13 +33,13 @@ module dechirp_nco (
   output logic [7:0]  d_frame,
   output logic        d_aligned,
   output logic        d_nsss,
+  output logic        d_first,
 
   output logic        active
 );
 
-  localparam logic [11:0] WINDOW_FIRST = 12'd960;
-  localparam logic [11:0] WINDOW_LAST  = 12'd1199;
-  localparam logic [22:0] SIGN_OFFSET  = 23'h2A_B000;
+  localparam logic [7:0]  LAST_WINDOW_SAMPLE = 8'd239;
+  localparam logic [22:0] SIGN_OFFSET        = 23'h2A_B000;
 
   // Stage 1 holds the accepted sample, stage 2 adds the rotator coefficients,
   // stage 3 the rotated sample in carry-save form, stage 4 drives d_*.
@@ -48,11 +49,13 @@ module dechirp_nco (
   logic        valid3;
   logic        advance;
 
-  logic        window_sample;
+  logic        marked_sample;
   logic        hold;
   logic        accept;
   logic        window_start;
   logic        window_open;
+  logic [7:0]  window_count;
+  logic        window_last;
   logic        in_window;
   logic        nco_step;
 
@@ -62,19 +65,24 @@ module dechirp_nco (
   // ===========================================================================
   // Window control
   // ===========================================================================
-  assign window_sample = s_aligned && s_pos == WINDOW_FIRST && s_frame == win_frame;
-  assign hold          = window_sample && win_pend;
+  // win_position and win_frame mark the held sample while a decision runs
+  // and the first window sample once the window is armed.
+  assign marked_sample = s_aligned && s_pos == win_position && s_frame == win_frame;
+  assign hold          = marked_sample && win_pend;
   assign s_ready       = advance && !hold;
   assign accept        = s_valid && s_ready;
-  assign window_start  = window_sample && win_take;
+  assign window_start  = marked_sample && win_take;
   assign in_window     = window_start || window_open;
   assign nco_step      = accept && in_window;
+  assign window_last   = window_open && window_count == LAST_WINDOW_SAMPLE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_open <= 1'b0;
-    end else if (accept) begin
-      window_open <= in_window && s_pos != WINDOW_LAST;
+      window_open  <= 1'b0;
+      window_count <= 8'd0;
+    end else if (accept && in_window) begin
+      window_open  <= !window_last;
+      window_count <= window_open ? window_count + 8'd1 : 8'd1;
     end
   end
 
@@ -140,7 +148,7 @@ module dechirp_nco (
   // ===========================================================================
   logic signed [11:0] x_re1;
   logic signed [11:0] x_im1;
-  logic        [22:0] tags1;
+  logic        [23:0] tags1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,7 +162,7 @@ module dechirp_nco (
     if (advance) begin
       x_re1 <= s_re;
       x_im1 <= s_im;
-      tags1 <= {s_strobe, s_pos, s_frame, s_aligned, in_window};
+      tags1 <= {s_strobe, s_pos, s_frame, s_aligned, in_window, window_start};
     end
   end
 
@@ -165,7 +173,7 @@ module dechirp_nco (
   logic signed [10:0] sine;
   logic signed [11:0] x_re2;
   logic signed [11:0] x_im2;
-  logic        [22:0] tags2;
+  logic        [23:0] tags2;
   logic signed [10:0] cosine2;
   logic signed [10:0] sine2;
 
@@ -276,7 +284,7 @@ module dechirp_nco (
 
   logic signed [11:0] x_re3;
   logic signed [11:0] x_im3;
-  logic        [22:0] tags3;
+  logic        [23:0] tags3;
   logic        [45:0] y_re3;
   logic        [45:0] y_im3;
 
@@ -317,11 +325,11 @@ module dechirp_nco (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      d_re                                         <= x_re3;
-      d_im                                         <= x_im3;
-      d_rot_re                                     <= y_re_sum[22:10];
-      d_rot_im                                     <= y_im_sum[22:10];
-      {d_strobe, d_pos, d_frame, d_aligned, d_nsss} <= tags3;
+      d_re                                                  <= x_re3;
+      d_im                                                  <= x_im3;
+      d_rot_re                                              <= y_re_sum[22:10];
+      d_rot_im                                              <= y_im_sum[22:10];
+      {d_strobe, d_pos, d_frame, d_aligned, d_nsss, d_first} <= tags3;
     end
   end
 

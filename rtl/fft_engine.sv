@@ -9,6 +9,7 @@ module fft_engine (
   input  logic        f256_start,
   input  logic        f256_bank,
   output logic        f256_done,
+  output logic [2:0]  start_offset,
   output logic [7:0]  peak_bin,
   output logic [31:0] x_m,
   output logic [31:0] x_0,
@@ -61,6 +62,8 @@ module fft_engine (
   localparam logic [2:0] EXTRACT   = 3'd5;
   localparam logic [2:0] FINISH    = 3'd6;
 
+  localparam logic [3:0] LAST_TRIAL = 4'd9;
+
   logic        busy;
   logic        nsss_mode;
   logic        bank;
@@ -79,6 +82,10 @@ module fft_engine (
   logic        last_pair;
   logic        slot_end;
   logic        finish;
+  logic [3:0]  trial;
+  logic [2:0]  trial_offset;
+  logic [2:0]  trial_word;
+  logic        trial_bank;
 
   logic [7:0]  window_start;
   logic [2:0]  window_delay;
@@ -144,6 +151,13 @@ module fft_engine (
   logic [31:0] power;
   logic [31:0] best_power;
   logic [7:0]  scan_bin;
+  logic [7:0]  scan_peak;
+  logic [31:0] previous_power;
+  logic [32:0] power_sum;
+  logic [32:0] held_sum;
+  logic        decide;
+  logic        better_next;
+  logic        better;
 
   // --------------------------------------------------------------------------
   // Sequencer
@@ -192,7 +206,8 @@ module fft_engine (
         end
       end
       PEAK: begin
-        kind_next = FINISH;
+        item_next = 8'd0;
+        kind_next = (trial == LAST_TRIAL) ? FINISH : LOAD;
       end
       EXTRACT: begin
         if (item == 8'd11) begin
@@ -320,7 +335,7 @@ module fft_engine (
     endcase
   end
 
-  assign peak_neighbour = peak_bin + peak_offset;
+  assign peak_neighbour = scan_peak + peak_offset;
 
   // Read address of the slot; bins sit at bit-reversed addresses
   assign second_read = phase[0];
@@ -434,6 +449,36 @@ module fft_engine (
   assign fft1_wdata = port_wdata;
   assign re_rd_data = fft1_rdata;
 
+  // --------------------------------------------------------------------------
+  // NPSS start trials
+  // --------------------------------------------------------------------------
+  // Trial t transforms start (t >> 1) of the order 0, -1, +1, -2, +2, on the
+  // capture of F - 1 for even t and of F for odd t. Start o begins at
+  // capture word 2 + o.
+  always_comb begin
+    case (trial[3:1])
+      3'd0:    trial_offset = 3'd0;
+      3'd1:    trial_offset = 3'b111;
+      3'd2:    trial_offset = 3'd1;
+      3'd3:    trial_offset = 3'b110;
+      default: trial_offset = 3'd2;
+    endcase
+  end
+
+  assign trial_word = trial_offset + 3'd2;
+
+  assign trial_bank = trial[0] ? bank : !bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trial <= 4'd0;
+    end else if (f256_start && !busy) begin
+      trial <= 4'd0;
+    end else if (slot_end && kind == PEAK) begin
+      trial <= trial + 4'd1;
+    end
+  end
+
   // History reads. Words 240 to 255 of the transform input are products
   // with the zero entries of the replica, so the bank is not read there.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -446,11 +491,11 @@ module fft_engine (
 
   always_ff @(posedge clk) begin
     if (busy && phase == 2'd1 && kind == LOAD) begin
-      rd_addr <= item;
+      rd_addr <= item + {5'd0, trial_word};
     end
   end
 
-  assign rd_mask = {rd_en & bank, rd_en & !bank};
+  assign rd_mask = {rd_en & trial_bank, rd_en & !trial_bank};
 
   // --------------------------------------------------------------------------
   // Coefficients
@@ -487,7 +532,7 @@ module fft_engine (
   assign replica_word = {{8{replica_re[7]}}, replica_re, {8{replica_im[7]}}, replica_im};
   assign coefficient = loading_d1 ? replica_word : {twiddle_re, twiddle_im};
 
-  assign history_word = bank ? rd_data1 : rd_data0;
+  assign history_word = trial_bank ? rd_data1 : rd_data0;
 
   // --------------------------------------------------------------------------
   // Datapath
@@ -537,27 +582,67 @@ module fft_engine (
   assign scan_bin_next = scan_bin + 8'd1;
 
   always_ff @(posedge clk) begin
-    if (f256_start && !busy) begin
+    if (busy && kind == LOAD) begin
       best_power <= 32'd0;
-      peak_bin   <= 8'd0;
+      scan_peak  <= 8'd0;
       scan_bin   <= 8'd0;
     end else if (compare) begin
       scan_bin <= scan_bin_next;
       if (power > best_power) begin
         best_power <= power;
-        peak_bin   <= scan_bin;
+        scan_peak  <= scan_bin;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Start decision
+  // --------------------------------------------------------------------------
+  // Bin 255 is compared at the edge that starts PEAK, so the decision is
+  // taken in phase 0 of PEAK and not at the end of DRAIN. A start is held
+  // only on a larger sum of the peak powers of F - 1 and F, so ties keep
+  // the start tried first.
+  assign decide      = busy & (phase == 2'd0) & (kind == PEAK);
+  assign power_sum   = {1'b0, previous_power} + {1'b0, best_power};
+  assign better_next = trial[0] & ((trial[3:1] == 3'd0) | (power_sum > held_sum));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      better       <= 1'b0;
+      held_sum     <= 33'd0;
+      start_offset <= 3'd0;
+    end else if (f256_start && !busy) begin
+      better       <= 1'b0;
+      held_sum     <= 33'd0;
+      start_offset <= 3'd0;
+    end else if (decide) begin
+      better <= better_next;
+      if (better_next) begin
+        held_sum     <= power_sum;
+        start_offset <= trial_offset;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (busy && phase == 2'd3 && kind == PEAK) begin
+    if (decide && !trial[0]) begin
+      previous_power <= best_power;
+    end
+    if (decide && better_next) begin
+      peak_bin <= scan_peak;
+    end
+  end
+
+  // X[b - 1] lands in phase 3 of PEAK, X[b] and X[b + 1] in phases 0 and 1
+  // of the next slot
+  always_ff @(posedge clk) begin
+    if (busy && phase == 2'd3 && kind == PEAK && better) begin
       x_m <= fft0_rdata;
     end
-    if (busy && phase == 2'd0 && kind_d1 == PEAK) begin
+    if (busy && phase == 2'd0 && kind_d1 == PEAK && better) begin
       x_0 <= fft0_rdata;
     end
-    if (busy && phase == 2'd1 && kind_d1 == PEAK) begin
+    if (busy && phase == 2'd1 && kind_d1 == PEAK && better) begin
       x_p <= fft0_rdata;
     end
   end

@@ -421,9 +421,11 @@ module rate_estimator (
     end else begin
       prod_done <= 1'b0;
       comb_done <= 1'b0;
+
+      // Products read capture words 2 to 241, the samples from the strobe on
       rd_en     <= state == ST_ACCUMULATE && tick[1:0] == 2'd3 && tick[10:2] < 9'd239;
       if (state == ST_ACCUMULATE && tick[1:0] == 2'd3) begin
-        rd_addr <= tick[9:2] + 8'd1;
+        rd_addr <= tick[9:2] + 8'd3;
       end
 
       case (state)
@@ -435,7 +437,7 @@ module rate_estimator (
             bank       <= prod_bank;
             angle_of_q <= 1'b0;
             rd_en      <= 1'b1;
-            rd_addr    <= '0;
+            rd_addr    <= 8'd2;
           end else if (comb_start) begin
             state <= ST_BINS;
           end

@@ -24,6 +24,7 @@ module search_control (
   output logic [1:0]  lock,
   input  logic        cap_done,
   input  logic [7:0]  cap_frame,
+  input  logic [11:0] cap_position,
   input  logic        win_done,
 
   output logic        prod_start,
@@ -38,9 +39,11 @@ module search_control (
   output logic        f256_start,
   output logic        f256_bank,
   input  logic        f256_done,
+  input  logic [2:0]  start_offset,
   output logic        nsss_start,
   input  logic        nsss_done,
 
+  output logic [11:0] win_position,
   output logic [7:0]  win_frame,
   output logic        win_pend,
   output logic        win_take,
@@ -91,6 +94,9 @@ module search_control (
   localparam logic [1:0]  END_TIMEOUT    = 2'd2;
 
   localparam logic [11:0] LAST_POSITION  = 12'd2399;
+  localparam logic [11:0] FRAME_LENGTH   = 12'd2400;
+  localparam logic [11:0] HALF_FRAME     = 12'd1200;
+  localparam logic [11:0] HOLD_DISTANCE  = 12'd958;
   localparam logic [8:0]  LAST_CELL      = 9'd503;
 
   logic [1:0]  main_state;
@@ -105,6 +111,7 @@ module search_control (
 
   logic        last_valid;
   logic [7:0]  last_frame;
+  logic [11:0] last_position;
   logic        prod_valid;
   logic [7:0]  prod_frame;
   logic [7:0]  dec_frame;
@@ -127,7 +134,14 @@ module search_control (
   logic        take_candidate;
   logic        estimate_request;
   logic        decide_request;
+  logic        decide;
   logic        arm;
+  logic [7:0]  strobe_frame;
+  logic [11:0] mark_position;
+  logic [7:0]  mark_frame;
+  logic [11:0] mark_distance;
+  logic [11:0] mark_sum;
+  logic [12:0] mark_wrapped;
   logic        pass_launch;
   logic        units_idle;
   logic        search_end;
@@ -244,7 +258,10 @@ module search_control (
   // ------------------------------------------------------------------------
   // Capture chain
   // ------------------------------------------------------------------------
-  assign consecutive      = last_valid & (cap_frame == last_frame + 8'd1);
+  // A strobe that moved since the previous capture breaks the chain, so
+  // that P, Q and the start decision use captures with one strobe error.
+  assign consecutive      = last_valid & (cap_frame == last_frame + 8'd1)
+                          & (cap_position == last_position);
   assign use_prev         = prod_valid & (prod_frame == last_frame);
   assign take_candidate   = consecutive & use_prev & (cap_frame[0] == cfg_parity)
                           & (taken <= {1'b0, cfg_reps});
@@ -253,16 +270,18 @@ module search_control (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_valid <= 1'b0;
-      last_frame <= 8'd0;
-      prod_valid <= 1'b0;
-      prod_frame <= 8'd0;
+      last_valid    <= 1'b0;
+      last_frame    <= 8'd0;
+      last_position <= 12'd0;
+      prod_valid    <= 1'b0;
+      prod_frame    <= 8'd0;
     end else if (search_start) begin
       last_valid <= 1'b0;
       prod_valid <= 1'b0;
     end else if (run && cap_done) begin
-      last_valid <= 1'b1;
-      last_frame <= cap_frame;
+      last_valid    <= 1'b1;
+      last_frame    <= cap_frame;
+      last_position <= cap_position;
       if (consecutive) begin
         prod_valid <= 1'b1;
         prod_frame <= cap_frame;
@@ -311,8 +330,10 @@ module search_control (
   end
 
   // ------------------------------------------------------------------------
-  // Decision: 256-point transform and combination of a taken frame
+  // Decision: NPSS start trials and combination of a taken frame
   // ------------------------------------------------------------------------
+  assign decide = decide_request & (dec_state == DEC_IDLE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_state  <= DEC_IDLE;
@@ -327,7 +348,7 @@ module search_control (
       end else begin
         case (dec_state)
           DEC_IDLE: begin
-            if (decide_request) begin
+            if (decide) begin
               dec_state <= DEC_PROD;
               dec_frame <= cap_frame;
             end
@@ -375,8 +396,7 @@ module search_control (
       nsss_start      <= 1'b0;
     end else begin
       nsss_start <= 1'b0;
-      // A window counts as taken once it is written, so that a window that
-      // went by unseen does not use up a repetition.
+      // Windows written in this search
       if (search_start) begin
         taken <= 5'd0;
       end else if (win_state == WIN_ARMED && win_done) begin
@@ -396,12 +416,11 @@ module search_control (
               window_frame <= dec_frame;
             end
           end
-          // A capture of a later frame means that the window went by
+          // The held sample lies before the window, so an armed window
+          // always comes
           WIN_ARMED: begin
             if (win_done) begin
               win_state <= WIN_FULL;
-            end else if (cap_done && cap_frame != window_frame) begin
-              win_state <= WIN_IDLE;
             end
           end
           WIN_FULL: begin
@@ -427,14 +446,46 @@ module search_control (
     end
   end
 
-  // A decision left behind by a stop or timeout does not hold the stream
-  assign win_pend  = run & (dec_state != DEC_IDLE);
-  assign win_frame = win_pend ? dec_frame : window_frame;
-  assign win_take  = (win_state == WIN_ARMED);
+  // ------------------------------------------------------------------------
+  // Hold and window marks
+  // ------------------------------------------------------------------------
+  // One position and frame mark the sample at strobe + 958, which waits for
+  // the decision, and from arm on the first window sample at strobe + 960
+  // + o, two samples plus the chosen start o after the held one. Both are
+  // formed by one adder with the frame wrap.
 
-  assign lock = {2{est_state != EST_IDLE}}
-              | (((dec_state == DEC_PROD) | (dec_state == DEC_WAIT) | (dec_state == DEC_F256))
-                 ? {dec_frame[0], ~dec_frame[0]} : 2'b00);
+  // The capture of a strobe in the second half of a frame carries the next
+  // frame number, while the marks count from the strobe's own frame.
+  assign strobe_frame  = cap_frame - {7'd0, cap_position >= HALF_FRAME};
+
+  assign mark_position = decide ? cap_position : win_position;
+  assign mark_frame    = decide ? strobe_frame : win_frame;
+  assign mark_distance = decide ? HOLD_DISTANCE : 12'd2 + {{9{start_offset[2]}}, start_offset};
+  assign mark_sum      = mark_position + mark_distance;
+  assign mark_wrapped  = {1'b0, mark_sum} - {1'b0, FRAME_LENGTH};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_position <= 12'd0;
+      win_frame    <= 8'd0;
+    end else if (decide || arm) begin
+      if (mark_wrapped[12]) begin
+        win_position <= mark_sum;
+        win_frame    <= mark_frame;
+      end else begin
+        win_position <= mark_wrapped[11:0];
+        win_frame    <= mark_frame + 8'd1;
+      end
+    end
+  end
+
+  // A decision left behind by a stop or timeout does not hold the stream
+  assign win_pend = run & (dec_state != DEC_IDLE);
+  assign win_take = (win_state == WIN_ARMED);
+
+  // The trials read the captures of F - 1 and F
+  assign lock = {2{(est_state != EST_IDLE) | (dec_state == DEC_PROD) | (dec_state == DEC_WAIT)
+                   | (dec_state == DEC_F256)}};
 
   // ------------------------------------------------------------------------
   // Passes

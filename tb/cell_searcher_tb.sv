@@ -24,7 +24,9 @@ module cell_searcher_tb;
   localparam logic [31:0] RANGE_MASK    = 32'h01FF_01FF;
   localparam real         PCLK_HALF_NS  = 20.0;
   localparam real         RESET_MIN_NS  = 160.0;
-  localparam int          PASS_STALL    = 10000;
+  // Longer than the hold of a strobe decision (about 58,000 cycles), shorter
+  // than a pass (about 86,000)
+  localparam int          PASS_STALL    = 70000;
   localparam int          FRAME_SAMPLES = 2400;
   localparam int          WINDOW_END    = 1200;
   localparam int          NSSS_CYCLES   = 11 * 32 * 4;
@@ -763,7 +765,7 @@ module cell_searcher_tb;
   // --------------------------------------------------------------------------
   // Sixteen repetitions over the whole range on the reps4 stream. The window
   // two taken frames after a pass waits for that pass, and with a full pass
-  // this stall lasts far longer than PASS_STALL, which no transform reaches.
+  // this stall lasts longer than PASS_STALL, which no decision reaches.
   task automatic start_long_search();
     feed_on = 1'b0;
     load_case("reps4");

@@ -26,6 +26,7 @@ module dechirp_nco_tb;
   logic [11:0] s_pos;
   logic [7:0]  s_frame;
   logic        s_aligned;
+  logic [11:0] win_position;
   logic [7:0]  win_frame;
   logic        win_pend;
   logic        win_take;
@@ -42,6 +43,7 @@ module dechirp_nco_tb;
   logic [7:0]  d_frame;
   logic        d_aligned;
   logic        d_nsss;
+  logic        d_first;
   logic        active;
 
   clock_gate u_gate (
@@ -52,33 +54,35 @@ module dechirp_nco_tb;
   );
 
   dechirp_nco dut (
-    .clk       (gated_clk),
-    .rst_n     (rst_n),
-    .s_valid   (s_valid),
-    .s_ready   (s_ready),
-    .s_re      (s_re),
-    .s_im      (s_im),
-    .s_strobe  (s_strobe),
-    .s_pos     (s_pos),
-    .s_frame   (s_frame),
-    .s_aligned (s_aligned),
-    .win_frame (win_frame),
-    .win_pend  (win_pend),
-    .win_take  (win_take),
-    .win_freq  (win_freq),
-    .win_rate  (win_rate),
-    .d_valid   (d_valid),
-    .d_ready   (d_ready),
-    .d_re      (d_re),
-    .d_im      (d_im),
-    .d_rot_re  (d_rot_re),
-    .d_rot_im  (d_rot_im),
-    .d_strobe  (d_strobe),
-    .d_pos     (d_pos),
-    .d_frame   (d_frame),
-    .d_aligned (d_aligned),
-    .d_nsss    (d_nsss),
-    .active    (active)
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .s_valid      (s_valid),
+    .s_ready      (s_ready),
+    .s_re         (s_re),
+    .s_im         (s_im),
+    .s_strobe     (s_strobe),
+    .s_pos        (s_pos),
+    .s_frame      (s_frame),
+    .s_aligned    (s_aligned),
+    .win_position (win_position),
+    .win_frame    (win_frame),
+    .win_pend     (win_pend),
+    .win_take     (win_take),
+    .win_freq     (win_freq),
+    .win_rate     (win_rate),
+    .d_valid      (d_valid),
+    .d_ready      (d_ready),
+    .d_re         (d_re),
+    .d_im         (d_im),
+    .d_rot_re     (d_rot_re),
+    .d_rot_im     (d_rot_im),
+    .d_strobe     (d_strobe),
+    .d_pos        (d_pos),
+    .d_frame      (d_frame),
+    .d_aligned    (d_aligned),
+    .d_nsss       (d_nsss),
+    .d_first      (d_first),
+    .active       (active)
   );
 
   // ---------------------------------------------------------------------------
@@ -98,14 +102,18 @@ module dechirp_nco_tb;
   logic [7:0]  ex_frame   [MAX_SAMPLES];
   logic        ex_aligned [MAX_SAMPLES];
   logic        ex_nsss    [MAX_SAMPLES];
+  logic        ex_first   [MAX_SAMPLES];
   logic [12:0] ex_rot_re  [MAX_SAMPLES];
   logic [12:0] ex_rot_im  [MAX_SAMPLES];
 
-  logic [7:0]  wn_frame   [MAX_WINDOWS];
-  logic        wn_take    [MAX_WINDOWS];
-  logic [39:0] wn_freq    [MAX_WINDOWS];
-  logic [19:0] wn_rate    [MAX_WINDOWS];
-  int          wn_pend    [MAX_WINDOWS];
+  logic [7:0]  wn_hold_frame    [MAX_WINDOWS];
+  logic [11:0] wn_hold_position [MAX_WINDOWS];
+  logic [7:0]  wn_frame         [MAX_WINDOWS];
+  logic [11:0] wn_position      [MAX_WINDOWS];
+  logic        wn_take          [MAX_WINDOWS];
+  logic [39:0] wn_freq          [MAX_WINDOWS];
+  logic [19:0] wn_rate          [MAX_WINDOWS];
+  int          wn_pend          [MAX_WINDOWS];
 
   int          samples;
   int          windows;
@@ -122,29 +130,35 @@ module dechirp_nco_tb;
   int          pend_cycles;
   int          held_cycles;
   longint      cycle;
-  logic        head_is_window;
+  logic        head_is_hold;
+  logic        head_is_start;
   logic        last_stalled;
   logic        sample_taken;
   logic [62:0] last_output;
   logic [62:0] output_word;
 
-  assign head_is_window = s_valid && s_aligned && s_pos == 12'd960 && window < windows
-                          && s_frame == wn_frame[window];
-  assign output_word    = {d_re, d_im, d_rot_re, d_rot_im, d_strobe, d_pos, d_frame, d_aligned, d_nsss};
+  // The held sample comes before the first window sample, or is the same
+  // sample for start -2
+  assign head_is_hold   = s_valid && s_aligned && window < windows && s_frame == wn_hold_frame[window]
+                          && s_pos == wn_hold_position[window];
+  assign head_is_start  = s_valid && s_aligned && window < windows && s_frame == wn_frame[window]
+                          && s_pos == wn_position[window];
+  assign output_word    = {d_re, d_im, d_rot_re, d_rot_im, d_strobe, d_pos, d_frame, d_aligned, d_nsss,
+                           d_first};
 
   always @(posedge clk) begin
     if (rst_n) begin
       cycle = cycle + 1;
 
-      // The position-960 sample must wait while win_pend is 1
-      if (head_is_window && win_pend) begin
+      // The held sample must wait while win_pend is 1
+      if (head_is_hold && win_pend) begin
         held_cycles = held_cycles + 1;
         if (s_ready) begin
-          $display("ERROR position-960 sample of frame %0d not held while win_pend", s_frame);
+          $display("ERROR held sample %0d of frame %0d not held while win_pend", s_pos, s_frame);
           errors++;
         end
       end
-      if (head_is_window && !(s_valid && s_ready)) begin
+      if (head_is_hold && !(s_valid && s_ready)) begin
         pend_cycles = pend_cycles + 1;
       end
 
@@ -162,12 +176,12 @@ module dechirp_nco_tb;
       end
 
       if (s_valid && s_ready) begin
-        if (head_is_window) begin
-          if (held_cycles < wn_pend[window]) begin
-            $display("ERROR window sample of frame %0d held %0d cycles, expected %0d",
-                     s_frame, held_cycles, wn_pend[window]);
-            errors++;
-          end
+        if (head_is_hold && held_cycles < wn_pend[window]) begin
+          $display("ERROR held sample of frame %0d held %0d cycles, expected %0d",
+                   s_frame, held_cycles, wn_pend[window]);
+          errors++;
+        end
+        if (head_is_start) begin
           window      = window + 1;
           pend_cycles = 0;
           held_cycles = 0;
@@ -195,15 +209,20 @@ module dechirp_nco_tb;
         s_aligned = in_aligned[in_index];
       end
       d_ready = ($random(seed) % 5) != 0;
+      // As in the search control, the marks move from the held sample to
+      // the first window sample when win_pend falls
       if (window < windows) begin
-        win_frame = wn_frame[window];
-        win_pend  = pend_cycles < wn_pend[window];
-        win_take  = wn_take[window];
-        win_freq  = wn_freq[window];
-        win_rate  = wn_rate[window];
+        win_pend     = pend_cycles < wn_pend[window];
+        win_position = win_pend ? wn_hold_position[window] : wn_position[window];
+        win_frame    = win_pend ? wn_hold_frame[window] : wn_frame[window];
+        win_take     = !win_pend && wn_take[window];
+        win_freq     = wn_freq[window];
+        win_rate     = wn_rate[window];
       end else begin
-        win_frame = 8'hff;
-        win_pend  = 1'b1;
+        win_position = 12'd0;
+        win_frame    = 8'hff;
+        win_pend     = 1'b1;
+        win_take     = 1'b0;
       end
     end
   end
@@ -215,10 +234,10 @@ module dechirp_nco_tb;
     end else if (d_re !== ex_re[out_index] || d_im !== ex_im[out_index]
                  || d_strobe !== ex_strobe[out_index] || d_pos !== ex_pos[out_index]
                  || d_frame !== ex_frame[out_index] || d_aligned !== ex_aligned[out_index]
-                 || d_nsss !== ex_nsss[out_index]) begin
-      $display("ERROR sample %0d: pos %0d frame %0d nsss %0b, expected pos %0d frame %0d nsss %0b",
-               out_index, d_pos, d_frame, d_nsss, ex_pos[out_index], ex_frame[out_index],
-               ex_nsss[out_index]);
+                 || d_nsss !== ex_nsss[out_index] || d_first !== ex_first[out_index]) begin
+      $display("ERROR sample %0d: pos %0d frame %0d nsss %0b first %0b, expected pos %0d frame %0d nsss %0b first %0b",
+               out_index, d_pos, d_frame, d_nsss, d_first, ex_pos[out_index], ex_frame[out_index],
+               ex_nsss[out_index], ex_first[out_index]);
       errors++;
     end else if (d_nsss && (d_rot_re !== ex_rot_re[out_index] || d_rot_im !== ex_rot_im[out_index])) begin
       $display("ERROR sample %0d (pos %0d frame %0d): rotated %h %h, expected %h %h",
@@ -249,6 +268,7 @@ module dechirp_nco_tb;
     rst_n        = 1'b0;
     s_valid      = 1'b0;
     d_ready      = 1'b0;
+    win_position = '0;
     win_frame    = '0;
     win_pend     = 1'b0;
     win_take     = 1'b0;
@@ -274,9 +294,9 @@ module dechirp_nco_tb;
     fd = $fopen({vectors, "/nco_expected.hex"}, "r");
     count   = 0;
     rotated = 0;
-    while ($fscanf(fd, "%h %h %h %h %h %h %h %h %h", ex_re[count], ex_im[count], ex_strobe[count],
-                   ex_pos[count], ex_frame[count], ex_aligned[count], ex_nsss[count],
-                   ex_rot_re[count], ex_rot_im[count]) == 9) begin
+    while ($fscanf(fd, "%h %h %h %h %h %h %h %h %h %h", ex_re[count], ex_im[count], ex_strobe[count],
+                   ex_pos[count], ex_frame[count], ex_aligned[count], ex_nsss[count], ex_first[count],
+                   ex_rot_re[count], ex_rot_im[count]) == 10) begin
       rotated = rotated + int'(ex_nsss[count]);
       count++;
     end
@@ -284,8 +304,9 @@ module dechirp_nco_tb;
 
     fd = $fopen({vectors, "/nco_windows.txt"}, "r");
     windows = 0;
-    while ($fscanf(fd, "%h %d %h %h %d", wn_frame[windows], wn_take[windows], wn_freq[windows],
-                   wn_rate[windows], wn_pend[windows]) == 5) begin
+    while ($fscanf(fd, "%h %h %h %h %d %h %h %d", wn_hold_frame[windows], wn_hold_position[windows],
+                   wn_frame[windows], wn_position[windows], wn_take[windows], wn_freq[windows],
+                   wn_rate[windows], wn_pend[windows]) == 8) begin
       windows++;
     end
     $fclose(fd);

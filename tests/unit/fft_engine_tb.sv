@@ -8,9 +8,11 @@ module fft_engine_tb;
 
   localparam int MAX_CAPTURES = 16;
   localparam int MAX_WINDOWS  = 16;
-  localparam int F256_WORDS   = 260;
+  localparam int CAPTURE_WORDS = 244;
+  localparam int F256_WORDS   = 261;
   localparam int NSSS_WORDS   = 372;
-  localparam int TIMEOUT      = 20000;
+  localparam int TIMEOUT      = 80000;
+  localparam int ABORT_CYCLES = 20000;
   localparam int MAX_REPORTS  = 20;
   localparam int PORTS        = 4;
   localparam logic [31:0] MARKER = 32'h5a5a_a5a5;
@@ -36,6 +38,7 @@ module fft_engine_tb;
   // Engine on the gated clock and its memories
   // --------------------------------------------------------------------------
   logic        d_f256_done;
+  logic [2:0]  d_start_offset;
   logic [7:0]  d_peak_bin;
   logic [31:0] d_x_m;
   logic [31:0] d_x_0;
@@ -68,40 +71,41 @@ module fft_engine_tb;
   );
 
   fft_engine u_dut (
-    .clk        (gated_clk),
-    .rst_n      (rst_n),
-    .f256_start (f256_start),
-    .f256_bank  (f256_bank),
-    .f256_done  (d_f256_done),
-    .peak_bin   (d_peak_bin),
-    .x_m        (d_x_m),
-    .x_0        (d_x_0),
-    .x_p        (d_x_p),
-    .rd_en      (d_rd_en),
-    .rd_mask    (d_rd_mask),
-    .rd_addr    (d_rd_addr),
-    .rd_data0   (rd_data0),
-    .rd_data1   (rd_data1),
-    .nw_valid   (nw_valid),
-    .nw_ready   (d_nw_ready),
-    .nw_addr    (nw_addr),
-    .nw_data    (nw_data),
-    .nsss_start (nsss_start),
-    .nsss_done  (d_nsss_done),
-    .re_rd_en   (re_rd_en),
-    .re_rd_addr (re_rd_addr),
-    .re_rd_data (d_re_rd_data),
-    .fft0_cs    (d_fft0_cs),
-    .fft0_we    (d_fft0_we),
-    .fft0_addr  (d_fft0_addr),
-    .fft0_wdata (d_fft0_wdata),
-    .fft0_rdata (d_fft0_rdata),
-    .fft1_cs    (d_fft1_cs),
-    .fft1_we    (d_fft1_we),
-    .fft1_addr  (d_fft1_addr),
-    .fft1_wdata (d_fft1_wdata),
-    .fft1_rdata (d_fft1_rdata),
-    .active     (d_active)
+    .clk          (gated_clk),
+    .rst_n        (rst_n),
+    .f256_start   (f256_start),
+    .f256_bank    (f256_bank),
+    .f256_done    (d_f256_done),
+    .start_offset (d_start_offset),
+    .peak_bin     (d_peak_bin),
+    .x_m          (d_x_m),
+    .x_0          (d_x_0),
+    .x_p          (d_x_p),
+    .rd_en        (d_rd_en),
+    .rd_mask      (d_rd_mask),
+    .rd_addr      (d_rd_addr),
+    .rd_data0     (rd_data0),
+    .rd_data1     (rd_data1),
+    .nw_valid     (nw_valid),
+    .nw_ready     (d_nw_ready),
+    .nw_addr      (nw_addr),
+    .nw_data      (nw_data),
+    .nsss_start   (nsss_start),
+    .nsss_done    (d_nsss_done),
+    .re_rd_en     (re_rd_en),
+    .re_rd_addr   (re_rd_addr),
+    .re_rd_data   (d_re_rd_data),
+    .fft0_cs      (d_fft0_cs),
+    .fft0_we      (d_fft0_we),
+    .fft0_addr    (d_fft0_addr),
+    .fft0_wdata   (d_fft0_wdata),
+    .fft0_rdata   (d_fft0_rdata),
+    .fft1_cs      (d_fft1_cs),
+    .fft1_we      (d_fft1_we),
+    .fft1_addr    (d_fft1_addr),
+    .fft1_wdata   (d_fft1_wdata),
+    .fft1_rdata   (d_fft1_rdata),
+    .active       (d_active)
   );
 
   sram_256x32 u_fft_ram0 (
@@ -151,6 +155,7 @@ module fft_engine_tb;
   // Every output must match the gated engine in every cycle, which fails if
   // the engine stops its clock while a register would still change.
   logic        r_f256_done;
+  logic [2:0]  r_start_offset;
   logic [7:0]  r_peak_bin;
   logic [31:0] r_x_m;
   logic [31:0] r_x_0;
@@ -174,40 +179,41 @@ module fft_engine_tb;
   logic        r_active;
 
   fft_engine u_reference (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .f256_start (f256_start),
-    .f256_bank  (f256_bank),
-    .f256_done  (r_f256_done),
-    .peak_bin   (r_peak_bin),
-    .x_m        (r_x_m),
-    .x_0        (r_x_0),
-    .x_p        (r_x_p),
-    .rd_en      (r_rd_en),
-    .rd_mask    (r_rd_mask),
-    .rd_addr    (r_rd_addr),
-    .rd_data0   (rd_data0),
-    .rd_data1   (rd_data1),
-    .nw_valid   (nw_valid),
-    .nw_ready   (r_nw_ready),
-    .nw_addr    (nw_addr),
-    .nw_data    (nw_data),
-    .nsss_start (nsss_start),
-    .nsss_done  (r_nsss_done),
-    .re_rd_en   (re_rd_en),
-    .re_rd_addr (re_rd_addr),
-    .re_rd_data (r_re_rd_data),
-    .fft0_cs    (r_fft0_cs),
-    .fft0_we    (r_fft0_we),
-    .fft0_addr  (r_fft0_addr),
-    .fft0_wdata (r_fft0_wdata),
-    .fft0_rdata (r_fft0_rdata),
-    .fft1_cs    (r_fft1_cs),
-    .fft1_we    (r_fft1_we),
-    .fft1_addr  (r_fft1_addr),
-    .fft1_wdata (r_fft1_wdata),
-    .fft1_rdata (r_fft1_rdata),
-    .active     (r_active)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .f256_start   (f256_start),
+    .f256_bank    (f256_bank),
+    .f256_done    (r_f256_done),
+    .start_offset (r_start_offset),
+    .peak_bin     (r_peak_bin),
+    .x_m          (r_x_m),
+    .x_0          (r_x_0),
+    .x_p          (r_x_p),
+    .rd_en        (r_rd_en),
+    .rd_mask      (r_rd_mask),
+    .rd_addr      (r_rd_addr),
+    .rd_data0     (rd_data0),
+    .rd_data1     (rd_data1),
+    .nw_valid     (nw_valid),
+    .nw_ready     (r_nw_ready),
+    .nw_addr      (nw_addr),
+    .nw_data      (nw_data),
+    .nsss_start   (nsss_start),
+    .nsss_done    (r_nsss_done),
+    .re_rd_en     (re_rd_en),
+    .re_rd_addr   (re_rd_addr),
+    .re_rd_data   (r_re_rd_data),
+    .fft0_cs      (r_fft0_cs),
+    .fft0_we      (r_fft0_we),
+    .fft0_addr    (r_fft0_addr),
+    .fft0_wdata   (r_fft0_wdata),
+    .fft0_rdata   (r_fft0_rdata),
+    .fft1_cs      (r_fft1_cs),
+    .fft1_we      (r_fft1_we),
+    .fft1_addr    (r_fft1_addr),
+    .fft1_wdata   (r_fft1_wdata),
+    .fft1_rdata   (r_fft1_rdata),
+    .active       (r_active)
   );
 
   sram_256x32 u_reference_ram0 (
@@ -233,7 +239,7 @@ module fft_engine_tb;
   // --------------------------------------------------------------------------
   // Vectors
   // --------------------------------------------------------------------------
-  logic [31:0] capture_words [MAX_CAPTURES * 240];
+  logic [31:0] capture_words [MAX_CAPTURES * 2 * CAPTURE_WORDS];
   logic [31:0] f256_expect   [MAX_CAPTURES * F256_WORDS];
   logic [31:0] window_words  [MAX_WINDOWS * 240];
   logic [31:0] nsss_expect   [MAX_WINDOWS * NSSS_WORDS];
@@ -269,14 +275,14 @@ module fft_engine_tb;
   end
 
   // Gated and free-running engines agree
-  logic [298:0] dut_outputs;
-  logic [298:0] reference_outputs;
+  logic [301:0] dut_outputs;
+  logic [301:0] reference_outputs;
 
-  assign dut_outputs = {d_f256_done, d_peak_bin, d_x_m, d_x_0, d_x_p, d_rd_en, d_rd_mask, d_rd_addr,
+  assign dut_outputs = {d_f256_done, d_start_offset, d_peak_bin, d_x_m, d_x_0, d_x_p, d_rd_en, d_rd_mask, d_rd_addr,
                         d_nw_ready, d_nsss_done, d_re_rd_data, d_fft0_cs, d_fft0_we, d_fft0_addr,
                         d_fft0_wdata, d_fft0_rdata, d_fft1_cs, d_fft1_we, d_fft1_addr, d_fft1_wdata,
                         d_fft1_rdata, d_active};
-  assign reference_outputs = {r_f256_done, r_peak_bin, r_x_m, r_x_0, r_x_p, r_rd_en, r_rd_mask, r_rd_addr,
+  assign reference_outputs = {r_f256_done, r_start_offset, r_peak_bin, r_x_m, r_x_0, r_x_p, r_rd_en, r_rd_mask, r_rd_addr,
                               r_nw_ready, r_nsss_done, r_re_rd_data, r_fft0_cs, r_fft0_we, r_fft0_addr,
                               r_fft0_wdata, r_fft0_rdata, r_fft1_cs, r_fft1_we, r_fft1_addr, r_fft1_wdata,
                               r_fft1_rdata, r_active};
@@ -394,14 +400,24 @@ module fft_engine_tb;
     end
   endtask
 
+  // The capture of F - 1 goes to the other bank
   task automatic load_history(input int index, input bit bank);
-    for (int n = 0; n < 240; n++) begin
+    int first;
+    logic [31:0] older;
+    logic [31:0] newer;
+    first = index * 2 * CAPTURE_WORDS;
+    for (int n = 0; n < CAPTURE_WORDS; n++) begin
+      older = capture_words[first + n];
+      newer = capture_words[first + CAPTURE_WORDS + n];
       if (bank) begin
-        u_hist_ram1.u_macro.mem[n] = capture_words[index * 240 + n];
+        u_hist_ram0.u_macro.mem[n] = older;
+        u_hist_ram1.u_macro.mem[n] = newer;
       end else begin
-        u_hist_ram0.u_macro.mem[n] = capture_words[index * 240 + n];
+        u_hist_ram0.u_macro.mem[n] = newer;
+        u_hist_ram1.u_macro.mem[n] = older;
       end
-      shadow[2 + bank][n] = capture_words[index * 240 + n];
+      shadow[2 + bank][n] = newer;
+      shadow[3 - bank][n] = older;
     end
   endtask
 
@@ -430,8 +446,39 @@ module fft_engine_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // 256-point transform and peak
+  // Start trials and peak
   // --------------------------------------------------------------------------
+  // A core reset in the middle of the trials, after which the next run must
+  // start from the first trial with nothing held.
+  task automatic abort_f256(input int index);
+    load_history(index, index[0]);
+    idle_cycles(3);
+    @(negedge clk);
+    f256_start = 1'b1;
+    f256_bank = index[0];
+    @(negedge clk);
+    f256_start = 1'b0;
+    f256_bank = 1'b0;
+    repeat (ABORT_CYCLES) @(negedge clk);
+    if (d_f256_done === 1'b1 || d_active !== 1'b1) begin
+      report("engine not running when the reset arrives");
+    end
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+
+    // Reads cut off by the reset are not timed
+    for (int port = 0; port < PORTS; port++) begin
+      for (int age = 0; age < 4; age++) begin
+        pending_valid[port][age] = 1'b0;
+      end
+    end
+    if (d_start_offset !== 3'd0) begin
+      report("held start not cleared by the reset");
+    end
+    idle_cycles(3);
+  endtask
+
   task automatic run_f256(input int index);
     int base;
     int start_cycle;
@@ -457,6 +504,9 @@ module fft_engine_tb;
     @(negedge clk);
     f256_start = 1'b0;
     f256_bank = 1'b0;
+    if (d_start_offset !== 3'd0) begin
+      report($sformatf("held start %0d not cleared at the start of run %0d", d_start_offset, index));
+    end
 
     // A write offered during the run must wait for the end of the run. The
     // lanes keep reading the NSSS store of the last window meanwhile.
@@ -489,6 +539,7 @@ module fft_engine_tb;
     check_word("x_m", index, d_x_m, f256_expect[base + 257]);
     check_word("x_0", index, d_x_0, f256_expect[base + 258]);
     check_word("x_p", index, d_x_p, f256_expect[base + 259]);
+    check_word("start_offset", index, {29'd0, d_start_offset}, f256_expect[base + 260]);
     for (int address = 0; address < 256; address++) begin
       check_word("transform word", address, u_fft_ram0.u_macro.mem[address], f256_expect[base + address]);
     end
@@ -509,6 +560,7 @@ module fft_engine_tb;
     idle_cycles(3);
     check_word("held peak_bin", index, {24'd0, d_peak_bin}, f256_expect[base + 256]);
     check_word("held x_p", index, d_x_p, f256_expect[base + 259]);
+    check_word("held start_offset", index, {29'd0, d_start_offset}, f256_expect[base + 260]);
   endtask
 
   // --------------------------------------------------------------------------
@@ -614,7 +666,7 @@ module fft_engine_tb;
       $display("FAIL fft_engine: bad cases.txt");
       $finish;
     end
-    $readmemh("f256_capture.hex", capture_words, 0, captures * 240 - 1);
+    $readmemh("f256_capture.hex", capture_words, 0, captures * 2 * CAPTURE_WORDS - 1);
     $readmemh("f256_expect.hex", f256_expect, 0, captures * F256_WORDS - 1);
     $readmemh("nsss_window.hex", window_words, 0, windows * 240 - 1);
     $readmemh("nsss_expect.hex", nsss_expect, 0, windows * NSSS_WORDS - 1);
@@ -628,6 +680,9 @@ module fft_engine_tb;
 
     for (int index = 0; index < captures || index < windows; index++) begin
       if (index < captures) begin
+        if (index == 3) begin
+          abort_f256(index);
+        end
         run_f256(index);
       end
       if (index < windows) begin
@@ -651,7 +706,7 @@ module fft_engine_tb;
       report("engine clock never stopped");
     end
     if (errors == 0) begin
-      $display("PASS fft_engine: %0d transforms, %0d NSSS windows", captures, windows);
+      $display("PASS fft_engine: %0d start decisions, %0d NSSS windows", captures, windows);
     end else begin
       $display("FAIL fft_engine: %0d errors", errors);
     end

@@ -10,8 +10,8 @@ import sys
 
 SAMPLE_RATE = 240000.0
 CAPTURE_LENGTH = 240
+CAPTURE_LEAD = 2
 FRAME_LENGTH = 2400
-WINDOW_FIRST = 960
 WINDOW_LENGTH = 240
 KAPPA = 829216
 FREQ_SCALE = 458129845
@@ -161,7 +161,8 @@ def random_bin_values(rng):
 class RateScript:
     """Commands for the rate estimator testbench and the expected results."""
 
-    def __init__(self):
+    def __init__(self, rng):
+        self.rng = rng
         self.captures = []
         self.lines = []
         self.banks = [None, None]
@@ -172,7 +173,12 @@ class RateScript:
         self.combinations = 0
 
     def load(self, bank, capture):
-        self.captures.append(capture)
+        # Words 0, 1, 242 and 243 lie outside the products and hold noise
+        # that a wrong read address would add to P
+        def edge():
+            return [(self.rng.randint(-2048, 2047), self.rng.randint(-2048, 2047))
+                    for _ in range(CAPTURE_LEAD)]
+        self.captures.append(edge() + capture + edge())
         self.banks[bank] = capture
         self.lines.append(f"1 {bank} {len(self.captures) - 1}")
 
@@ -214,7 +220,7 @@ def rounding_boundary(a_p, target):
 
 
 def rate_vectors(rng):
-    script = RateScript()
+    script = RateScript(random.Random(rng.randint(0, 1 << 30)))
 
     # Tone sequences: P of frames F-1 and F, then Q
     for _ in range(8):
@@ -314,22 +320,31 @@ def rate_vectors(rng):
     return script
 
 
+def later(frame, position, distance):
+    position += distance
+    return frame + position // FRAME_LENGTH, position % FRAME_LENGTH
+
+
 def nco_vectors(rng):
-    # Window decisions: frame, take, F40, R40, cycles of win_pend
-    windows = [
-        (4, 1, rng.randint(-(1 << 36), 1 << 36), rng.randint(-(1 << 17), 1 << 17), 25),
-        (5, 0, rng.randint(-(1 << 39), (1 << 39) - 1), rng.randint(-(1 << 19), (1 << 19) - 1), 9),
-        (6, 1, rng.randint(-(1 << 39), (1 << 39) - 1), rng.randint(-(1 << 19), (1 << 19) - 1), 0),
-        (7, 1, -(1 << 39), -(1 << 19), 3),
-        (8, 1, (1 << 39) - 1, (1 << 19) - 1, 40),
+    # Window decisions: frame and position of the held sample, start o, take,
+    # F40, R40 and cycles of win_pend. The window starts 2 + o samples after
+    # the held sample and may cross the end of a frame.
+    decisions = [
+        (4, 958, 0, 1, rng.randint(-(1 << 36), 1 << 36), rng.randint(-(1 << 17), 1 << 17), 25),
+        (5, 958, 1, 0, rng.randint(-(1 << 39), (1 << 39) - 1), rng.randint(-(1 << 19), (1 << 19) - 1), 9),
+        (5, 2300, 1, 1, rng.randint(-(1 << 39), (1 << 39) - 1), rng.randint(-(1 << 19), (1 << 19) - 1), 0),
+        (6, 1000, -2, 1, -(1 << 39), -(1 << 19), 3),
+        (7, 2398, 2, 1, (1 << 39) - 1, (1 << 19) - 1, 40),
+        (8, 600, -1, 1, rng.randint(-(1 << 39), (1 << 39) - 1), rng.randint(-(1 << 19), (1 << 19) - 1), 5),
     ]
-    decisions = {frame: (take, f40, r40) for frame, take, f40, r40, _ in windows}
+    windows = [(frame, position) + later(frame, position, 2 + offset) + (take, f40, r40, pend)
+               for frame, position, offset, take, f40, r40, pend in decisions]
 
     stream = []
-    # Unaligned samples, one of them at the window position of the first frame
+    # Unaligned samples, one of them at the held position of the first window
     for n in range(12):
         stream.append((rng.randint(-2048, 2047), rng.randint(-2048, 2047), 0,
-                       960 if n == 5 else 0, 4 if n == 5 else 0, 0))
+                       958 if n == 5 else 0, 4 if n == 5 else 0, 0))
     frame, position = 3, 2300
     while (frame, position) != (8, 1300):
         strobe = 1 if position == 0 else 0
@@ -341,15 +356,19 @@ def nco_vectors(rng):
 
     nco = Nco()
     expected = []
-    in_window = False
+    pending = list(windows)
+    left = 0
     for re, im, strobe, position, frame, aligned in stream:
-        if aligned and position == WINDOW_FIRST and frame in decisions and decisions[frame][0]:
-            nco.load(decisions[frame][1], decisions[frame][2])
-            in_window = True
-        rot = nco.rotate(re, im) if in_window else (0, 0)
-        expected.append((re, im, strobe, position, frame, aligned, int(in_window)) + rot)
-        if in_window and position == WINDOW_FIRST + WINDOW_LENGTH - 1:
-            in_window = False
+        first = 0
+        if aligned and pending and (frame, position) == pending[0][2:4]:
+            _, _, _, _, take, f40, r40, _ = pending.pop(0)
+            if take:
+                nco.load(f40, r40)
+                first, left = 1, WINDOW_LENGTH
+        rot = nco.rotate(re, im) if left else (0, 0)
+        expected.append((re, im, strobe, position, frame, aligned, int(left > 0), first) + rot)
+        left = max(left - 1, 0)
+    assert not pending
     return windows, stream, expected
 
 
@@ -371,15 +390,16 @@ def main():
 
     windows, stream, expected = nco_vectors(rng)
     with open(out / "nco_windows.txt", "w") as f:
-        for frame, take, f40, r40, pend in windows:
-            f.write(f"{frame:02x} {take} {f40 & ((1 << 40) - 1):010x} {r40 & 0xFFFFF:05x} {pend}\n")
+        for hold_frame, hold_position, frame, position, take, f40, r40, pend in windows:
+            f.write(f"{hold_frame:02x} {hold_position:03x} {frame:02x} {position:03x} {take} "
+                    f"{f40 & ((1 << 40) - 1):010x} {r40 & 0xFFFFF:05x} {pend}\n")
     with open(out / "nco_stream.hex", "w") as f:
         for re, im, strobe, position, frame, aligned in stream:
             f.write(f"{re & 0xFFF:03x} {im & 0xFFF:03x} {strobe} {position:03x} {frame:02x} {aligned}\n")
     with open(out / "nco_expected.hex", "w") as f:
-        for re, im, strobe, position, frame, aligned, nsss, y_re, y_im in expected:
+        for re, im, strobe, position, frame, aligned, nsss, first, y_re, y_im in expected:
             f.write(f"{re & 0xFFF:03x} {im & 0xFFF:03x} {strobe} {position:03x} {frame:02x} "
-                    f"{aligned} {nsss} {y_re & 0x1FFF:04x} {y_im & 0x1FFF:04x}\n")
+                    f"{aligned} {nsss} {first} {y_re & 0x1FFF:04x} {y_im & 0x1FFF:04x}\n")
 
     print(f"rate: {len(script.captures)} captures, {script.products} products, "
           f"{script.combinations} combinations")

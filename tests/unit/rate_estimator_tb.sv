@@ -7,7 +7,7 @@
 module rate_estimator_tb;
 
   localparam int MAX_CAPTURES = 256;
-  localparam int WORDS        = 240;
+  localparam int WORDS        = 244;
 
   logic clk = 1'b0;
   logic rst_n;

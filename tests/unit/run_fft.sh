@@ -2,11 +2,12 @@
 # ============================================================================
 # run_fft.sh             FFT engine unit test
 # ============================================================================
+# FFT_WORK moves the scratch folder (default build/unit_fft).
 
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=$root/build/unit_fft
+work=${FFT_WORK:-$root/build/unit_fft}
 threads=2
 
 fail() {

@@ -3,11 +3,12 @@
 # run_rate.sh            Rate estimator and dechirp NCO unit tests
 # ============================================================================
 # SIM=iverilog (default) or SIM=verilator. The last line is PASS or FAIL.
+# RATE_WORK moves the scratch folder (default build/unit_rate).
 
 set -u
 cd "$(dirname "$0")/../.."
 
-OUT=build/unit_rate
+OUT=${RATE_WORK:-build/unit_rate}
 SIM=${SIM:-iverilog}
 mkdir -p "$OUT"
 

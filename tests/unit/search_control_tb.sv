@@ -10,10 +10,10 @@ module search_control_tb;
   // Constants
   // --------------------------------------------------------------------------
   localparam int FRAME_LENGTH   = 2400;
-  localparam int CAPTURE_LENGTH = 240;
-  localparam int WINDOW_FIRST   = 960;
-  localparam int WINDOW_LAST    = 1199;
-  localparam int READ_CYCLES    = 260;
+  localparam int HALF_FRAME     = 1200;
+  localparam int CAPTURE_LENGTH = 244;
+  localparam int HOLD_DISTANCE  = 958;
+  localparam int WINDOW_LENGTH  = 240;
   localparam int MAX_PASSES     = 32;
 
   // --------------------------------------------------------------------------
@@ -38,6 +38,7 @@ module search_control_tb;
   logic [1:0]  lock;
   logic        cap_done       = 1'b0;
   logic [7:0]  cap_frame      = '0;
+  logic [11:0] cap_position   = '0;
   logic        win_done       = 1'b0;
   logic        prod_start;
   logic        prod_bank;
@@ -50,8 +51,10 @@ module search_control_tb;
   logic        f256_start;
   logic        f256_bank;
   logic        f256_done      = 1'b0;
+  logic [2:0]  start_offset   = '0;
   logic        nsss_start;
   logic        nsss_done      = 1'b0;
+  logic [11:0] win_position;
   logic [7:0]  win_frame;
   logic        win_pend;
   logic        win_take;
@@ -93,8 +96,26 @@ module search_control_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Frame positions
+  // --------------------------------------------------------------------------
+  // A mark is {position, frame} of the frame counter
+  function automatic logic [19:0] later(input logic [19:0] mark, input int distance);
+    int          position;
+    logic [7:0]  frame;
+    position = int'(mark[19:8]) + distance;
+    frame    = mark[7:0];
+    if (position >= FRAME_LENGTH) begin
+      position -= FRAME_LENGTH;
+      frame    += 8'd1;
+    end
+    return {12'(position), frame};
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Model settings
   // --------------------------------------------------------------------------
+  // strobe_pos holds the strobe position in each frame of the counter; a
+  // strobe at 1200 or later gives a capture of the next frame number.
   int          strobe_pos [0:255];
   int          prod_cycles  = 300;
   int          comb_cycles  = 40;
@@ -112,17 +133,21 @@ module search_control_tb;
   bit          capturing    = 1'b0;
   int          cap_count    = 0;
   logic [7:0]  cap_frame_m  = 8'd0;
-  bit          window_on    = 1'b0;
-  logic [7:0]  window_frame = 8'd0;
+  logic [11:0] cap_pos_m    = '0;
+  logic [19:0] cap_hold_m   = '0;
+  int          window_left  = 0;
   int          prod_left    = 0;
   int          comb_left    = 0;
   int          f256_left    = 0;
   int          nsss_left    = 0;
   int          pass_left    = 0;
   int          f256_read    = 0;
-  logic        f256_bank_m  = 1'b0;
   int          buffer_state = 0;   // 0 empty, 1 window being written, 2 window complete
   logic [7:0]  buffer_frame = 8'd0;
+  logic [7:0]  dec_frame_m  = 8'd0;
+  logic [19:0] dec_hold_m   = '0;
+  logic signed [2:0] offset_m = '0;
+  bit          window_armed = 1'b0;
   bit          store_filled = 1'b0;
   logic [7:0]  store_frame  = 8'd0;
   logic [7:0]  pass_frame_m = 8'd0;
@@ -135,13 +160,16 @@ module search_control_tb;
   // reference chain of the captures
   bit          ref_last_valid = 1'b0;
   logic [7:0]  ref_last_frame = 8'd0;
+  logic [11:0] ref_last_pos   = '0;
   bit          ref_prod_valid = 1'b0;
   logic [7:0]  ref_prod_frame = 8'd0;
   bit          ref_pending    = 1'b0;
   logic        ref_bank       = 1'b0;
   logic        ref_use_prev   = 1'b0;
   logic [7:0]  ref_frame      = 8'd0;
+  logic [19:0] ref_hold       = '0;
   logic [7:0]  prod_frame_m   = 8'd0;
+  logic [19:0] prod_hold_m    = '0;
 
   // per-search results
   int          pass_count     = 0;
@@ -178,6 +206,7 @@ module search_control_tb;
   always @(posedge clk) begin
     bit          strobe;
     bit          stall;
+    bit          marked;
     bit          window_sample;
     bit          fft_busy;
     bit          write_bank_valid;
@@ -195,7 +224,8 @@ module search_control_tb;
 
     if (!rst_n) begin
       capturing    = 1'b0;
-      window_on    = 1'b0;
+      window_left  = 0;
+      window_armed = 1'b0;
       prod_left    = 0;
       comb_left    = 0;
       f256_left    = 0;
@@ -211,10 +241,11 @@ module search_control_tb;
       // ---- stream ----
       strobe = stream_on && (strobe_pos[frame] == position);
       stall  = !stream_on;
-      if (strobe && cap_en && !capturing && (lock[frame[0]] || cap_done)) stall = 1'b1;
-      if (position == WINDOW_FIRST && win_pend && win_frame == frame) stall = 1'b1;
-      window_sample = (position == WINDOW_FIRST) ? (win_take && win_frame == frame)
-                                                 : (window_on && position <= WINDOW_LAST);
+      marked = win_position == 12'(position) && win_frame == frame;
+      if (strobe && cap_en && !capturing && (lock[frame[0] ^ (position >= HALF_FRAME)] || cap_done))
+        stall = 1'b1;
+      if (marked && win_pend) stall = 1'b1;
+      window_sample = (window_left > 0) || (marked && win_take);
       if (window_sample && fft_busy) stall = 1'b1;
       if (!cap_en) capturing = 1'b0;
 
@@ -229,34 +260,42 @@ module search_control_tb;
           if (!capturing) begin
             capturing   = 1'b1;
             cap_count   = 1;
-            cap_frame_m = frame;
+            cap_frame_m = frame + 8'(position >= HALF_FRAME);
+            cap_pos_m   = 12'(position);
+            cap_hold_m  = later({12'(position), frame}, HOLD_DISTANCE);
           end else begin
             cap_count++;
           end
           write_bank = cap_frame_m[0];
           if (cap_count == CAPTURE_LENGTH) begin
-            capturing = 1'b0;
-            cap_done  <= 1'b1;
-            cap_frame <= cap_frame_m;
+            capturing    = 1'b0;
+            cap_done     <= 1'b1;
+            cap_frame    <= cap_frame_m;
+            cap_position <= cap_pos_m;
           end
         end
         if (write_bank_valid) begin
           if (prod_left > 0) fail("capture write while the estimator reads the history");
-          if (f256_read > 0 && f256_bank_m == write_bank)
-            fail("capture write into the bank that the 256-point transform reads");
+          if (f256_read > 0) fail("capture write while the start trials read the history");
         end
 
+        // The window starts 2 + o samples after the held sample
+        if (window_sample && window_left == 0) begin
+          if (!window_armed) fail("window without a decision");
+          if ({12'(position), frame} !== later(dec_hold_m, 2 + int'(offset_m)))
+            fail($sformatf("window of frame %0d starts at %0d:%0d, start %0d", dec_frame_m, frame,
+                           position, offset_m));
+          window_armed = 1'b0;
+          window_left  = WINDOW_LENGTH;
+          buffer_frame = dec_frame_m;
+          if (buffer_state != 0) fail("window written over a held FFT buffer");
+          buffer_state = 1;
+          if (win_freq !== freq_of[dec_frame_m] || win_rate !== rate_of[dec_frame_m])
+            fail($sformatf("NCO loaded with %h %h for frame %0d", win_freq, win_rate, dec_frame_m));
+        end
         if (window_sample) begin
-          if (position == WINDOW_FIRST) begin
-            window_on    = 1'b1;
-            buffer_frame = frame;
-            if (buffer_state != 0) fail("window written over a held FFT buffer");
-            buffer_state = 1;
-            if (win_freq !== freq_of[frame] || win_rate !== rate_of[frame])
-              fail($sformatf("NCO loaded with %h %h for frame %0d", win_freq, win_rate, frame));
-          end
-          if (position == WINDOW_LAST) begin
-            window_on    = 1'b0;
+          window_left--;
+          if (window_left == 0) begin
             buffer_state = 2;
             win_done     <= 1'b1;
           end
@@ -272,16 +311,18 @@ module search_control_tb;
 
       // ---- reference chain ----
       if (cap_done && cap_en) begin
-        if (ref_last_valid && cap_frame == ref_last_frame + 8'd1) begin
+        if (ref_last_valid && cap_frame == ref_last_frame + 8'd1 && cap_position == ref_last_pos) begin
           ref_pending  = 1'b1;
           ref_bank     = cap_frame[0];
           ref_frame    = cap_frame;
+          ref_hold     = cap_hold_m;
           ref_use_prev = ref_prod_valid && ref_prod_frame == ref_last_frame;
           ref_prod_valid = 1'b1;
           ref_prod_frame = cap_frame;
         end
         ref_last_valid = 1'b1;
         ref_last_frame = cap_frame;
+        ref_last_pos   = cap_position;
       end
 
       // ---- rate estimator ----
@@ -294,6 +335,7 @@ module search_control_tb;
                          ref_bank, ref_use_prev));
         ref_pending  = 1'b0;
         prod_frame_m = ref_frame;
+        prod_hold_m  = ref_hold;
         prod_left    = prod_cycles;
       end else if (prod_left > 0) begin
         prod_left--;
@@ -303,17 +345,18 @@ module search_control_tb;
       if (comb_start) begin
         if (prod_left > 0 || comb_left > 0) fail("comb_start while the estimator is busy");
         if (!win_pend) fail("comb_start without a decision");
-        if (prod_frame_m !== win_frame) fail("comb_start after the product of another frame");
+        if (prod_frame_m !== dec_frame_m) fail("comb_start after the product of another frame");
         comb_left = comb_cycles;
         comb_count++;
       end else if (comb_left > 0) begin
         comb_left--;
         if (comb_left == 0) begin
           comb_done <= 1'b1;
-          freq_of[win_frame] = {$urandom, 8'(win_frame)};
-          rate_of[win_frame] = 20'($urandom);
-          freq40 <= freq_of[win_frame];
-          rate20 <= rate_of[win_frame];
+          freq_of[dec_frame_m] = {$urandom, 8'(dec_frame_m)};
+          rate_of[dec_frame_m] = 20'($urandom);
+          freq40 <= freq_of[dec_frame_m];
+          rate20 <= rate_of[dec_frame_m];
+          window_armed = 1'b1;
         end
       end
 
@@ -322,14 +365,22 @@ module search_control_tb;
         if (fft_busy) fail("f256_start while the FFT engine is busy");
         if (buffer_state != 0) fail("f256_start while the FFT buffer holds a window");
         if (prod_left > 0) fail("f256_start while the estimator reads the history");
-        if (f256_bank !== win_frame[0] || !win_pend) fail("f256_start bank or frame");
+        if (f256_bank !== prod_frame_m[0] || !win_pend) fail("f256_start bank or frame");
+        if ({win_position, win_frame} !== prod_hold_m)
+          fail($sformatf("frame %0d held at %0d:%0d, expected %0d:%0d", prod_frame_m, win_frame,
+                         win_position, prod_hold_m[7:0], prod_hold_m[19:8]));
         f256_left   = f256_cycles;
-        f256_read   = READ_CYCLES;
-        f256_bank_m = f256_bank;
+        f256_read   = f256_cycles;
+        dec_frame_m = prod_frame_m;
+        dec_hold_m  = prod_hold_m;
       end else if (f256_left > 0) begin
         f256_left--;
         if (f256_read > 0) f256_read--;
-        if (f256_left == 0) f256_done <= 1'b1;
+        if (f256_left == 0) begin
+          f256_done    <= 1'b1;
+          offset_m     = 3'($urandom_range(4)) - 3'd2;
+          start_offset <= offset_m;
+        end
       end
 
       if (nsss_start) begin
@@ -404,8 +455,6 @@ module search_control_tb;
   bit win_seen  [0:3];
   bit pass_seen [0:1];
   bit drain_seen [0:4];
-  bit est_blocked_seen = 1'b0;
-  bit win_drop_seen    = 1'b0;
   bit dec_drop_seen    = 1'b0;
   bit emit_wait_seen   = 1'b0;
 
@@ -417,9 +466,6 @@ module search_control_tb;
       win_seen[u_dut.win_state]   = 1'b1;
       pass_seen[u_dut.pass_running] = 1'b1;
       if (u_dut.main_state == 2'd2) drain_seen[u_dut.dec_state] = 1'b1;
-      if (u_dut.est_state == 2'd1 && (u_dut.dec_state == 3'd3 || u_dut.dec_state == 3'd4))
-        est_blocked_seen = 1'b1;
-      if (u_dut.win_state == 2'd1 && cap_done && cap_frame != u_dut.window_frame) win_drop_seen = 1'b1;
       if (u_dut.dec_state == 3'd3 && f256_done && u_dut.main_state != 2'd1) dec_drop_seen = 1'b1;
       if (u_dut.main_state == 2'd2 && u_dut.found && !pp_emit_ready && u_dut.units_idle) emit_wait_seen = 1'b1;
     end
@@ -555,7 +601,7 @@ module search_control_tb;
     expect_record(first_strobe + 8'd6, "chain break");
   endtask
 
-  task automatic scenario_late_strobe();
+  task automatic scenario_moved_strobe();
     logic [7:0] first_strobe;
     pass_length  = 500;
     strobes_ahead(40);
@@ -564,15 +610,30 @@ module search_control_tb;
       first_strobe = first_strobe + 8'd1;
       strobe_pos[frame + 8'd1] = -1;
     end
-    // the capture of s+2 covers its own window, which therefore goes by
+    // the strobe of s+2 moves, so neither s+2 nor s+3 is consecutive; s+4
+    // forms P, s+5 forms Q, and s+6 is the first even frame with Q
     strobe_pos[first_strobe + 8'd2] = 800;
-    f256_cycles = 2500;
     start(make_config(1, 1'b0, 0, 0), {9'd503, 7'd0, 9'd0});
-    wait_end(400_000, "late strobe");
-    expect_end(2'd0, 1, "late strobe");
-    expect_passes(1, first_strobe + 8'd4, 2, 1, "late strobe");
-    expect_record(first_strobe + 8'd4, "late strobe");
-    f256_cycles = 1500;
+    wait_end(400_000, "moved strobe");
+    expect_end(2'd0, 1, "moved strobe");
+    expect_passes(1, first_strobe + 8'd6, 2, 1, "moved strobe");
+    expect_record(first_strobe + 8'd6, "moved strobe");
+  endtask
+
+  // Every strobe at one position; from 1200 on the captures carry the next
+  // frame number, and the held sample and the window may lie in the next
+  // frame of the counter or cross its end
+  task automatic scenario_strobe_position(input int strobe_position, input string what);
+    logic [7:0] first_frame;
+    pass_length = 500;
+    strobes_ahead(40);
+    for (int i = 0; i < 256; i++) if (strobe_pos[i] == 0) strobe_pos[i] = strobe_position;
+    first_frame = frame + 8'd1 + 8'(strobe_position >= HALF_FRAME);
+    start(make_config(2, 1'b1, 0, 0), {9'd503, 7'd0, 9'd0});
+    wait_end(400_000, what);
+    expect_end(2'd0, 2, what);
+    expect_passes(2, first_taken(first_frame, 1'b1), 2, 2, what);
+    expect_record(first_taken(first_frame, 1'b1) + 8'd2, what);
   endtask
 
   // Strobes on four frames only, so that one pass ends and then the time
@@ -746,7 +807,11 @@ module search_control_tb;
     scenario_found(4, 1'b1, 9000, "long passes");
     scenario_found(2, 1'b1, 2000, "two passes");
     scenario_chain_break();
-    scenario_late_strobe();
+    scenario_moved_strobe();
+    scenario_strobe_position(2399, "strobes at 2399");
+    scenario_strobe_position(1500, "strobes at 1500");
+    scenario_strobe_position(1300, "strobes at 1300");
+    scenario_strobe_position(700, "strobes at 700");
     scenario_timeout();
     scenario_stop_in_pass();
     scenario_stop_in_transform();
@@ -765,8 +830,6 @@ module search_control_tb;
     for (int i = 0; i < 5; i++) check(dec_seen[i],  $sformatf("decision state %0d never reached", i));
     for (int i = 0; i < 4; i++) check(win_seen[i],  $sformatf("window state %0d never reached", i));
     for (int i = 0; i < 2; i++) check(pass_seen[i], $sformatf("pass state %0d never reached", i));
-    check(est_blocked_seen, "a product never waited for a decision");
-    check(win_drop_seen,    "an armed window was never dropped");
     check(dec_drop_seen,    "a transform never ended without its combination");
     check(emit_wait_seen,   "a record never waited for the result register");
 

@@ -257,7 +257,7 @@ module top_smoke_tb;
     apb_write(ADDR_CTRL, 32'h1);
     expect_reg(ADDR_STATUS, 32'h1, 32'h1, "BUSY after START while busy");
 
-    wait_irq(40_000, "found");
+    wait_irq(120_000, "found");
     apb_read(ADDR_STATUS, data);
     check(data === 32'h0000_0010, $sformatf("found: STATUS %h, expected end code 0 with one pass", data));
     apb_read(ADDR_PASS_CYCLES, data);

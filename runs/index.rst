@@ -23,13 +23,18 @@ R3   placement  3      delay    55,925       62,708  +2.275    0         --     
 R4   GDS        --     delay    --           --      -0.524    -4.38     +0.071     0         --   242,640       r04
 R5   GDS        3      delay    55,925       62,510  +1.651    0         +0.052     0         30   426,288       r05
 R6   GDS        3      delay    55,925       62,510  +2.482    0         +0.020     0         0    426,288       r06
+R7   global     3      delay    55,925       62,691  +2.530    0         +0.101     168       --   428,991       r07
+R8   route      3      delay    55,925       62,831  +0.565    0         +0.095     0         --   430,634       r07
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
 1,525,728 um2 of the eight macros, with taps and repair buffers included
 (for R4 the sign-off's cell area). R1 to R3 used the planning outline of
 2,090 x 1,390 um, and R5 and R6 the frozen outline of 2,066.78 x 1,379.04
-um.
+um. R7 and R8 used the 3:2 die of 2,091.7 x 1,394.5 um, and their WNS and
+hold are the flow's own estimates (R7 after the clock tree, R8 after repair
+at global routing); R8's DRC column is the router's count of 0, not the
+deck's.
 
 The file ``signoff.csv`` in this folder holds the main figures of run R6. It
 is written by ``signoff run signoff/cell_searcher.toml --record``, and the

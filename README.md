@@ -12,15 +12,19 @@ It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 
 ![Routed block, run R6](runs/r06_final_routed.png)
 
-**Status: not signed off.** The RTL is frozen with three lanes, and the
-floorplan stands on the outline derived from the placed area (die 2,087.0 x
-1,400.0 um, 2,921,800 um2). Run R6 rebuilt the block from synthesis to GDS
-with `make`, and the whole sign-off ran on it in both modes: 27 groups
-passed, among them timing, clocks, DRC, LVS, antennas, gate-level
-simulation, power and IR drop. One group is open: 1,056 pins miss the 0.5 ns
-slew limit at the slow corner on long routed nets (signoff/pending). With
-that row listed the verdict is SIGNOFF OPEN. The figures below come from
-commit 6c29c58 (layout of R6) and the records that follow it.
+**Status: not signed off.** The figures of the table below come from
+run R6 (commit 6c29c58), the last run that went through the whole sign-off:
+SIGNOFF OPEN with the slew misses listed in signoff/pending. Since then the
+die is 3:2 (2,091.7 x 1,394.5 um), the south pins stand in groups at the
+gap mouths with no logic in the south strip, repair wires are capped at 400
+um and slew is repaired on the global routes (review findings RV-1, RV-2,
+RV-5). Run R8 routed that floorplan on the R6 netlist with no overflow and
+no router violations, and the final stage's own timing shows setup +0.516
+ns but hold misses of up to -0.558 ns, which are not yet traced (runs/r07).
+The RTL now refines the NPSS start over two samples either way of the
+strobe (RV-4, specification 7.9); every bench and strobe run passes on it,
+but no layout has been built from it yet. The SRAM model follows the
+macro's output timing (RV-3).
 
 ## Targets
 
@@ -40,7 +44,7 @@ Each figure names the run that made it (runs/index.rst).
 | Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | unit tests, `tests/unit/run_latency.sh` |
 | Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench `+test=workload` |
 | Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench `+test=workload` |
-| Size | about 38,000 placed cells (ceiling 76,000 synthesized) | 55,925 synthesized, 62,510 placed | R6 |
+| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 55,925 synthesized, 62,510 placed; 56,014 synthesized with the refined RTL | R6; synthesis of the current RTL |
 | 512x32 instances | none | none | synthesis check |
 | Coverage | 90% lines and branches | 99.4% lines, 98.5% branches | sign-off coverage |
 | Mutants | 85% general, 70% control | 96.7% and 85% | sign-off mutants |

@@ -228,6 +228,220 @@ proc corner_summary {label} {
   puts $line
   return $line
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree repair on the estimates
+# ----------------------------------------------------------------------------
+# The tree builder characterises its buffers up to the kit's own transition
+# limit of 1.5 ns, not the 0.5 ns of the specification. On R13 it left
+# clkbuf_4 at level 2 of the gated nco_clk tree and level 3 of rate_clk
+# (0.93 ns at ss on these estimates), a level-3 net of clk_regs with 21 leaf
+# buffers on 938 um of wire (0.54 ns at ss after routing), one register of
+# nco_clk on a level-2 net (216 ps at tt against the 150 ps clock slew limit)
+# and registers up to 440 um from their leaf buffer, which took a leaf net
+# to 170 ps at tt. Three steps mend this before timing repair: registers far
+# from their leaf buffer, or on a trunk net, move to the nearest leaf net of
+# their own branch; weak buffers on slow nets take the strongest clock
+# buffer; and a net that the strongest buffer still drives too slowly is
+# split between its driver and a copy of it on the same input net, so that
+# both halves keep the level and latency of their siblings.
+set clock_upsize_slew 0.35
+set clock_split_slew  0.40
+set clock_far_sink    100.0
+
+proc clock_buffer {inst} {
+  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+}
+
+# The net at the head of a branch: the first net up the tree whose driver is
+# not a clock buffer (a clock gate, a port buffer or a port)
+proc branch_root {net} {
+  while 1 {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![clock_buffer $driver]} { return [$net getName] }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+}
+
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc manhattan {a b} {
+  return [um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+
+# Register clock pins: inputs named CLK on cells that are neither clock
+# buffers, clock inverters, clock gates nor macros
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {__(clkbuf|clkinv|dlclkp|sdlclkp)} [$master getName]]} continue
+    lappend pins $iterm
+  }
+  return $pins
+}
+
+proc rehome_clock_sinks {} {
+  global clock_far_sink
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_*leaf* [$net getName]]} continue
+    set driver [clock_driver $net]
+    if {$driver eq "NULL"} continue
+    dict lappend leaves [branch_root $net] [list $net [box_centre [$driver getBBox]]]
+  }
+  set moved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![clock_buffer $driver]} continue
+    set leaf [string match *leaf* [$net getName]]
+    set root [branch_root $net]
+    if {![dict exists $leaves $root]} continue
+    set here [box_centre [$driver getBBox]]
+    foreach iterm [register_clock_pins $net] {
+      set pin [box_centre [$iterm getBBox]]
+      set distance [manhattan $here $pin]
+      if {$leaf && $distance <= $clock_far_sink} continue
+      set best ""
+      set best_distance 0
+      foreach candidate [dict get $leaves $root] {
+        lassign $candidate candidate_net place
+        set candidate_distance [manhattan $place $pin]
+        if {$best eq "" || $candidate_distance < $best_distance} {
+          set best $candidate_net
+          set best_distance $candidate_distance
+        }
+      }
+      if {$best eq "" || $best eq $net} continue
+      if {$leaf && $best_distance > 0.6 * $distance} continue
+      $iterm disconnect
+      $iterm connect $best
+      lappend moved [format "%s (%s %.0f um -> %s %.0f um)" [[$iterm getInst] getName] \
+        [$net getName] $distance [$best getName] $best_distance]
+    }
+  }
+  return $moved
+}
+
+proc worst_sink_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set slew [get_property [get_pins [$iterm getName]] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+proc slow_clock_nets {limit} {
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![clock_buffer $driver]} continue
+    set slew [worst_sink_slew $net]
+    if {$slew > $limit} { lappend slow [list $net $slew] }
+  }
+  return $slow
+}
+
+proc upsize_slow_clock_buffers {} {
+  global clock_upsize_slew clock_root_buffer
+  set resized {}
+  foreach entry [slow_clock_nets $clock_upsize_slew] {
+    lassign $entry net slew
+    set driver [clock_driver $net]
+    if {[[$driver getMaster] getName] eq $clock_root_buffer} continue
+    lappend resized [format "%s (%s, %.3f ns)" [$driver getName] [[$driver getMaster] getName] $slew]
+    replace_cell [get_cells [$driver getName]] $clock_root_buffer
+  }
+  return $resized
+}
+
+# The loads farther from the driver than the median go to a copy of the
+# driver at their centre, on the driver's own input net.
+proc split_slow_clock_nets {} {
+  global clock_split_slew clock_root_buffer
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster $clock_root_buffer]
+  set split {}
+  set index 0
+  foreach entry [slow_clock_nets $clock_split_slew] {
+    lassign $entry net slew
+    set driver [clock_driver $net]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] < 4} continue
+    set here [box_centre [$driver getBBox]]
+    set ranked {}
+    foreach iterm $loads {
+      lappend ranked [list [manhattan $here [box_centre [$iterm getBBox]]] $iterm]
+    }
+    set far [lrange [lsort -real -index 0 -decreasing $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      lassign [box_centre [[lindex $entry 1] getBBox]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $far]
+    while {[$block findInst clkbuf_split_$index] ne "NULL"} { incr index }
+    set copy [odb::dbInst_create $block $strong clkbuf_split_$index]
+    set copy_net [odb::dbNet_create $block clknet_split_$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $copy setPlacementStatus PLACED
+    lappend split [format "%s (%.3f ns, %d of %d loads to %s)" [$net getName] $slew $count \
+      [llength $loads] [$copy getName]]
+    incr index
+  }
+  return $split
+}
+
+# After the tree builder, this session's timer kept the slews that it had
+# found before a buffer was resized: clknet_3_0_0_rate_clk still read
+# 0.623 ns once its driver was clkbuf_16, where a session that read the
+# saved tree gave 0.228 ns at a sink of that net. The constraints are read
+# again after each step, which times the whole tree anew; with that, 12
+# upsized buffers and 9 split nets left no clock net over 0.40 ns on R13's
+# placement, against 31 without.
+proc retime_clocks {} {
+  global sdc_func
+  read_sdc $sdc_func
+  estimate_parasitics -placement
+}
+
+set moved [rehome_clock_sinks]
+puts "cts: [llength $moved] register clock pins move to a nearer leaf net of their branch"
+foreach line $moved { puts "cts:   $line" }
+retime_clocks
+set resized [upsize_slow_clock_buffers]
+puts "cts: [llength $resized] clock buffers take $clock_root_buffer: [join $resized {, }]"
+retime_clocks
+set split [split_slow_clock_nets]
+puts "cts: [llength $split] clock nets split: [join $split {, }]"
+global_connect
+retime_clocks
+set clock_repair [list [llength $moved] [llength $resized] [llength $split] \
+  [llength [slow_clock_nets $clock_split_slew]]]
+puts "cts: clock nets over $clock_split_slew ns at ss after the repair: [lindex $clock_repair 3]"
+
 set before_repair [corner_summary "cts: before repair"]
 
 # ----------------------------------------------------------------------------
@@ -304,5 +518,9 @@ foreach inst [$block getInsts] {
   if {[regexp {__dly(gate|metal)} $master]} { incr hold_cells }
 }
 puts $handle [format "%-24s %d" clock_buffers $buffers]
+foreach {name value} [list clock_sinks_moved [lindex $clock_repair 0] clock_buffers_upsized \
+    [lindex $clock_repair 1] clock_nets_split [lindex $clock_repair 2] clock_nets_slow [lindex $clock_repair 3]] {
+  puts $handle [format "%-24s %d" $name $value]
+}
 puts $handle [format "%-24s %d" delay_cells $hold_cells]
 close $handle

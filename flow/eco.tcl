@@ -269,16 +269,17 @@ while 1 {
   set resized [upsize_clock_drivers]
   puts "eco: round $round upsizes [llength $resized] clock buffers: [join $resized {, }]"
 
-  # Setup goes first: the nets that repair_design rebuilds lose their
-  # extracted parasitics, and repair_timing then saw no setup miss at all.
-  repair_timing -setup -verbose
-
-  # repair_timing leaves the estimator on the routed source, and
-  # repair_design then builds its trees from the global routes read back from
-  # the guides, which stopped it on net _20104_ (RSZ-0074). It takes Steiner
-  # trees instead.
-  est::set_parasitics_src placement
+  # Slew and capacitance repair first, on the extracted parasitics that were
+  # just read: the estimator is left without a source (EST-0027), so each
+  # net keeps its routed RC. On Steiner estimates (R14, R15) the repair saw
+  # neither the routes that detour round a full gap nor the 1,000 um scan
+  # enable tree, and left 131 pins over the limit at ss.
   repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+
+  # The nets that repair_design rebuilt have no parasitics now, so setup
+  # repair sees their stages as ideal wires; the next round's extraction
+  # judges them.
+  repair_timing -setup -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_margin -verbose
   set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -302,12 +303,23 @@ while 1 {
   set_placement_padding -masters $tie_cell -left 0 -right 0
   check_placement -verbose
 
-  # Nets whose pins changed lose their wires and are routed again.
-  set touched [touched_nets $before]
-  set cut [tile_edge_nets]
-  rip_up [concat $touched $cut]
-  puts "eco: round $round rips up [llength $touched] nets and [llength $cut] cut at a pin"
+  # The global router rips up the nets whose pins changed itself, and takes
+  # their wires out of its usage as it does. Wires destroyed ahead of it
+  # stayed in that usage: in R14 the 1,639 ripped nets still filled the
+  # south-row gaps, and the new nets through them were routed round the
+  # macro row, three to five times their span. So the router goes first, and
+  # only what it left is ripped up after: nets whose pins changed but that
+  # kept a wire, and nets cut at a pin.
   global_route -end_incremental -congestion_iterations 200
+  set touched [touched_nets $before]
+  set kept {}
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} { lappend kept $net }
+  }
+  set cut [tile_edge_nets]
+  rip_up [concat $kept $cut]
+  puts "eco: round $round reroutes [llength $touched] nets whose pins changed\
+    ([llength $kept] ripped up here) and [llength $cut] cut at a pin"
   detailed_route {*}$route_args
 
   set antenna_round 0

@@ -269,16 +269,24 @@ while 1 {
   set resized [upsize_clock_drivers]
   puts "eco: round $round upsizes [llength $resized] clock buffers: [join $resized {, }]"
 
-  # Slew and capacitance repair first, on the extracted parasitics that were
-  # just read: the estimator is left without a source (EST-0027), so each
-  # net keeps its routed RC. On Steiner estimates (R14, R15) the repair saw
-  # neither the routes that detour round a full gap nor the 1,000 um scan
-  # enable tree, and left 131 pins over the limit at ss.
+  # Slew and capacitance repair runs twice. First on the extracted
+  # parasitics that were just read, with the estimator left without a source
+  # (EST-0027), so that each net is judged by its routed RC: on Steiner
+  # estimates alone (R14, R15) the repair saw neither the routes that detour
+  # round a full gap nor the 1,000 um scan-enable tree, and left 131 pins over
+  # the limit at ss. The nets that this pass builds have no parasitics, and on
+  # R13's database it strung clkbuf_1 repeaters 600 um apart (1.65 ns at ss,
+  # setup -1.232 ns). So a second pass on Steiner estimates follows, which
+  # sizes and spaces those repeaters, and setup and hold repair run on the
+  # same estimates.
   repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 
-  # The nets that repair_design rebuilt have no parasitics now, so setup
-  # repair sees their stages as ideal wires; the next round's extraction
-  # judges them.
+  # repair_timing would leave the estimator on the routed source, and
+  # repair_design then builds its trees from the global routes read back from
+  # the guides, which stopped it on net _20104_ (RSZ-0074). It takes Steiner
+  # trees instead.
+  est::set_parasitics_src placement
+  repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_margin -verbose

@@ -74,3 +74,19 @@ proc find_macro {wrapper} {
   return [lindex $found 0]
 }
 
+
+# Nets over the antenna rules, counted from the checker's report as well as
+# from its return value: in one ECO round (R16) the check printed three
+# violating nets and the repair loop around it still ended.
+proc antenna_nets {report} {
+  file delete -force $report
+  set count [check_antennas -report_file $report]
+  if {![string is integer -strict $count]} { set count 0 }
+  set listed 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    set listed [regexp -all -line {^Net: } [read $handle]]
+    close $handle
+  }
+  return [expr {max($count, $listed)}]
+}

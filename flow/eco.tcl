@@ -331,7 +331,7 @@ while 1 {
   detailed_route {*}$route_args
 
   set antenna_round 0
-  while {[check_antennas] > 0 && $antenna_round < 3} {
+  while {[antenna_nets $out_dir/eco_antenna.rpt] > 0 && $antenna_round < 3} {
     incr antenna_round
     repair_antennas $diode_cell -ratio_margin 30
     rip_up [tile_edge_nets]
@@ -354,5 +354,5 @@ puts $handle [join $log "\n"]
 if {$round} {
   puts $handle [format "%-24s %d" drc_violations [drt::detailed_route_num_drvs]]
 }
-puts $handle [format "%-24s %d" antenna_violations [check_antennas -report_file $out_dir/eco_antenna.rpt]]
+puts $handle [format "%-24s %d" antenna_violations [antenna_nets $out_dir/eco_antenna.rpt]]
 close $handle

@@ -182,14 +182,14 @@ write_db $out_dir/route_detailed.odb
 # Every later repair costs a full pass of the router over the changed nets.
 set antenna_rounds 3
 set round 0
-set antenna_first [check_antennas]
-while {[check_antennas] > 0 && $round < $antenna_rounds} {
+set antenna_first [antenna_nets $out_dir/route_antenna.rpt]
+while {[antenna_nets $out_dir/route_antenna.rpt] > 0 && $round < $antenna_rounds} {
   incr round
   repair_antennas $diode_cell -ratio_margin $antenna_margin
   detailed_route {*}$route_args
 }
 set drc_count [drt::detailed_route_num_drvs]
-set antenna_count [check_antennas -report_file $out_dir/route_antenna.rpt]
+set antenna_count [antenna_nets $out_dir/route_antenna.rpt]
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -236,6 +236,122 @@ proc rip_up {nets} {
   }
 }
 
+
+# ----------------------------------------------------------------------------
+# Nets that both repair passes leave
+# ----------------------------------------------------------------------------
+# Nets over the slew or capacitance limit on the extracted parasitics, by
+# the report that the round's check has just written: name, and a signature
+# of driver and loads by which a later change to the net is seen.
+proc net_signature {net} {
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]"
+    } else {
+      incr loads
+    }
+  }
+  return "$driver $loads"
+}
+
+proc extracted_violators {} {
+  global out_dir
+  set block [ord::get_db_block]
+  set handle [open $out_dir/eco_electrical.rpt]
+  set text [read $handle]
+  close $handle
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} continue
+    set sta_net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$sta_net eq ""} continue
+    set net [$block findNet [get_full_name $sta_net]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $found [$net getName]]} continue
+    dict set found [$net getName] [net_signature $net]
+  }
+  return $found
+}
+
+# On R13's database two rounds left such nets: strong cells at their largest
+# size whose routes detour (a21oi_4, 303 um for a span of 116), and a
+# scan-enable tree whose buf_16 drives 50 loads, one of them 450 um from the
+# rest (R19, R21). A net that neither pass changed gets a buf_8: beside its
+# driver where it has six loads or fewer, else at the centre of its farther
+# half of loads, which it then drives.
+set stubborn_buffer sky130_fd_sc_hd__buf_8
+proc buffer_stubborn_nets {violators} {
+  global stubborn_buffer
+  set block [ord::get_db_block]
+  set done {}
+  dict for {name signature} $violators {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [net_signature $net] ne $signature} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    set here [[$driver getInst] getBBox]
+    set hx [expr {([$here xMin] + [$here xMax]) / 2}]
+    set hy [expr {([$here yMin] + [$here yMax]) / 2}]
+    if {[llength $loads] <= 6} {
+      set moved $loads
+      set x $hx
+      set y $hy
+    } else {
+      set ranked {}
+      foreach iterm $loads {
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend ranked [list [expr {abs($px - $hx) + abs($py - $hy)}] $iterm $px $py]
+      }
+      set ranked [lsort -integer -index 0 -decreasing $ranked]
+      set moved {}
+      set sum_x 0
+      set sum_y 0
+      foreach entry [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {
+        lassign $entry distance iterm px py
+        lappend moved $iterm
+        incr sum_x $px
+        incr sum_y $py
+      }
+      set x [expr {$sum_x / [llength $moved]}]
+      set y [expr {$sum_y / [llength $moved]}]
+    }
+    set pins {}
+    foreach iterm $moved { lappend pins [get_pins [$iterm getName]] }
+    insert_buffer -load_pins $pins -buffer_cell $stubborn_buffer \
+      -location [list [um $x] [um $y]] -buffer_name eco_drive
+    lappend done [format "%s (%d of %d loads)" $name [llength $moved] [llength $loads]]
+  }
+  return $done
+}
+
+# Repeaters that this round built as buf_1, buf_2 or their clock twins and
+# that drive a long net. The second repair pass only resized the ones that
+# the first had strung 600 um apart to clkbuf_2, which still gave 0.69 to
+# 0.76 ns once routed (R19, R21).
+proc strengthen_new_repeaters {before} {
+  set resized {}
+  foreach inst [changed_cells $before] {
+    if {[dict exists $before [$inst getName]]} continue
+    if {![regexp {__(clk)?buf_(1|2)$} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set box [$net getTermBBox]
+    set span [um [expr {[$box dx] + [$box dy]}]]
+    if {$span <= 200} continue
+    set cell [expr {$span > 400 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
+    replace_cell [get_cells [$inst getName]] $cell
+    lappend resized [format "%s (%.0f um)" [$inst getName] $span]
+  }
+  return $resized
+}
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
@@ -279,6 +395,7 @@ while 1 {
   # setup -1.232 ns). So a second pass on Steiner estimates follows, which
   # sizes and spaces those repeaters, and setup and hold repair run on the
   # same estimates.
+  set violators [extracted_violators]
   repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 
   # repair_timing would leave the estimator on the routed source, and
@@ -287,6 +404,11 @@ while 1 {
   # trees instead.
   est::set_parasitics_src placement
   repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+  set strengthened [strengthen_new_repeaters $before]
+  puts "eco: round $round strengthens [llength $strengthened] new repeaters: [join $strengthened {, }]"
+  set buffered [buffer_stubborn_nets $violators]
+  puts "eco: round $round buffers [llength $buffered] of [dict size $violators] nets over the limit\
+    that neither pass changed: [join $buffered {, }]"
   repair_timing -setup -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_margin -verbose

@@ -1,0 +1,198 @@
+.. ===========================================================================
+.. r16_tree_and_eco_repair.rst  Clock tree repair at the tree stage; ECO
+..                              repair on extracted parasitics
+.. ===========================================================================
+
+R14's remaining misses, by cause
+================================
+
+R14 (one ECO round on R13's routed database) left two classes open at
+sign-off: 131 pins over the 0.5 ns slew limit at ss, and 9 register clock
+pins over the 150 ps clock slew limit at tt. Both were taken apart on R14's
+database and on the sign-off's own reports and parasitics before any change
+was made.
+
+Electrical, 131 pins at ss
+--------------------------
+
+Every pin was traced to its net in R14's database (``eco.odb``), and each
+net's routed length was compared with its pin box:
+
+=================================================  =====  ====  ==============================================
+Class                                              Pins   Nets  Example
+=================================================  =====  ====  ==============================================
+nets through the south-row gaps, routed round      50     25    ``net21401``: span 487 um, routed 2,547 um
+one scan-enable tree after ``repair_design``       51     1     ``net20007``: ``buf_16``, 50 loads, 997 um
+a level-3 clock net of ``clk_regs``                22     1     ``clknet_3_0_0_clk_regs``: 21 leaf buffers, 938 um
+local nets of strong cells, routed round           8      4     ``_027470_``: ``a21oi_4``, span 116, routed 303 um
+=================================================  =====  ====  ==============================================
+
+The gap nets are those that the ECO round itself had built (``wire*`` and
+``place*`` repeaters between the south strip and the street), and their
+routes go round the whole macro row: ``net20120`` leaves its driver at the
+bottom of the west gap (x = 546, y = 44 um), runs west along the strip to
+x = 11 um, up the west edge and back east along the street to its load at
+x = 531, y = 526 um, 1,554 um for a span of 497. The gaps were not full.
+Counted from R14's routes, the west gap carries 31 vertical met2 wires and
+18 met4 wires at mid-height, against about 80 and 55 tracks.
+
+Cause. The ECO round opened incremental global routing on the routed
+database, and the global router then counts every existing wire in its
+usage. The round destroyed the wires of the 1,639 nets whose pins changed
+and of 825 nets cut at a pin *before* it closed the incremental mode. The
+router takes a net's wire out of its usage only when it rips the net up
+itself (a dirty net, at the close of the incremental mode), and a wire that
+is already gone is not taken out. The old routes of 2,464 nets therefore
+stayed in the usage as phantoms, the gap tiles looked full, and the new
+nets through them were sent round the row.
+
+The repair could not see the detours either: ``repair_design`` ran on
+Steiner estimates (``est::set_parasitics_src placement``), where each of
+these nets is a straight 480 um wire with a repeater at each end, and the
+scan-enable tree a 780 um Steiner tree within the limit.
+
+Clocks, 9 pins at tt, and 22 clock pins at ss
+---------------------------------------------
+
+* ``d_rot_re[2]`` (216 ps) hangs directly on ``clknet_2_1_0_nco_clk``, a
+  level-2 net of the gated ``nco_clk`` branch whose other twelve loads are
+  leaf buffers, 129 um from its driver.
+* Eight pins of ``clknet_leaf_30_clk_regs`` (170 ps): the tree builder had
+  put ``hist1_rdata[30]`` on that leaf 442 um from its buffer, and the
+  tree stage hangs ``u_fft_ram1``'s ``clk0`` on it (166 um).
+* At ss, ``clknet_3_0_0_clk_regs`` (``clkbuf_16``, 21 leaf buffers, 938 um
+  of wire) gives 0.54 ns at its loads.
+
+The tree stage's own report showed these before routing: 145 slew
+violations on the placement estimates, up to 0.93 ns at ss on the
+``clkbuf_4`` level-2 buffers of ``nco_clk``. The tree builder characterises
+its buffers up to the kit's transition limit of 1.5 ns, not the
+specification's 0.5 ns, and the ECO's upsizing (R14) came after routing and
+left the wire of the nets.
+
+Fixes
+-----
+
+* Tree stage (commit 1afe535). Registers on a trunk net, or more than 100
+  um from their leaf buffer, move to the nearest leaf net of their own
+  branch (the branch is followed up through clock buffers to its clock
+  gate or port, so a register never changes gate); clock buffers whose net
+  gives more than 0.35 ns at ss take ``clkbuf_16``; a net still over 0.40
+  ns is split between its driver and a copy of the driver on the same input
+  net, the farther half of the loads going to the copy, so that both halves
+  keep the level and latency of their siblings.
+* ECO stage (commits 1afe535, d0c109a). The global router closes the
+  incremental mode before any wire is destroyed by the script, and only
+  what it left is ripped up after: nets whose pins changed but that kept a
+  wire, and nets cut at a pin. Slew repair runs first on the extracted
+  parasitics, then again on Steiner estimates.
+
+R16 ECO round with repair on extracted parasitics
+=================================================
+
+R16 ran the ECO stage of commit 1afe535 once on R13's routed database (6 to
+8 threads, outside make). Its extraction of R13 gave setup -0.575 ns, hold
++0.043 ns and 375 slew and capacitance misses, as R14's did. On the
+extracted parasitics, with the estimator left without a source (EST-0027),
+``repair_design`` found 394 slew misses and 144 long wires, resized 350
+cells and inserted 178 buffers in 225 nets (RSZ-0034, RSZ-0037, RSZ-0039,
+RSZ-0038); setup repair found no miss, and hold repair inserted 169
+buffers. The global router then rerouted the 1,655 nets whose pins had
+changed itself (none had a wire left to rip up after it), and 812 nets cut
+at a pin were ripped up; detailed routing went to 0 violations.
+
+At its own extraction:
+
+.. code-block:: text
+
+   round 0  setup -0.575/-0.575  hold 0.043/0.000  electrical 375
+   round 1  setup -1.232/-1.272  hold 0.075/0.000  electrical 180
+
+The detours were gone: the nets that the round built now run 1.0 to 1.1
+times their span, where R14's ran 2.4 to 5.2 times. But the nets that this
+repair builds have no parasitics in the session, so it took them for ideal
+wires: ``wire21681`` (``clkbuf_1``) drives 627 um at 1.65 ns, and the
+lane-0 to lane-2 path behind it misses setup by 1.232 ns. Antenna repair
+left three nets on ``clkbuf_1`` repeaters over their ratio. Fix (commit
+d0c109a): a second ``repair_design`` on Steiner estimates follows the first,
+and setup and hold repair run on those estimates.
+
+R17 Tree stage on R13's placement
+=================================
+
+R17 ran the tree stage of commit 1afe535 on R13's placement (4 threads,
+outside make).
+
+* R17a, without timing the tree again between the steps: the 12 buffers
+  were resized, but this session's timer went on giving the slews from
+  before the swap (``clknet_3_0_0_rate_clk`` 0.623 ns both before and
+  after, where a session that read the saved tree gave 0.228 ns at a sink
+  of that net). The split step then worked on stale figures and split 22
+  nets, leaves among them, and 31 nets stayed over 0.40 ns.
+* R17b, with the constraints read again after each step (which times the
+  whole tree anew): 25 registers moved (among them ``d_rot_re[2]``, 129 um
+  from a level-2 buffer, to a leaf 75 um away, and ``hist1_rdata[30]``
+  from 442 um to 86 um), 12 buffers upsized (the eight level-3 buffers of
+  ``rate_clk`` and four level-2 buffers of ``nco_clk``, 0.58 to 0.93 ns),
+  9 nets split (six level-3 nets of ``clk_regs``, among them
+  ``clknet_3_0_0_clk_regs`` at 0.571 ns, and three of the lane clock), and
+  no clock net over 0.40 ns after. The tree stage's slew report went from
+  145 violations (R13) to none.
+
+==========================================  ====================  ====================
+Tree stage on R13's placement               R13                   R17b
+==========================================  ====================  ====================
+clock buffers                               709                   718
+slew violations in the stage's report       145                   0
+setup (ss) before / after repair            +2.255 / +2.258 ns    +1.901 / +2.071 ns
+hold (ff) before / after repair             -0.109 / +0.100 ns    -0.183 / +0.100 ns
+delay cells after repair                    241                   390
+==========================================  ====================  ====================
+
+The upsized buffers of the gated branches bring their registers earlier
+against the free-running tree, and hold repair pays for that with 149 more
+delay cells.
+
+R18 First closing run at commit 7273e54
+=======================================
+
+R18 was started as the closing run (``make signoff SIGNOFF_ARGS=--record``
+from a clean checkout at commit 7273e54). It was stopped in the routing
+stage once R16 had shown the flaw of that commit's ECO stage; its tree
+stage had given the same figures as R17b.
+
+R19 ECO round with two repair passes
+====================================
+
+R19 ran the ECO stage of commit d0c109a once on R13's routed database (6
+threads, outside make). The first ``repair_design``, on the extracted
+parasitics, did what R16's did (394 slew misses, 350 resized, 178 buffers
+in 225 nets); the second, on Steiner estimates, found 185 slew misses and
+resized 164 cells, among them the ``clkbuf_1`` repeaters of the first pass.
+Setup repair found no miss, hold repair inserted 169 buffers, the global
+router rerouted the 1,655 nets with changed pins, and detailed routing went
+to 0 violations. At its own extraction, and as read again in a separate
+session from its database and parasitics:
+
+.. code-block:: text
+
+   round 0  setup -0.575/-0.575  hold 0.043/0.000  electrical 375
+   round 1  setup -0.206/-0.206  hold 0.079/0.000  electrical 137
+
+The 137 pins are now small misses on 14 nets (worst 0.76 ns at ss):
+
+* ``clknet_3_0_0_clk_regs`` (22 pins, 0.54 ns): R13's tree, which R19 keeps;
+  the tree stage of commit 1afe535 splits this net (R17b).
+* the scan-enable tree ``net20007`` (51 pins, 0.51 ns): ``buf_16`` with 50
+  loads, one of them the ``SCE`` pin of ``u_lanes_cg`` 450 um from the
+  others with 17 antenna diodes; neither pass changed it.
+* repeaters on the lane-0 to lane-2 path built by the first pass and only
+  resized by the second (``wire21681``, now ``clkbuf_2`` on 627 um, 0.76
+  ns), which also carries the setup miss of -0.206 ns;
+* seven nets of 12 to 13 pins through the south-row gaps at 0.51 to 0.54
+  ns, one SRAM address input (``sram_input20210``, 0.60 ns), and four local
+  nets of strong cells routed round (up to 0.69 ns).
+
+Two antenna nets were left after the round's repair (``net19511``,
+``net20170``): that commit's repair loop still trusted the checker's
+return value, which commit 6eca592 no longer does.

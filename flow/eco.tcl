@@ -3,7 +3,7 @@
 # ============================================================================
 source flow/common.tcl
 
-set stage_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 8}]
+set stage_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 12}]
 set_thread_count $stage_threads
 
 set eco_from    [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
@@ -277,12 +277,14 @@ proc extracted_violators {} {
 # On R13's database two rounds left such nets: strong cells at their largest
 # size whose routes detour (a21oi_4, 303 um for a span of 116), and a
 # scan-enable tree whose buf_16 drives 50 loads, one of them 450 um from the
-# rest (R19, R21). A net that neither pass changed gets a buf_8: beside its
-# driver where it has six loads or fewer, else at the centre of its farther
-# half of loads, which it then drives.
+# rest (R19, R21). A net that neither pass changed gets a buf_8 beside its
+# driver where it has six loads or fewer, else a buf_16 at the centre of its
+# farther half of loads, which it then drives (a buf_8 there left 26 pins at
+# 0.55 ns on the scan-enable tree).
 set stubborn_buffer sky130_fd_sc_hd__buf_8
+set stubborn_wide_buffer sky130_fd_sc_hd__buf_16
 proc buffer_stubborn_nets {violators} {
-  global stubborn_buffer
+  global stubborn_buffer stubborn_wide_buffer
   set block [ord::get_db_block]
   set done {}
   dict for {name signature} $violators {
@@ -324,17 +326,20 @@ proc buffer_stubborn_nets {violators} {
     }
     set pins {}
     foreach iterm $moved { lappend pins [get_pins [$iterm getName]] }
-    insert_buffer -load_pins $pins -buffer_cell $stubborn_buffer \
+    set cell [expr {[llength $moved] > 6 ? $stubborn_wide_buffer : $stubborn_buffer}]
+    insert_buffer -load_pins $pins -buffer_cell $cell \
       -location [list [um $x] [um $y]] -buffer_name eco_drive
     lappend done [format "%s (%d of %d loads)" $name [llength $moved] [llength $loads]]
   }
   return $done
 }
 
-# Repeaters that this round built as buf_1, buf_2 or their clock twins and
-# that drive a long net. The second repair pass only resized the ones that
-# the first had strung 600 um apart to clkbuf_2, which still gave 0.69 to
-# 0.76 ns once routed (R19, R21).
+# Repeaters that this round built as buf_1, buf_2 or their clock twins take
+# buf_4, and buf_8 on a net over 400 um. The second repair pass only resized
+# the ones that the first had strung 600 um apart to clkbuf_2, which still
+# gave 0.69 to 0.76 ns once routed (R19, R21); taking only those on nets
+# over 200 um left clkbuf_2 repeaters whose nets gained antenna diodes after
+# routing, up to 0.91 ns (R22 trial on R21's database).
 proc strengthen_new_repeaters {before} {
   set resized {}
   foreach inst [changed_cells $before] {
@@ -344,7 +349,6 @@ proc strengthen_new_repeaters {before} {
     if {$net eq "NULL"} continue
     set box [$net getTermBBox]
     set span [um [expr {[$box dx] + [$box dy]}]]
-    if {$span <= 200} continue
     set cell [expr {$span > 400 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]
     replace_cell [get_cells [$inst getName]] $cell
     lappend resized [format "%s (%.0f um)" [$inst getName] $span]

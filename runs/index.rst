@@ -32,6 +32,14 @@ R12  global     3      delay    56,014       63,101  -1.040    -6.046    -0.011 
 R13  GDS        3      delay    56,014       63,109  -0.575    -0.575    +0.043     0         0    463,427       r12
 R14  ECO        3      delay    56,014       63,109  +0.510    0         +0.075     --        0    469,072       r12
 R15  ECO        3      delay    56,014       63,109  +0.326    0         +0.100     --        0    --            r12
+R16  ECO        3      delay    56,014       63,109  -1.232    -1.272    +0.075     --        --   --            r16
+R17  tree       3      delay    56,014       63,109  +2.071    0         +0.100     --        --   --            r16
+R18  route      3      delay    56,006       63,109  --        --        --         --        --   --            r16
+R19  ECO        3      delay    56,014       63,109  -0.206    -0.206    +0.079     --        --   --            r16
+R20  GDS        3      delay    56,006       63,109  -0.303    -0.303    +0.101     0         0    474,136       r16
+R21  ECO        3      delay    56,014       63,109  +0.151    0         +0.101     --        --   --            r16
+R22  ECO        3      delay    56,014       63,109  -0.053    -0.053    +0.099     --        --   --            r16
+R23  route      3      delay    56,006       63,109  --        --        --         --        --   --            r16
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
@@ -54,7 +62,16 @@ sign-off's cell area of the final database. R14 is one ECO round on R13's
 routed database (commit 921980d), with the figures of its sign-off; R15 a
 second round on R14's database, with the figures of the ECO stage's own
 extraction (no sign-off).
+R16, R19, R21 and R22 are ECO rounds outside make (R16 and R19 on R13's
+routed database, R21 on R19's result, R22 on R21's), with the figures of
+the ECO stage's own extraction; their synthesized count is R13's. R17 is
+the tree stage alone on R13's placement, with its own estimates. R18
+(commit 7273e54) and R23 (commit 92c1310) were clean runs stopped in their
+routing stage when a trial showed a flaw in their ECO stage. R20 is ``make
+signoff`` from a clean checkout of commit 6eca592, with the sign-off
+command's figures. A clean run at commit 93152a4 was started after R22 and
+had not reached sign-off when this table was written.
 
-The file ``signoff.csv`` in this folder holds the main figures of run R14. It
+The file ``signoff.csv`` in this folder holds the main figures of run R20. It
 is written by ``signoff run signoff/cell_searcher.toml --record``, and the
 sign-off's record check compares every later run with it.

@@ -196,3 +196,110 @@ The 137 pins are now small misses on 14 nets (worst 0.76 ns at ss):
 Two antenna nets were left after the round's repair (``net19511``,
 ``net20170``): that commit's repair loop still trusted the checker's
 return value, which commit 6eca592 no longer does.
+
+R21 and R22 Further rounds on R19's database
+============================================
+
+R21 ran a second round on R19's database with the ECO stage of commit
+6eca592 (antenna loop counting from the report), and R22 a third on R21's
+database with that of commit 92c1310, which adds two steps after the second
+repair pass: repeaters that the round built as ``buf_1`` or ``buf_2`` (or
+their clock twins) on nets over 200 um take ``buf_4`` (``buf_8`` over 400
+um), and nets that were over the limit at the round's extraction and that
+neither pass changed get a ``buf_8`` (beside the driver for six loads or
+fewer, else at the centre of the farther half of the loads).
+
+==============================  ==================  ==================  ==================
+ECO stage's own extraction      R19 (round 1)       R21 (round 2)       R22 (round 3)
+==============================  ==================  ==================  ==================
+setup at ss                     -0.206 ns           +0.151 ns           -0.053 ns
+hold at ff                      +0.079 ns           +0.101 ns           +0.099 ns
+pins over slew or capacitance   137                 88                  64
+antenna nets left               2                   3                   0
+==============================  ==================  ==================  ==================
+
+Each round's first pass again found 143 or 144 long wires and inserted
+about 150 repeaters (which nets they were was not traced). In R22 the
+second step strengthened 130 new repeaters and buffered five of nine
+stubborn nets (``_027470_``, ``_032660_``, ``_030553_``, ``net22007`` and
+half of the scan-enable tree). Of R22's 64 pins, 22 are on R13's old clock
+tree; the rest lie on ``clkbuf_2`` repeaters of that round on nets under 200
+um that gained antenna diodes after routing (up to 0.91 ns), and on the
+``buf_8`` half of the scan-enable tree (26 pins, 0.55 ns). Commit 93152a4
+therefore makes every weak repeater of a round ``buf_4`` at least, gives a
+split net ``buf_16``, and runs the stage on 12 threads.
+
+R23, a clean run at commit 92c1310, was stopped in its routing stage once
+R22 had shown these leftovers.
+
+R20 Closing run at commit 6eca592
+=================================
+
+R20 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout at
+commit 6eca592 with an empty build folder, the tree stage at 8 threads,
+routing at 8 and the ECO stage at 8, about three hours in all:
+
+==========================================  ==========================================
+Stage                                       R20
+==========================================  ==========================================
+synthesis                                   56,006 cells, 46 s
+placement                                   63,109 cells, setup +2.283 ns, 604 s
+tree stage                                  25 registers moved, 12 buffers upsized, 9 nets split, no clock net over 0.40 ns; setup +2.071 ns, hold (ff) +0.100 ns after repair, 390 delay cells, 92 s
+at global routing, before / after repair    setup -0.154 / +0.494 ns, hold (ff) +0.033 / +0.070 ns (R13: -1.076 / -1.216 ns)
+routing stage                               0 router violations, 22 antenna nets after routing, 0 after two rounds, 3,075 s (R13: 4,586 s)
+ECO, own extraction, rounds 0 to 3          setup +0.905, -0.109, -0.070, -0.303 ns; hold (ff) -0.051, +0.088, +0.091, +0.101 ns; 262, 130, 69, 63 pins over; 5,488 s
+ECO repair, rounds 1 to 3                   first pass 457, 99, 56 slew misses and 151, 145, 145 long wires (179, 158, 147 buffers); second pass 200, 29, 30 slew misses
+==========================================  ==========================================
+
+At sign-off (both modes, every corner): ``SIGNOFF FAIL``, 25 checks passed
+(DRC, LVS, antennas, routing, grid, IR drop 0.23% at 83.9 mW, gate-level
+simulation, the netlist proofs, coverage 99.5% / 98.6%, mutants 96.7% /
+85%, hold at every corner with +0.101 ns at ff), three failed, and 13 of the
+project's 14 own checks passed (the fourteenth is the sign-off itself). The
+tool's own lines:
+
+.. code-block:: text
+
+   fail setup/func/ss_100C_1v60: -0.3034 ns (at least 0), g_lane[2].u_nsss_lane.s2_d_minus_c[4]$_DFF_P_/Q to g_lane[2].u_nsss_lane.s3_k2[17]$_DFF_P_/D; 1 of 8850 endpoints miss, by 0.3034 ns in all
+   fail port_skew/func/ss_100C_1v60/clk: 0.71576 ns (at most 0.5), u_status_cdc.src_hold[12]$_DFFE_PP_/CLK at 4.41, mean 3.694; 78 of 174 port registers over
+   fail slew/func/ss_100C_1v60: 63 pins over; worst cmd_config[2]$_DFFE_PN0P_/D 0.7345 ns (at most 0.5), _076037_/Y 0.7345 ns (at most 0.5)
+   pass slew/func/tt_025C_1v80 (clocks): 104.71 ps (at most 150), u_sample_in.skid_entry[22]$_DFFE_PP_/CLK; 0 of 4257 pins over
+
+Against R14, clock slew is met (104.7 ps against 216 ps), slew at tt and ff
+is met (R14: 26 and 7 pins over), and slew at ss is down from 131 to 63
+pins. New misses are the port skew of ``clk`` at ss and one setup endpoint.
+
+Diagnosis, by class (from the sign-off's reports and a separate reading of
+the final database with its ss parasitics):
+
+* Port skew. The port registers of ``clk`` sit on leaves whose arrivals at
+  ss run from 3.98 ns (leaves 69 to 73 of ``clk_regs``) to 4.63 ns (leaves
+  0 to 10, 102 to 110), a spread of 0.65 ns (R14: 0.37 ns). The split copies
+  of the tree stage hang on the level-2 nets beside the buffers they copy
+  and make those nets heavier (``clknet_2_0_0_clk_regs`` reaches 0.69 ns at
+  its loads), while each split half runs faster than an unsplit sibling; the
+  latest register, ``u_status_cdc.src_hold[12]``, is one that the tree stage
+  moved to another leaf. The splitting fixed the slew of the trunk and
+  unbalanced the tree.
+* Setup, one endpoint. The path stays within lane 2 but runs 12.2 ns
+  through 23 buffers, eight of them built by the ECO rounds. Each round's
+  first repair pass, on extracted parasitics, found 145 to 151 long wires
+  and inserted 147 to 179 buffers (which nets they were in each round was
+  not traced), and the setup figure of the rounds went -0.109, -0.070,
+  -0.303 ns.
+* Electrical at ss: 45 pins on the scan-enable tree ``net20007`` (0.51 ns,
+  which this commit's ECO does not yet split), 11 on the two level-2 nets of
+  ``clk_regs`` that carry split copies (0.69 and 0.52 ns), and 7 on three
+  local nets of strong cells (up to 0.73 ns).
+
+The record of the run is ``runs/signoff.csv``; its worst setup and hold
+paths are in ``r20_worst_paths.txt`` and its routed picture in
+``r20_final_routed.png``.
+
+Next steps, from this diagnosis: place a split copy beside the buffer that
+it copies and balance the split halves against their siblings (or keep the
+trunk's fanout down in the tree builder instead of splitting after it);
+leave the re-homed registers on leaves of the same level-3 net; give the
+ECO's first pass no wire-length limit, so that long wires are buffered only
+once; and split the scan-enable tree at its far load (commit 93152a4 does
+this last step, and makes every weak repeater of a round at least ``buf_4``).

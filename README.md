@@ -10,72 +10,70 @@ best hypothesis leaves as one 64-bit record. Software controls it over APB.
 It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 256x32 SRAM macros in place of the four 512x32 banks of the earlier plan.
 
-![Routed block, run R13](runs/r13_final_routed.png)
+![Routed block, run R20](runs/r20_final_routed.png)
 
-**Release 1.0 is commit 28c3ecc, built and judged by run R13. Status: not
-signed off.** R13 is `make signoff SIGNOFF_ARGS=--record` from a clean
-checkout of that commit, with an empty build folder: every stage from
-synthesis to GDS and the hand-off views, then `signoff run
-signoff/cell_searcher.toml` in both modes at every corner. Its verdict is
-**SIGNOFF FAIL**: 25 checks pass, among them DRC, LVS, antennas, routing,
-IR drop, hold at every corner, gate-level simulation, the netlist proofs,
-coverage and mutants, and three fail:
+**Status: not signed off.** The latest full run is R20, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 6eca592 with an
+empty build folder: every stage from synthesis through the clock tree
+repair, routing and three ECO rounds to GDS and the hand-off views, then
+`signoff run signoff/cell_searcher.toml` in both modes at every corner and
+the project's own checks, about three hours. Its verdict is **SIGNOFF
+FAIL**: 25 checks pass, among them DRC, LVS, antennas, routing, IR drop,
+hold at every corner, clock slew, gate-level simulation, the netlist
+proofs, coverage and mutants, and three fail:
 
-- slack: one setup endpoint at ss in the functional mode misses by 0.575 ns
-  (lane 0 to lane 2), behind a `buf_2` whose net the router took more than
-  ten times its span into the pocket between `u_eng_ram2`, `u_eng_ram3`
-  and the keep-out;
-- electrical: 374 pins over the 0.5 ns slew limit at ss (68 at tt, 8 at
-  ff) and one over its capacitance limit, 115 of them on the `nco_clk` and
-  `rate_clk` trees, whose middle levels are `clkbuf_4` on about 0.2 pF of
-  routed wire, and the rest on detoured data nets at the mouths of the
-  south-row gaps and of that pocket;
-- clocks: 16 register clock pins of `nco_clk` over the 150 ps clock slew
-  limit at tt (605 ps).
+- slack: one setup endpoint at ss in the functional mode misses by 0.303 ns,
+  inside lane 2, on a 12.2 ns path through 23 buffers, eight of them built
+  by the ECO rounds;
+- electrical: 63 pins over the 0.5 ns slew limit at ss and none at tt or ff
+  (45 on one scan-enable tree at 0.51 ns, 11 on two trunk nets of the clock
+  tree, 7 on three local nets);
+- clocks: the clock slew limit is met (104.7 ps at tt), but the port skew
+  of `clk` at ss is 0.716 ns against 0.5 ns (78 of 174 port registers over;
+  0.410 ns at tt), because the tree stage's split trunk nets left the
+  leaves of the register tree unbalanced.
 
-Of the project's own checks, eleven passed on R13 and two failed only
-because the feed points of the sign-off configuration and the pin table of
-the integration notes at commit 28c3ecc had been written from an earlier
-floorplan; both were written again from R13's outputs, and both checks pass
-on R13's database with them. The cause of each miss and the attempts on it
-are in runs/r12_east_channel.rst.
+All three stand in signoff/pending with their causes and attempts, and
+runs/r16_tree_and_eco_repair.rst gives the diagnosis of each. Of the
+project's 14 own checks, 13 pass on R20; the fourteenth is the sign-off
+itself. A clean run at commit 93152a4, which splits the scan-enable tree
+and strengthens the ECO's repeaters, was started after R20 and has not
+reached sign-off.
 
-**After the release: one ECO round (run R14).** The ECO stage, run once on
-R13's routed database at commit 921980d, cleared the setup miss (setup WNS
-+0.510 ns at ss and hold +0.075 ns at ff at sign-off) and cut the slew
-misses from 374 to 131 pins at ss; with `clkbuf_16` on the twelve weak
-clock buffers the clock slew at tt fell from 605 ps on 16 pins to 216 ps on
-9. Its sign-off gives SIGNOFF FAIL with 26 checks passed and every own
-check passed, and leaves electrical and clocks open; both stand in
-signoff/pending with these figures and their causes. Since R14 the final
-stage takes the ECO database by default, so a clean `make signoff` at the
-head of the repository runs the ECO rounds; that run has not been made yet.
+**Release 1.0** is commit 28c3ecc, built and judged by run R13 (SIGNOFF
+FAIL on slack, electrical and clocks; runs/r12_east_channel.rst). R14, one
+ECO round on R13's database, met setup (+0.510 ns) and left 131 slew pins
+at ss and 216 ps of clock slew at tt. Since then the tree stage repairs the
+clock tree on its estimates (registers re-homed to the nearest leaf of
+their branch, weak buffers upsized, slow trunk nets split), and the ECO
+stage repairs slew first on the extracted parasitics and then on Steiner
+estimates, with the global router ripping up the changed nets itself.
 
 ## Targets
 
-Each figure names the run that made it (runs/index.rst). R13 is the
-release run; R14's figures, where it changed one, follow in brackets, and
-runs/signoff.csv holds R14's.
+Each figure names the run that made it (runs/index.rst). R20 is the latest
+full run (commit 6eca592), and runs/signoff.csv holds its figures; R14's
+figure, where it was better, follows in brackets.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | **missed**: setup WNS -0.575 ns at ss in the functional mode, 1 of 8,850 endpoints; +4.376 ns at tt, +4.909 ns at ff; shift mode +20.886 ns [R14: met, +0.510 ns at ss] | R13, R14, sign-off |
-| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.043 ns at ff, +0.089 ns at tt, +0.290 ns at ss [R14: +0.075, +0.161, +0.382 ns] | R13, R14, sign-off |
-| Clock slew | 150 ps at typical | **missed**: 605 ps, 16 of 4,257 clock pins (`nco_clk`) [R14: 216 ps, 9 pins] | R13, R14, sign-off |
-| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | met; port skew 0.212 ns [R14: 0.370 ns] | R13, R14, sign-off |
-| Slew and capacitance | 0.5 ns, Liberty's capacitance | **missed**: 374 pins over at ss (worst 2.175 ns), 68 at tt, 8 at ff; 1 pin over capacitance (274.6 fF) [R14: 131 pins at ss (worst 1.736 ns), 26 at tt, 7 at ff; capacitance met] | R13, R14, sign-off |
-| DRC, LVS, antennas, routing | clean | clean; 1,080 antenna diodes [R14: clean] | R13, R14, sign-off |
-| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R13, sign-off goals |
-| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 51.1% on the final database by the floorplan check | R13 |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.22% (4.0 mV) at 83.5 mW [R14: 0.23%, 83.6 mW] | R13, R14, sign-off |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | **missed**: setup WNS -0.303 ns at ss in the functional mode, 1 of 8,850 endpoints; +3.857 ns at tt, +4.969 ns at ff; shift mode +20.076 ns [R14: met, +0.510 ns at ss] | R20, sign-off |
+| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.101 ns at ff, +0.154 ns at tt, +0.356 ns at ss | R20, sign-off |
+| Clock slew | 150 ps at typical | met: 104.7 ps, 0 of 4,257 clock pins over | R20, sign-off |
+| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | **missed** on port skew of `clk` at ss: 0.716 ns against 0.5 ns, 78 of 174 port registers over (0.410 ns at tt, 0.266 ns at ff); `pclk` 0.041 ns [R14: 0.370 ns at ss] | R20, sign-off |
+| Slew and capacitance | 0.5 ns, Liberty's capacitance | **missed**: 63 pins over at ss (worst 0.735 ns), none at tt or ff; capacitance met | R20, sign-off |
+| DRC, LVS, antennas, routing | clean | clean | R20, sign-off |
+| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R20, sign-off goals |
+| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 52.3% of that area on the checked database by the floorplan check | R20 own checks |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.1 mV) at 83.9 mW | R20, sign-off |
 | Energy-store update | at most 4 cycles | 4 cycles | unit test `energy_store_tb` |
-| Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R13 own checks |
-| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R13 sign-off |
-| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R13 sign-off |
-| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 66,507 in the final database | R13 |
-| 512x32 instances | none | none | synthesis check, R13 |
-| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R13, sign-off |
-| Mutants | 85% general, 70% control | 96.7% and 85% | R13, sign-off |
+| Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R20 own checks |
+| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R20 sign-off |
+| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R20 sign-off |
+| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,734 in the final database [R13: 66,507] | R20 |
+| 512x32 instances | none | none | synthesis check, R20 |
+| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R20, sign-off |
+| Mutants | 85% general, 70% control | 96.7% and 85% | R20, sign-off |
 
 Four mutants survive, each a change that the ports cannot show: the FFT
 memory's read flag without reset (the first clock edge clears it), the valid
@@ -130,9 +128,9 @@ missing and calls it.
 
 `make eco` runs the ECO rounds on the routed database (at most three, fewer
 once a round leaves no miss), and `make final` takes their result;
-`FINAL_FROM=route` skips them. The release run R13 was built before the ECO
-stage became the default, and `make signoff` took two hours there at 8
-threads; the ECO round adds about 35 minutes (R14). It runs `signoff run signoff/cell_searcher.toml`, which covers both
+`FINAL_FROM=route` skips them. `make signoff` took about three hours in R20
+(placement 10 minutes, routing 51, three ECO rounds 91 at 8 threads, the
+sign-off 15); the ECO stage now runs at 12 threads. It runs `signoff run signoff/cell_searcher.toml`, which covers both
 modes at every corner, and then the project's own checks on the final
 database and netlist: the floorplan check, the damaged-input demonstration of
 each check, the scan flush through every chain, the four-state reset check,

@@ -285,6 +285,24 @@ proc register_clock_pins {net} {
   return $pins
 }
 
+# The nets from a clock net up to its branch's root, the net itself first
+proc clock_ancestry {net} {
+  set chain {}
+  while 1 {
+    lappend chain [$net getName]
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![clock_buffer $driver]} { return $chain }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return $chain }
+  }
+}
+
+# A register moves to the nearest leaf among its closest relatives: the
+# leaves below its own net (for a register on a trunk net), then its
+# sibling leaves, then those of the next net up, and so on to the branch's
+# root. In R20 every leaf of the branch was a candidate, and the latest port
+# register at ss (u_status_cdc.src_hold[12], 4.41 ns against a mean of 3.69)
+# was one that had moved to a leaf of another level-3 net.
 proc rehome_clock_sinks {} {
   global clock_far_sink
   set block [ord::get_db_block]
@@ -293,7 +311,7 @@ proc rehome_clock_sinks {} {
     if {[$net getSigType] ne "CLOCK" || ![string match clknet_*leaf* [$net getName]]} continue
     set driver [clock_driver $net]
     if {$driver eq "NULL"} continue
-    dict lappend leaves [branch_root $net] [list $net [box_centre [$driver getBBox]]]
+    lappend leaves [list $net [box_centre [$driver getBBox]] [clock_ancestry $net]]
   }
   set moved {}
   foreach net [$block getNets] {
@@ -301,25 +319,30 @@ proc rehome_clock_sinks {} {
     set driver [clock_driver $net]
     if {$driver eq "NULL" || ![clock_buffer $driver]} continue
     set leaf [string match *leaf* [$net getName]]
-    set root [branch_root $net]
-    if {![dict exists $leaves $root]} continue
     set here [box_centre [$driver getBBox]]
+    set ancestry [clock_ancestry $net]
     foreach iterm [register_clock_pins $net] {
       set pin [box_centre [$iterm getBBox]]
       set distance [manhattan $here $pin]
       if {$leaf && $distance <= $clock_far_sink} continue
       set best ""
-      set best_distance 0
-      foreach candidate [dict get $leaves $root] {
-        lassign $candidate candidate_net place
-        set candidate_distance [manhattan $place $pin]
-        if {$best eq "" || $candidate_distance < $best_distance} {
-          set best $candidate_net
-          set best_distance $candidate_distance
+      foreach level $ancestry {
+        set best ""
+        set best_distance 0
+        foreach candidate $leaves {
+          lassign $candidate candidate_net place chain
+          if {$candidate_net eq $net || $level ni $chain} continue
+          set candidate_distance [manhattan $place $pin]
+          if {$best eq "" || $candidate_distance < $best_distance} {
+            set best $candidate_net
+            set best_distance $candidate_distance
+          }
         }
+        if {$best eq ""} continue
+        if {!$leaf || $best_distance <= 0.6 * $distance} break
+        set best ""
       }
-      if {$best eq "" || $best eq $net} continue
-      if {$leaf && $best_distance > 0.6 * $distance} continue
+      if {$best eq ""} continue
       $iterm disconnect
       $iterm connect $best
       lappend moved [format "%s (%s %.0f um -> %s %.0f um)" [[$iterm getInst] getName] \
@@ -365,7 +388,7 @@ proc upsize_slow_clock_buffers {} {
 }
 
 # The loads farther from the driver than the median go to a copy of the
-# driver at their centre, on the driver's own input net.
+# driver beside it, on the driver's own input net.
 proc split_slow_clock_nets {} {
   global clock_split_slew clock_root_buffer
   set block [ord::get_db_block]
@@ -386,13 +409,6 @@ proc split_slow_clock_nets {} {
       lappend ranked [list [manhattan $here [box_centre [$iterm getBBox]]] $iterm]
     }
     set far [lrange [lsort -real -index 0 -decreasing $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      lassign [box_centre [[lindex $entry 1] getBBox]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
     set count [llength $far]
     while {[$block findInst clkbuf_split_$index] ne "NULL"} { incr index }
     set copy [odb::dbInst_create $block $strong clkbuf_split_$index]
@@ -405,7 +421,12 @@ proc split_slow_clock_nets {} {
       $iterm disconnect
       $iterm connect $copy_net
     }
-    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    # The copy stands beside its original. Placed at the centre of its loads
+    # (R20), it hung a long wire on the net above, which then reached 0.69
+    # ns at ss and made the split branches the latest of the tree (port
+    # skew of clk 0.716 ns at ss).
+    set origin [$driver getBBox]
+    $copy setLocation [$origin xMin] [$origin yMin]
     $copy setPlacementStatus PLACED
     lappend split [format "%s (%.3f ns, %d of %d loads to %s)" [$net getName] $slew $count \
       [llength $loads] [$copy getName]]

@@ -303,3 +303,37 @@ leave the re-homed registers on leaves of the same level-3 net; give the
 ECO's first pass no wire-length limit, so that long wires are buffered only
 once; and split the scan-enable tree at its far load (commit 93152a4 does
 this last step, and makes every weak repeater of a round at least ``buf_4``).
+
+R25 Tree stage with the split copy beside its original
+======================================================
+
+After R20, two changes were made to the tree stage and tried on R20's
+placement (commit after 2d73268, 3 threads, outside make; estimates only,
+no routing): a split copy now stands beside the buffer that it copies
+instead of at the centre of its loads, and a register moves to the nearest
+leaf among its closest relatives (the leaves below its own net, then its
+siblings, then those of the next net up) instead of the nearest leaf of
+the whole branch. A first attempt stopped on a Tcl error in the new
+placement line (``ll`` is no method of an odb box) and was run again.
+
+On the tree stage's placement estimates at ss, the arrivals at the leaf
+buffers of each branch compare as follows (first register of each leaf,
+``arrival_max_rise``):
+
+===============  ==========================  ==========================  ==========================
+Branch           R13 tree, no repair          R20 tree                    R25 tree
+===============  ==========================  ==========================  ==========================
+``clk_regs``     3.636 to 4.034 (0.399 ns)   3.662 to 3.961 (0.299 ns)   3.587 to 3.812 (0.225 ns)
+lane clock       3.617 to 3.831 (0.214 ns)   3.596 to 3.770 (0.174 ns)   3.573 to 3.770 (0.197 ns)
+``nco_clk``      3.636 to 3.911 (0.275 ns)   3.121 to 3.230 (0.109 ns)   3.121 to 3.245 (0.124 ns)
+``rate_clk``     3.694 to 3.891 (0.196 ns)   3.261 to 3.347 (0.086 ns)   3.261 to 3.347 (0.086 ns)
+``fft_clk``      3.691 to 3.799 (0.108 ns)   3.595 to 3.757 (0.163 ns)   3.567 to 3.754 (0.187 ns)
+===============  ==========================  ==========================  ==========================
+
+Hold before repair improved from -0.183 ns (TNS -14.4 ns) to -0.117 ns
+(TNS -3.9 ns), and repair needed 346 delay cells in place of 390. These are
+estimates: R20's tree read 0.299 ns here and gave a port skew of 0.716 ns
+at sign-off, so whether the change meets the port skew limit is for the
+next routed run to show. The gated branches ``nco_clk`` and ``rate_clk``
+arrive about 0.4 ns before ``clk_regs`` once their buffers are upsized,
+which the estimates show for R20 and R25 alike.

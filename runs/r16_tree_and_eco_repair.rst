@@ -308,7 +308,7 @@ R25 Tree stage with the split copy beside its original
 ======================================================
 
 After R20, two changes were made to the tree stage and tried on R20's
-placement (commit after 2d73268, 3 threads, outside make; estimates only,
+placement (commit 89a117c, 3 threads, outside make; estimates only,
 no routing): a split copy now stands beside the buffer that it copies
 instead of at the centre of its loads, and a register moves to the nearest
 leaf among its closest relatives (the leaves below its own net, then its

@@ -399,15 +399,23 @@ while 1 {
   # setup -1.232 ns). So a second pass on Steiner estimates follows, which
   # sizes and spaces those repeaters, and setup and hold repair run on the
   # same estimates.
+  # Neither pass has a wire-length limit of its own (the tool's default,
+  # about 3,000 um, applies): with the 400 um limit the first pass found 145
+  # to 151 long wires in every round of R20 and inserted 147 to 179 buffers
+  # each time, and the one setup miss at sign-off ran through eight of them.
+  # With the limit on the second pass only, that pass found 147 long wires
+  # and inserted 148 buffers (R26). The routing stage has split the long
+  # wires already, and what stays over 400 um runs where no repeater can
+  # stand; slew is what both passes judge.
   set violators [extracted_violators]
-  repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
   # repair_timing would leave the estimator on the routed source, and
   # repair_design then builds its trees from the global routes read back from
   # the guides, which stopped it on net _20104_ (RSZ-0074). It takes Steiner
   # trees instead.
   est::set_parasitics_src placement
-  repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   set strengthened [strengthen_new_repeaters $before]
   puts "eco: round $round strengthens [llength $strengthened] new repeaters: [join $strengthened {, }]"
   set buffered [buffer_stubborn_nets $violators]

@@ -337,3 +337,16 @@ at sign-off, so whether the change meets the port skew limit is for the
 next routed run to show. The gated branches ``nco_clk`` and ``rate_clk``
 arrive about 0.4 ns before ``clk_regs`` once their buffers are upsized,
 which the estimates show for R20 and R25 alike.
+
+R26 ECO round without a wire-length limit in the first pass
+===========================================================
+
+R26 ran one ECO round on R20's routed database with the ECO stage of commit
+93152a4 and the first repair pass given no wire-length limit (4 threads,
+outside make). The first pass found R20's 457 slew misses and inserted 32
+buffers in 110 nets (R20's round 1: 179 buffers in 246 nets with 151 long
+wires); the second pass, which kept the 400 um limit, then found 147 long
+wires and inserted 148 buffers. It was stopped after the round's repair,
+before routing, to keep the cores for the clean run at commit 93152a4: the
+finding was already in. Commit 8c0d6b2 gives neither pass a wire-length
+limit; this has not been run yet.

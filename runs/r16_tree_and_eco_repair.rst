@@ -348,5 +348,5 @@ buffers in 110 nets (R20's round 1: 179 buffers in 246 nets with 151 long
 wires); the second pass, which kept the 400 um limit, then found 147 long
 wires and inserted 148 buffers. It was stopped after the round's repair,
 before routing, to keep the cores for the clean run at commit 93152a4: the
-finding was already in. Commit 8c0d6b2 gives neither pass a wire-length
+finding was already in. Commit 454cfe7 gives neither pass a wire-length
 limit; this has not been run yet.

@@ -19,8 +19,8 @@ repair, routing and three ECO rounds to GDS and the hand-off views, then
 `signoff run signoff/cell_searcher.toml` in both modes at every corner and
 the project's own checks, about three hours. Its verdict is **SIGNOFF
 FAIL**: 25 checks pass, among them DRC, LVS, antennas, routing, IR drop,
-hold at every corner, clock slew, gate-level simulation, the netlist
-proofs, coverage and mutants, and three fail:
+gate-level simulation, the netlist proofs, coverage and mutants, with hold
+met at every corner, and three fail:
 
 - slack: one setup endpoint at ss in the functional mode misses by 0.303 ns,
   inside lane 2, on a 12.2 ns path through 23 buffers, eight of them built
@@ -36,9 +36,14 @@ proofs, coverage and mutants, and three fail:
 All three stand in signoff/pending with their causes and attempts, and
 runs/r16_tree_and_eco_repair.rst gives the diagnosis of each. Of the
 project's 14 own checks, 13 pass on R20; the fourteenth is the sign-off
-itself. A clean run at commit 93152a4, which splits the scan-enable tree
-and strengthens the ECO's repeaters, was started after R20 and has not
-reached sign-off.
+itself. A clean run at commit 93152a4 (R24), which splits the scan-enable
+tree and strengthens the ECO's repeaters, was started after R20 and has not
+reached sign-off. On R20's diagnosis, commit 89a117c puts the tree stage's
+split copies beside the buffers that they copy and keeps moved registers
+among their closest leaves (on the tree stage's estimates the spread of
+`clk_regs` leaf arrivals fell from 0.299 to 0.225 ns, run R25), and commit
+454cfe7 takes the wire-length limit out of the ECO's repair passes; neither
+has been through a routed run yet.
 
 **Release 1.0** is commit 28c3ecc, built and judged by run R13 (SIGNOFF
 FAIL on slack, electrical and clocks; runs/r12_east_channel.rst). R14, one

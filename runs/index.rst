@@ -40,7 +40,7 @@ R20  GDS        3      delay    56,006       63,109  -0.303    -0.303    +0.101 
 R21  ECO        3      delay    56,014       63,109  +0.151    0         +0.101     --        --   --            r16
 R22  ECO        3      delay    56,014       63,109  -0.053    -0.053    +0.099     --        --   --            r16
 R23  route      3      delay    56,006       63,109  --        --        --         --        --   --            r16
-R24  ECO        3      delay    56,006       63,109  --        --        --         --        --   --            r16
+R24  ECO        3      delay    56,006       63,109  -0.146    -0.146    +0.100     --        --   --            r16
 R25  tree       3      delay    56,006       63,109  +2.050    0         +0.100     --        --   --            r16
 R26  ECO        3      delay    56,006       63,109  --        --        --         --        --   --            r16
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
@@ -73,7 +73,8 @@ the tree stage alone on R13's placement, with its own estimates. R18
 routing stage when a trial showed a flaw in their ECO stage. R20 is ``make
 signoff`` from a clean checkout of commit 6eca592, with the sign-off
 command's figures. R24 is the clean run at commit 93152a4, started after
-R22; its row is filled in when it has reached sign-off. R25 is the tree
+R22 and stopped in its third ECO round; its row gives the ECO stage's own
+figures after round 2 (14 pins over). R25 is the tree
 stage of commit 89a117c on R20's placement (estimates), and R26 one ECO
 round's repair on R20's routed database, stopped before routing.
 

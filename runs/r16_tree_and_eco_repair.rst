@@ -350,3 +350,25 @@ wires and inserted 148 buffers. It was stopped after the round's repair,
 before routing, to keep the cores for the clean run at commit 93152a4: the
 finding was already in. Commit 454cfe7 gives neither pass a wire-length
 limit; this has not been run yet.
+
+R24 Clean run at commit 93152a4, stopped in its ECO stage
+=========================================================
+
+R24 is ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout at
+commit 93152a4, started after R22 (ECO stage at 12 threads). Its stages up
+to routing gave R20's figures (the inputs of those stages are the same).
+Its ECO rounds, by the stage's own extraction:
+
+.. code-block:: text
+
+   round 0  setup 0.905/0.000  hold -0.051/-0.119  electrical 262
+   round 1  setup -0.327/-0.327  hold 0.089/0.000  electrical 64
+   round 2  setup -0.146/-0.146  hold 0.100/0.000  electrical 14
+
+Against R20's rounds (130 and 69 pins), the strengthened repeaters and the
+buffered stubborn nets took the slew misses down faster; round 2 buffered
+half of the scan-enable tree (22 of 44 loads) and one net of a port
+register. Setup stayed negative, as R20's diagnosis of the long-wire
+repair predicts (that limit goes in commit 454cfe7). The run was stopped
+during its third round, before sign-off, to end the session's work within
+its time; it has no sign-off figures.

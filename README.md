@@ -37,8 +37,9 @@ All three stand in signoff/pending with their causes and attempts, and
 runs/r16_tree_and_eco_repair.rst gives the diagnosis of each. Of the
 project's 14 own checks, 13 pass on R20; the fourteenth is the sign-off
 itself. A clean run at commit 93152a4 (R24), which splits the scan-enable
-tree and strengthens the ECO's repeaters, was started after R20 and has not
-reached sign-off. On R20's diagnosis, commit 89a117c puts the tree stage's
+tree and strengthens the ECO's repeaters, brought the ECO stage's own count
+of slew pins down to 14 after two rounds (R20: 69) with setup still at
+-0.146 ns, and was stopped in its third round, before sign-off. On R20's diagnosis, commit 89a117c puts the tree stage's
 split copies beside the buffers that they copy and keeps moved registers
 among their closest leaves (on the tree stage's estimates the spread of
 `clk_regs` leaf arrivals fell from 0.299 to 0.225 ns, run R25), and commit

@@ -463,6 +463,100 @@ set clock_repair [list [llength $moved] [llength $resized] [llength $split] \
   [llength [slow_clock_nets $clock_split_slew]]]
 puts "cts: clock nets over $clock_split_slew ns at ss after the repair: [lindex $clock_repair 3]"
 
+# ----------------------------------------------------------------------------
+# Gated branches against the ungated registers
+# ----------------------------------------------------------------------------
+# The tree builder balances a clock gate's branch against the ungated
+# registers of its clock only coarsely. In R20 the mean clock arrival at ss
+# of the ungated registers, which hold nearly all port registers, was
+# 4.28 ns, and that of the four gated branches 3.42 (nco), 3.55 (rate),
+# 3.80 (lanes) and 3.89 ns (fft); the mean of all registers, from which the
+# port budgets count, fell 0.4 ns below the port registers, and 78 of them
+# stood more than 0.5 ns from it (the specification's port skew limit). On
+# R20's tree after this stage the estimates gave the same order, 0.14 to
+# 0.63 ns early. Here each gate's clock input gets a chain of clock buffers
+# until its registers' mean arrival at the slow corner is within half a
+# stage of the mean of the ungated registers of its clock.
+set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_balance_stages 8
+
+# Mean slow-corner arrival of the register clock pins by branch root
+proc branch_means {} {
+  set sum {}
+  set count {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set pins [register_clock_pins $net]
+    if {![llength $pins]} continue
+    set root [lindex [clock_ancestry $net] end]
+    foreach iterm $pins {
+      dict incr count $root
+      set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
+      if {![dict exists $sum $root]} { dict set sum $root 0.0 }
+      dict set sum $root [expr {[dict get $sum $root] + $arrival}]
+    }
+  }
+  set means {}
+  dict for {root n} $count { dict set means $root [list [expr {[dict get $sum $root] / $n}] $n] }
+  return $means
+}
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} { lappend gates $inst }
+  }
+  return $gates
+}
+
+proc balance_gated_branches {} {
+  global clock_balance_buffer clock_balance_stages
+  set block [ord::get_db_block]
+  set report {}
+  set stage_delay 0.25
+  set inserted 0
+  foreach gate [clock_gates] {
+    set clock_net [[$gate findITerm CLK] getNet]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$clock_net eq "NULL" || $gated_net eq "NULL"} continue
+    set parent [lindex [clock_ancestry $clock_net] end]
+    set stages 0
+    while 1 {
+      set means [branch_means]
+      if {![dict exists $means $parent] || ![dict exists $means [$gated_net getName]]} break
+      set target [lindex [dict get $means $parent] 0]
+      set mean [lindex [dict get $means [$gated_net getName]] 0]
+      set deficit [expr {$target - $mean}]
+      if {$stages == 0} { set first_mean $mean }
+      if {$deficit < 0.5 * $stage_delay || $stages >= $clock_balance_stages} break
+      set add [expr {max(1, min($clock_balance_stages - $stages, int(round($deficit / $stage_delay))))}]
+      set box [$gate getBBox]
+      for {set k 0} {$k < $add} {incr k} {
+        set name clock_balance_$inserted
+        insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $clock_balance_buffer \
+          -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name $name -net_name $name
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { $net setSigType CLOCK }
+        incr inserted
+      }
+      incr stages $add
+      retime_clocks
+      set after [lindex [dict get [branch_means] [$gated_net getName]] 0]
+      set stage_delay [expr {max(0.05, ($after - $mean) / $add)}]
+    }
+    if {![info exists target]} continue
+    lappend report [format "%s: %s %.3f -> %.3f ns against %s %.3f ns, %d stages" [$gate getName] \
+      [$gated_net getName] $first_mean $mean $parent $target $stages]
+    unset target
+  }
+  return [list $inserted $report]
+}
+
+lassign [balance_gated_branches] clock_balance_cells clock_balance_report
+puts "cts: $clock_balance_cells clock buffers balance the gated branches"
+foreach line $clock_balance_report { puts "cts:   $line" }
+lappend clock_repair $clock_balance_cells
+
 set before_repair [corner_summary "cts: before repair"]
 
 # ----------------------------------------------------------------------------
@@ -540,7 +634,8 @@ foreach inst [$block getInsts] {
 }
 puts $handle [format "%-24s %d" clock_buffers $buffers]
 foreach {name value} [list clock_sinks_moved [lindex $clock_repair 0] clock_buffers_upsized \
-    [lindex $clock_repair 1] clock_nets_split [lindex $clock_repair 2] clock_nets_slow [lindex $clock_repair 3]] {
+    [lindex $clock_repair 1] clock_nets_split [lindex $clock_repair 2] clock_nets_slow [lindex $clock_repair 3] \
+    clock_balance_buffers [lindex $clock_repair 4]] {
   puts $handle [format "%-24s %d" $name $value]
 }
 puts $handle [format "%-24s %d" delay_cells $hold_cells]

@@ -196,7 +196,7 @@ check-fail-demo: $(addprefix $(DEMO_DIR)/,$(addsuffix .odb,$(DAMAGES))) $(OUT_DI
 # setup miss and cut the slew misses from 375 to 131 (run R14).
 # FINAL_FROM=route takes the routed database as it is.
 FINAL_FROM ?= eco
-BACK_DEPS   = flow/common.tcl "$(CONFIG):Design and kit,Placement,Routing" $(SDC_FUNC) $(SDC_SHIFT)
+BACK_DEPS   = flow/common.tcl flow/clock_tree.tcl "$(CONFIG):Design and kit,Placement,Routing" $(SDC_FUNC) $(SDC_SHIFT)
 
 $(OUT_DIR)/cts.key: $(OUT_DIR)/place.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl $(BACK_DEPS)

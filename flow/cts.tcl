@@ -2,6 +2,7 @@
 # cts.tcl                Clock trees, macro clock balance, timing repair
 # ============================================================================
 source flow/common.tcl
+source flow/clock_tree.tcl
 
 set stage_threads 8
 set_thread_count $stage_threads
@@ -71,13 +72,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # ----------------------------------------------------------------------------
 # Macro clock pins onto the leaf nets
 # ----------------------------------------------------------------------------
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return NULL
-}
-
 # True where the net reaches the root through buffers and inverters alone,
 # with no clock gate on the way
 proc ungated {net root} {
@@ -249,10 +243,6 @@ set clock_upsize_slew 0.35
 set clock_split_slew  0.40
 set clock_far_sink    100.0
 
-proc clock_buffer {inst} {
-  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
-}
-
 # The net at the head of a branch: the first net up the tree whose driver is
 # not a clock buffer (a clock gate, a port buffer or a port)
 proc branch_root {net} {
@@ -270,31 +260,6 @@ proc box_centre {box} {
 
 proc manhattan {a b} {
   return [um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
-}
-
-# Register clock pins: inputs named CLK on cells that are neither clock
-# buffers, clock inverters, clock gates nor macros
-proc register_clock_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [regexp {__(clkbuf|clkinv|dlclkp|sdlclkp)} [$master getName]]} continue
-    lappend pins $iterm
-  }
-  return $pins
-}
-
-# The nets from a clock net up to its branch's root, the net itself first
-proc clock_ancestry {net} {
-  set chain {}
-  while 1 {
-    lappend chain [$net getName]
-    set driver [clock_driver $net]
-    if {$driver eq "NULL" || ![clock_buffer $driver]} { return $chain }
-    set net [[$driver findITerm A] getNet]
-    if {$net eq "NULL"} { return $chain }
-  }
 }
 
 # A register moves to the nearest leaf among its closest relatives: the
@@ -477,41 +442,8 @@ puts "cts: clock nets over $clock_split_slew ns at ss after the repair: [lindex 
 # 0.63 ns early. Here each gate's clock input gets a chain of clock buffers
 # until its registers' mean arrival at the slow corner is within half a
 # stage of the mean of the ungated registers of its clock.
-set clock_balance_buffer sky130_fd_sc_hd__clkbuf_2
-set clock_balance_stages 8
-
-# Mean slow-corner arrival of the register clock pins by branch root
-proc branch_means {} {
-  set sum {}
-  set count {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set pins [register_clock_pins $net]
-    if {![llength $pins]} continue
-    set root [lindex [clock_ancestry $net] end]
-    foreach iterm $pins {
-      dict incr count $root
-      set arrival [get_property [get_pins [$iterm getName]] arrival_max_rise]
-      if {![dict exists $sum $root]} { dict set sum $root 0.0 }
-      dict set sum $root [expr {[dict get $sum $root] + $arrival}]
-    }
-  }
-  set means {}
-  dict for {root n} $count { dict set means $root [list [expr {[dict get $sum $root] / $n}] $n] }
-  return $means
-}
-
-proc clock_gates {} {
-  set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {__s?dlclkp_} [[$inst getMaster] getName]]} { lappend gates $inst }
-  }
-  return $gates
-}
-
 proc balance_gated_branches {} {
-  global clock_balance_buffer clock_balance_stages
-  set block [ord::get_db_block]
+  global clock_balance_stages
   set report {}
   set stage_delay 0.25
   set inserted 0
@@ -530,15 +462,8 @@ proc balance_gated_branches {} {
       if {$stages == 0} { set first_mean $mean }
       if {$deficit < 0.5 * $stage_delay || $stages >= $clock_balance_stages} break
       set add [expr {max(1, min($clock_balance_stages - $stages, int(round($deficit / $stage_delay))))}]
-      set box [$gate getBBox]
-      for {set k 0} {$k < $add} {incr k} {
-        set name clock_balance_$inserted
-        insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $clock_balance_buffer \
-          -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name $name -net_name $name
-        set net [$block findNet $name]
-        if {$net ne "NULL"} { $net setSigType CLOCK }
-        incr inserted
-      }
+      add_balance_stages $gate $add
+      incr inserted $add
       incr stages $add
       retime_clocks
       set after [lindex [dict get [branch_means] [$gated_net getName]] 0]

@@ -2,6 +2,7 @@
 # eco.tcl                Timing and slew ECO rounds on the routed block
 # ============================================================================
 source flow/common.tcl
+source flow/clock_tree.tcl
 
 set stage_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 12}]
 set_thread_count $stage_threads
@@ -229,6 +230,43 @@ proc upsize_clock_drivers {} {
   return $resized
 }
 
+# The tree stage balances each clock gate's branch against the ungated
+# registers of its clock on placement estimates, but routing lengthened the
+# ungated trunk more than the gated ones: in R20 the ungated registers' mean
+# arrival at ss rose by 0.45 ns from the estimates to the extracted
+# parasitics, the gated branches' by 0.10 to 0.25 ns. Each round therefore
+# measures the branches again on the extracted parasitics and adds or takes
+# out stages of the balance chain ahead of each gate, at the 0.17 ns a
+# clkbuf_2 stage gave at ss in the tree stage (R27).
+set clock_balance_stage_delay 0.17
+proc rebalance_gated_branches {} {
+  global clock_balance_stage_delay clock_balance_stages
+  set means [branch_means]
+  set report {}
+  foreach gate [clock_gates] {
+    set clock_net [[$gate findITerm CLK] getNet]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$clock_net eq "NULL" || $gated_net eq "NULL"} continue
+    set parent [lindex [clock_ancestry $clock_net] end]
+    if {![dict exists $means $parent] || ![dict exists $means [$gated_net getName]]} continue
+    set target [lindex [dict get $means $parent] 0]
+    set mean [lindex [dict get $means [$gated_net getName]] 0]
+    set stages [llength [balance_chain $gate]]
+    set change [expr {int(round(($target - $mean) / $clock_balance_stage_delay))}]
+    if {$change > 0} {
+      set change [expr {min($change, $clock_balance_stages - $stages)}]
+      if {$change > 0} { add_balance_stages $gate $change }
+    } elseif {$change < 0} {
+      set removed 0
+      while {$removed < -$change && [remove_balance_stage $gate]} { incr removed }
+      set change [expr {-$removed}]
+    }
+    lappend report [format "%s %.3f ns against %s %.3f ns: %d stages %+d" [$gated_net getName] \
+      $mean $parent $target $stages $change]
+  }
+  return $report
+}
+
 proc rip_up {nets} {
   foreach net $nets {
     set wire [$net getWire]
@@ -386,6 +424,8 @@ while 1 {
   remove_fillers
   global_route -start_incremental -congestion_iterations 200
 
+  set balance [rebalance_gated_branches]
+  puts "eco: round $round clock gate branches: [join $balance {; }]"
   set resized [upsize_clock_drivers]
   puts "eco: round $round upsizes [llength $resized] clock buffers: [join $resized {, }]"
 

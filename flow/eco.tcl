@@ -252,7 +252,11 @@ proc rebalance_gated_branches {} {
     set target [lindex [dict get $means $parent] 0]
     set mean [lindex [dict get $means [$gated_net getName]] 0]
     set stages [llength [balance_chain $gate]]
-    set change [expr {int(round(($target - $mean) / $clock_balance_stage_delay))}]
+    # Within three quarters of a stage the chain stays: at half a stage,
+    # nco_clk lost a stage in R28's third round (+0.093 ns) and would have
+    # got it back in the next (-0.171 ns, R29).
+    set deficit [expr {($target - $mean) / $clock_balance_stage_delay}]
+    set change [expr {abs($deficit) < 0.75 ? 0 : int(round($deficit))}]
     if {$change > 0} {
       set change [expr {min($change, $clock_balance_stages - $stages)}]
       if {$change > 0} { add_balance_stages $gate $change }
@@ -294,6 +298,36 @@ proc net_signature {net} {
   return "$driver $loads"
 }
 
+# Routed wire length of a net in um, from its wire's shapes
+proc routed_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0.0 }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set total 0
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} continue
+      incr total [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+    }
+  }
+  return [um $total]
+}
+
+# A net detours where its route is over twice its half perimeter and 200 um
+# longer. In R28 the routing stage left cmd_config[21] (four loads, 109 um
+# half perimeter) with 2,774 um of wire up the west edge of the die, 1.81 ns
+# of slew at ss, and the repair passes only resized its driver.
+proc detoured {net} {
+  set box [$net getTermBBox]
+  set span [um [expr {[$box dx] + [$box dy]}]]
+  set length [routed_length $net]
+  return [expr {$length > 2.0 * $span + 200.0}]
+}
+
 proc extracted_violators {} {
   global out_dir
   set block [ord::get_db_block]
@@ -303,11 +337,14 @@ proc extracted_violators {} {
   set found {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} continue
-    set sta_net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    set sta_net [get_nets -quiet -of_objects [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]]
     if {$sta_net eq ""} continue
-    set net [$block findNet [get_full_name $sta_net]]
+    # The timer's names are unescaped, the database's keep the escapes of
+    # bus bits: findNet missed every net such as cmd_config\[21\], which in
+    # R28 kept 1.81 ns of slew through all three rounds.
+    set net [sta::sta_to_db_net $sta_net]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $found [$net getName]]} continue
-    dict set found [$net getName] [net_signature $net]
+    dict set found [$net getName] [list [net_signature $net] [detoured $net]]
   }
   return $found
 }
@@ -318,7 +355,8 @@ proc extracted_violators {} {
 # rest (R19, R21). A net that neither pass changed gets a buf_8 beside its
 # driver where it has six loads or fewer, else a buf_16 at the centre of its
 # farther half of loads, which it then drives (a buf_8 there left 26 pins at
-# 0.55 ns on the scan-enable tree).
+# 0.55 ns on the scan-enable tree). A detoured net gets the same buffer even
+# where a pass resized its driver: its new net is routed again.
 set stubborn_buffer sky130_fd_sc_hd__buf_8
 set stubborn_wide_buffer sky130_fd_sc_hd__buf_16
 proc buffer_stubborn_nets {violators} {
@@ -327,7 +365,8 @@ proc buffer_stubborn_nets {violators} {
   set done {}
   dict for {name signature} $violators {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [net_signature $net] ne $signature} continue
+    lassign $signature signature detour
+    if {$net eq "NULL" || ([net_signature $net] ne $signature && !$detour)} continue
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
@@ -377,14 +416,16 @@ proc buffer_stubborn_nets {violators} {
 # the ones that the first had strung 600 um apart to clkbuf_2, which still
 # gave 0.69 to 0.76 ns once routed (R19, R21); taking only those on nets
 # over 200 um left clkbuf_2 repeaters whose nets gained antenna diodes after
-# routing, up to 0.91 ns (R22 trial on R21's database).
+# routing, up to 0.91 ns (R22 trial on R21's database). Clock nets keep
+# their cells: in R28 the lane gate's new balance stage (clkbuf_2) became a
+# buf_4, which ended the chain that the next round measures.
 proc strengthen_new_repeaters {before} {
   set resized {}
   foreach inst [changed_cells $before] {
     if {[dict exists $before [$inst getName]]} continue
     if {![regexp {__(clk)?buf_(1|2)$} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     set box [$net getTermBBox]
     set span [um [expr {[$box dx] + [$box dy]}]]
     set cell [expr {$span > 400 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_4"}]

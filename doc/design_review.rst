@@ -153,12 +153,12 @@ its failing test.
      - high
      - R6: 71 of the 202 nets over the slew limit run between the south strip and the street, with detours of up to seven times their span, because the south pins were spread over the whole south edge and the strip held logic
      - South pins in three groups at the gap mouths (APB west, results middle, scan east); no register in the strip, port registers at the street end of their gap, tie cells locked under the port-1 pins; rows with repeaters and a met4 supply pair in each gap; a met2 reserve of 0.2 at routing so that the west gap takes its 84 nets (specification 11.4, 11.5, 11.7, 11.8, 11.10)
-     - ``make check-floorplan`` (``pins/group1`` to ``pins/group3``, seen to fail on ``pin_group``; ``strip/registers``, seen to fail on ``strip_register`` and on R8); runs R7, R8, R13 and R20. On R13 the floorplan check passes, global routing ends without overflow and hold is met at every corner, but slew misses remain on nets detoured at the gap mouths and at the pocket by the keep-out. The gap detours after the ECO (R14: 25 nets at 2.4 to 5.2 times their span) came from the ECO's own rip-up, which left the old wires in the global router's usage; with that fixed, the nets through the gaps run 1.0 to 1.1 times their span (R16, R19), and R20's 63 slew pins at ss are no longer on gap detours (runs/r16_tree_and_eco_repair.rst). Sign-off electrical still fails on R20, so the finding stays open
+     - ``make check-floorplan`` (``pins/group1`` to ``pins/group3``, seen to fail on ``pin_group``; ``strip/registers``, seen to fail on ``strip_register`` and on R8); runs R7, R8, R13 and R20. On R13 the floorplan check passes, global routing ends without overflow and hold is met at every corner, but slew misses remain on nets detoured at the gap mouths and at the pocket by the keep-out. The gap detours after the ECO (R14: 25 nets at 2.4 to 5.2 times their span) came from the ECO's own rip-up, which left the old wires in the global router's usage; with that fixed, the nets through the gaps run 1.0 to 1.1 times their span (R16, R19), and R20's 63 slew pins at ss are no longer on gap detours (runs/r16_tree_and_eco_repair.rst). Sign-off electrical still fails on R20, and on R28 (18 pins at ss), whose worst net, ``cmd_config[21]``, detours up the west edge of the die (2,774 um routed for a 109 um span) rather than through a gap; so the finding stays open
    * - RV-2
      - high
      - Placement repaired slew on Steiner estimates with no wire length limit, and routing repaired none, so long nets routed far longer than estimated
      - Repair wires capped at 400 um, derived from a buf_4 at ss (specification 11.9); ``repair_design`` on the global routes, which on the R6 tree database cut the misses at global routing from 487 to 24 in two minutes
-     - runs R8 and R13, sign-off electrical. On R13 repair at global routing inserted 508 buffers and left the setup path and the clock nets alone; sign-off still finds 374 pins over at ss (115 on the ``nco_clk`` and ``rate_clk`` trees), so the finding stays open. One ECO round on R13's routed database (R14) left 131 pins at ss, a second (R15) 128 by its own extraction: repair on Steiner estimates does not see the detours. The ECO now repairs first on the extracted parasitics and then on Steiner estimates, and the tree stage repairs the clock tree; R20 (clean run, three rounds) left 63 pins at ss and none at tt or ff, and the class stands in the pending list
+     - runs R8 and R13, sign-off electrical. On R13 repair at global routing inserted 508 buffers and left the setup path and the clock nets alone; sign-off still finds 374 pins over at ss (115 on the ``nco_clk`` and ``rate_clk`` trees), so the finding stays open. One ECO round on R13's routed database (R14) left 131 pins at ss, a second (R15) 128 by its own extraction: repair on Steiner estimates does not see the detours. The ECO now repairs first on the extracted parasitics and then on Steiner estimates, and the tree stage repairs the clock tree; R20 (clean run, three rounds) left 63 pins at ss and none at tt or ff; R28 (clean run) left 18 at ss and 11 at tt and ff, on nets that the ECO never buffered because it looked up nets with a bus bit by the timer's unescaped name. With that mended, two ECO rounds on R28's result (R29) left 2 pins by the ECO's own extraction, both on one nor4_4 whose own rise at ss is too slow. The class stands in the pending list
    * - RV-3
      - high
      - The SRAM model held ``dout0`` from one read to the next, so RTL that took the data a cycle late passed

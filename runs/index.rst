@@ -43,6 +43,9 @@ R23  route      3      delay    56,006       63,109  --        --        --     
 R24  ECO        3      delay    56,006       63,109  -0.146    -0.146    +0.100     --        --   --            r16
 R25  tree       3      delay    56,006       63,109  +2.050    0         +0.100     --        --   --            r16
 R26  ECO        3      delay    56,006       63,109  --        --        --         --        --   --            r16
+R27  tree       3      delay    56,006       63,109  +2.050    0         +0.100     --        --   --            r27
+R28  GDS        3      delay    56,006       63,109  +0.645    0         +0.073     0         0    468,750       r27
+R29  ECO        3      delay    56,006       63,109  +0.643    0         +0.100     --        0    --            r27
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
@@ -76,8 +79,13 @@ command's figures. R24 is the clean run at commit 93152a4, started after
 R22 and stopped in its third ECO round; its row gives the ECO stage's own
 figures after round 2 (14 pins over). R25 is the tree
 stage of commit 89a117c on R20's placement (estimates), and R26 one ECO
-round's repair on R20's routed database, stopped before routing.
+round's repair on R20's routed database, stopped before routing. R27 is the
+tree stage of commit 721a38c on R20's placement (estimates). R28 is ``make
+signoff`` from a clean checkout of commit 0ba7097, with the sign-off
+command's figures. R29 is two ECO rounds on R28's ECO result
+outside make, with the figures of the ECO stage's own extraction (2 slew
+pins left).
 
-The file ``signoff.csv`` in this folder holds the main figures of run R20. It
+The file ``signoff.csv`` in this folder holds the main figures of run R28. It
 is written by ``signoff run signoff/cell_searcher.toml --record``, and the
 sign-off's record check compares every later run with it.

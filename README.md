@@ -10,41 +10,40 @@ best hypothesis leaves as one 64-bit record. Software controls it over APB.
 It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 256x32 SRAM macros in place of the four 512x32 banks of the earlier plan.
 
-![Routed block, run R20](runs/r20_final_routed.png)
+![Routed block, run R28](runs/r28_final_routed.png)
 
-**Status: not signed off.** The latest full run is R20, `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 6eca592 with an
-empty build folder: every stage from synthesis through the clock tree
-repair, routing and three ECO rounds to GDS and the hand-off views, then
+**Status: not signed off.** The latest full run is R28, `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 0ba7097 with an
+empty build folder: every stage from synthesis through the clock tree and
+its repair, routing and three ECO rounds to GDS and the hand-off views, then
 `signoff run signoff/cell_searcher.toml` in both modes at every corner and
-the project's own checks, about three hours. Its verdict is **SIGNOFF
-FAIL**: 25 checks pass, among them DRC, LVS, antennas, routing, IR drop,
-gate-level simulation, the netlist proofs, coverage and mutants, with hold
-met at every corner, and three fail:
+the project's own checks, 3 h 18 min. Its verdict is **SIGNOFF FAIL**: 28
+checks pass, among them slack (setup +0.645 ns at ss, hold +0.073 ns at
+ff), clocks (port skew of `clk` 0.144 ns at ss, clock slew 119.4 ps at tt),
+DRC, LVS, antennas, routing, IR drop, gate-level simulation, the netlist
+proofs, coverage and mutants, and one fails:
 
-- slack: one setup endpoint at ss in the functional mode misses by 0.303 ns,
-  inside lane 2, on a 12.2 ns path through 23 buffers, eight of them built
-  by the ECO rounds;
-- electrical: 63 pins over the 0.5 ns slew limit at ss and none at tt or ff
-  (45 on one scan-enable tree at 0.51 ns, 11 on two trunk nets of the clock
-  tree, 7 on three local nets);
-- clocks: the clock slew limit is met (104.7 ps at tt), but the port skew
-  of `clk` at ss is 0.716 ns against 0.5 ns (78 of 174 port registers over;
-  0.410 ns at tt), because the tree stage's split trunk nets left the
-  leaves of the register tree unbalanced.
+- electrical: 18 pins over the 0.5 ns slew limit at ss (worst 1.955 ns),
+  11 at tt and 11 at ff, and one pin over its capacitance limit, on six
+  nets. The worst, `cmd_config[21]`, spans 109 um and was routed in 2,774
+  um up the west edge of the die. The ECO stage's list of nets to buffer
+  had missed every net with a bus bit in its name, so none of these was
+  buffered.
 
-All three stand in signoff/pending with their causes and attempts, and
-runs/r16_tree_and_eco_repair.rst gives the diagnosis of each. Of the
-project's 14 own checks, 13 pass on R20; the fourteenth is the sign-off
-itself. A clean run at commit 93152a4 (R24), which splits the scan-enable
-tree and strengthens the ECO's repeaters, brought the ECO stage's own count
-of slew pins down to 14 after two rounds (R20: 69) with setup still at
--0.146 ns, and was stopped in its third round, before sign-off. On R20's diagnosis, commit 89a117c puts the tree stage's
-split copies beside the buffers that they copy and keeps moved registers
-among their closest leaves (on the tree stage's estimates the spread of
-`clk_regs` leaf arrivals fell from 0.299 to 0.225 ns, run R25), and commit
-454cfe7 takes the wire-length limit out of the ECO's repair passes; neither
-has been through a routed run yet.
+It stands in signoff/pending with its cause and attempts;
+runs/r27_gate_balance.rst gives the diagnosis. Of the project's 14 own
+checks, 12 pass on R28: the size breakdown found 13 cells of the ECO and
+balance stages without a kind (fixed since; on R28's database every cell now
+has one), and the fourteenth is the sign-off itself. Two
+further ECO rounds on R28's result (R29, outside make) with the net
+lookup mended took the ECO stage's own count of slew pins at ss from 19 to
+2; the two left are the output of one nor4_4 whose rise is too slow at ss
+whatever it drives. A clean run with these fixes has not been made yet.
+
+R28 is the first run with the clock gates balanced against the ungated
+registers (commits 721a38c and 8c5f8ec): in R20 the gated branches arrived
+0.4 to 0.9 ns before the ungated registers, which hold nearly all port
+registers, and the port skew of `clk` was 0.716 ns at ss.
 
 **Release 1.0** is commit 28c3ecc, built and judged by run R13 (SIGNOFF
 FAIL on slack, electrical and clocks; runs/r12_east_channel.rst). R14, one
@@ -57,29 +56,28 @@ estimates, with the global router ripping up the changed nets itself.
 
 ## Targets
 
-Each figure names the run that made it (runs/index.rst). R20 is the latest
-full run (commit 6eca592), and runs/signoff.csv holds its figures; R14's
-figure, where it was better, follows in brackets.
+Each figure names the run that made it (runs/index.rst). R28 is the latest
+full run (commit 0ba7097), and runs/signoff.csv holds its figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | **missed**: setup WNS -0.303 ns at ss in the functional mode, 1 of 8,850 endpoints; +3.857 ns at tt, +4.969 ns at ff; shift mode +20.076 ns [R14: met, +0.510 ns at ss] | R20, sign-off |
-| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.101 ns at ff, +0.154 ns at tt, +0.356 ns at ss | R20, sign-off |
-| Clock slew | 150 ps at typical | met: 104.7 ps, 0 of 4,257 clock pins over | R20, sign-off |
-| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | **missed** on port skew of `clk` at ss: 0.716 ns against 0.5 ns, 78 of 174 port registers over (0.410 ns at tt, 0.266 ns at ff); `pclk` 0.041 ns [R14: 0.370 ns at ss] | R20, sign-off |
-| Slew and capacitance | 0.5 ns, Liberty's capacitance | **missed**: 63 pins over at ss (worst 0.735 ns), none at tt or ff; capacitance met | R20, sign-off |
-| DRC, LVS, antennas, routing | clean | clean | R20, sign-off |
-| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R20, sign-off goals |
-| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 52.3% of that area on the checked database by the floorplan check | R20 own checks |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.1 mV) at 83.9 mW | R20, sign-off |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | met: setup WNS +0.645 ns at ss in the functional mode, +4.172 ns at tt, +4.962 ns at ff; shift mode +18.765 ns | R28, sign-off |
+| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.073 ns at ff, +0.150 ns at tt, +0.331 ns at ss | R28, sign-off |
+| Clock slew | 150 ps at typical | met: 119.4 ps, 0 of 4,257 clock pins over | R28, sign-off |
+| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | met: port skew of `clk` 0.144 ns at ss (0.090 ns at tt, 0.064 ns at ff), 0 of 174 port registers over; `pclk` 0.048 ns | R28, sign-off |
+| Slew and capacitance | 0.5 ns, Liberty's capacitance | **missed**: 18 pins over at ss (worst 1.955 ns), 11 at tt (1.194 ns), 11 at ff (0.830 ns); one pin over its capacitance limit at ss (440.1 fF against 365.3 fF) | R28, sign-off |
+| DRC, LVS, antennas, routing | clean | clean | R28, sign-off |
+| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R28, sign-off goals |
+| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 51.7% of that area on the checked database by the floorplan check | R28 own checks |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.1 mV) at 83.8 mW | R28, sign-off |
 | Energy-store update | at most 4 cycles | 4 cycles | unit test `energy_store_tb` |
-| Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R20 own checks |
-| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R20 sign-off |
-| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R20 sign-off |
-| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,734 in the final database [R13: 66,507] | R20 |
-| 512x32 instances | none | none | synthesis check, R20 |
-| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R20, sign-off |
-| Mutants | 85% general, 70% control | 96.7% and 85% | R20, sign-off |
+| Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R28 own checks |
+| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R28 sign-off |
+| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R28 sign-off |
+| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,095 in the final database | R28 |
+| 512x32 instances | none | none | synthesis check, R28 |
+| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R28, sign-off |
+| Mutants | 85% general, 70% control | 96.7% and 85% | R28, sign-off |
 
 Four mutants survive, each a change that the ports cannot show: the FFT
 memory's read flag without reset (the first clock edge clears it), the valid
@@ -134,9 +132,9 @@ missing and calls it.
 
 `make eco` runs the ECO rounds on the routed database (at most three, fewer
 once a round leaves no miss), and `make final` takes their result;
-`FINAL_FROM=route` skips them. `make signoff` took about three hours in R20
-(placement 10 minutes, routing 51, three ECO rounds 91 at 8 threads, the
-sign-off 15); the ECO stage now runs at 12 threads. It runs `signoff run signoff/cell_searcher.toml`, which covers both
+`FINAL_FROM=route` skips them. `make signoff` took 3 h 18 min in R28
+(placement 16 minutes, routing 94, three ECO rounds 59 at 12 threads, the
+sign-off and own checks about 20). It runs `signoff run signoff/cell_searcher.toml`, which covers both
 modes at every corner, and then the project's own checks on the final
 database and netlist: the floorplan check, the damaged-input demonstration of
 each check, the scan flush through every chain, the four-state reset check,

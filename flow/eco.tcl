@@ -8,7 +8,9 @@ set stage_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) 
 set_thread_count $stage_threads
 
 set eco_from    [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
-set eco_rounds  [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# Rounds stop once setup, hold and electrical are clean; a fourth round
+# costs about 20 minutes where three leave a few pins (R28 left 18 at ss).
+set eco_rounds  [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 4}]
 set hold_margin 0.1
 set fast_lib    $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 
@@ -349,6 +351,62 @@ proc extracted_violators {} {
   return $found
 }
 
+# A NOR of three or four inputs rises through its stack of p-channel
+# transistors, whatever its size: in R29 a nor4_4 (_076008_) rose in 0.24 ns
+# at ss with no load and gave 0.65 ns on 23 fF behind a slow input, and its
+# row had no free site within 50 um, so the buf_8 that each round put beside
+# it was legalized 60 um away and the same two pins stayed over the limit.
+# Where setup has room, such a driver becomes the OR cell of the same size
+# on the same inputs, whose output stage is a single inverter, followed by
+# an inverter in the sites that the narrower OR leaves free (nor4_4 7.82 um,
+# or4_4 4.14 um, inv_4 2.30 um), so that nothing is legalized away.
+set split_slack_min 1.5
+proc split_nor_driver {inst} {
+  global split_slack_min
+  set master [$inst getMaster]
+  if {![regexp {^sky130_fd_sc_hd__nor([34])_([0-9]+)$} [$master getName] -> inputs size]} { return "" }
+  set name [$inst getName]
+  set slack [get_property [get_pins $name/Y] slack_max]
+  if {$slack eq "" || $slack < $split_slack_min} { return "" }
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set or_master [$db findMaster sky130_fd_sc_hd__or${inputs}_$size]
+  if {$or_master eq "NULL"} { return "" }
+  set freed [expr {[$master getWidth] - [$or_master getWidth]}]
+  set inv_master ""
+  foreach inv_size {4 2 1} {
+    set inv_master [$db findMaster sky130_fd_sc_hd__inv_$inv_size]
+    if {[$inv_master getWidth] <= $freed} break
+  }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set orient [$inst getOrient]
+  set pins [lrange {A B C D} 0 [expr {$inputs - 1}]]
+  set nets {}
+  foreach pin $pins { lappend nets [[$inst findITerm $pin] getNet] }
+  set out [[$inst findITerm Y] getNet]
+
+  odb::dbInst_destroy $inst
+  set or_inst [odb::dbInst_create $block $or_master $name]
+  $or_inst setOrient $orient
+  $or_inst setLocation $x $y
+  $or_inst setPlacementStatus PLACED
+  foreach pin $pins net $nets {
+    if {$net ne "NULL"} { [$or_inst findITerm $pin] connect $net }
+  }
+  set middle [odb::dbNet_create $block ${name}_or]
+  [$or_inst findITerm X] connect $middle
+  set inv_inst [odb::dbInst_create $block $inv_master eco_split_$name]
+  $inv_inst setOrient $orient
+  $inv_inst setLocation [expr {$x + [$or_master getWidth]}] $y
+  $inv_inst setPlacementStatus PLACED
+  [$inv_inst findITerm A] connect $middle
+  [$inv_inst findITerm Y] connect $out
+  return [format "%s to %s and %s, slack %.2f ns" [$master getName] \
+    [$or_master getName] [$inv_master getName] $slack]
+}
+
 # On R13's database two rounds left such nets: strong cells at their largest
 # size whose routes detour (a21oi_4, 303 um for a span of 116), and a
 # scan-enable tree whose buf_16 drives 50 loads, one of them 450 um from the
@@ -373,6 +431,11 @@ proc buffer_stubborn_nets {violators} {
       if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
     }
     if {$driver eq "" || ![llength $loads]} continue
+    set split [split_nor_driver [$driver getInst]]
+    if {$split ne ""} {
+      lappend done "$name ($split)"
+      continue
+    }
     set here [[$driver getInst] getBBox]
     set hx [expr {([$here xMin] + [$here xMax]) / 2}]
     set hy [expr {([$here yMin] + [$here yMax]) / 2}]
@@ -433,6 +496,32 @@ proc strengthen_new_repeaters {before} {
     lappend resized [format "%s (%.0f um)" [$inst getName] $span]
   }
   return $resized
+}
+
+# Resizes that found no room near their cell. Where the rows are full (the
+# street above the west gap had no free run of six sites within 80 um of the
+# nor4 above), legalisation carries a cell that grew to the nearest gap: in
+# the R30 trial the first repair pass took cmd_config[18] from sdfrtp_2 to
+# sdfrtp_4 for a net within the margin, the flop went 57 um, and its D pin
+# came to 0.80 ns at ss. Such a cell gets its old size and place back; the
+# cells that legalisation had put there move again.
+set resize_move_max 10.0
+proc revert_far_resizes {before movable} {
+  global resize_move_max
+  set reverted {}
+  foreach inst $movable {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName]} continue
+    lassign $location x0 y0
+    lassign [$inst getLocation] x y
+    if {[um [expr {abs($x - $x0) + abs($y - $y0)}]] <= $resize_move_max} continue
+    replace_cell [get_cells $name] $master
+    $inst setLocation $x0 $y0
+    lappend reverted $inst
+  }
+  return $reverted
 }
 
 # ----------------------------------------------------------------------------
@@ -500,8 +589,8 @@ while 1 {
   set strengthened [strengthen_new_repeaters $before]
   puts "eco: round $round strengthens [llength $strengthened] new repeaters: [join $strengthened {, }]"
   set buffered [buffer_stubborn_nets $violators]
-  puts "eco: round $round buffers [llength $buffered] of [dict size $violators] nets over the limit\
-    that neither pass changed: [join $buffered {, }]"
+  puts "eco: round $round buffers or splits [llength $buffered] of [dict size $violators] nets over\
+    the limit that neither pass changed: [join $buffered {, }]"
   repair_timing -setup -verbose
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_timing -hold -hold_margin $hold_margin -verbose
@@ -519,6 +608,14 @@ while 1 {
   }
   set_placement_padding -masters $tie_cell -left 1 -right 1
   detailed_placement
+  set reverted [revert_far_resizes $before $movable]
+  if {[llength $reverted]} {
+    foreach inst $reverted { $inst setPlacementStatus LOCKED }
+    detailed_placement
+    foreach inst $reverted { $inst setPlacementStatus PLACED }
+  }
+  puts "eco: round $round takes back [llength $reverted] resizes that legalisation moved\
+    over $resize_move_max um: [join [lmap inst $reverted {$inst getName}] {, }]"
   foreach inst $locked { $inst setPlacementStatus PLACED }
 
   # Antenna diodes of the routing stage may abut a tie cell, which is

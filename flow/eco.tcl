@@ -97,7 +97,8 @@ proc cell_states {} {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
     }
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets \
+      [$inst getOrient]]
   }
   return $states
 }
@@ -503,21 +504,35 @@ proc strengthen_new_repeaters {before} {
 # nor4 above), legalisation carries a cell that grew to the nearest gap: in
 # the R30 trial the first repair pass took cmd_config[18] from sdfrtp_2 to
 # sdfrtp_4 for a net within the margin, the flop went 57 um, and its D pin
-# came to 0.80 ns at ss. Such a cell gets its old size and place back; the
-# cells that legalisation had put there move again.
+# came to 0.80 ns at ss. Such a cell gets its old size, place and
+# orientation back (legalisation gives a cell the orientation of its new
+# row: R32 put 40 cells back without theirs, and sign-off then found their
+# wells and supply rails flipped); the cells that legalisation had put there
+# move again. A resize of the driver of a net over the limit stays, wherever
+# it went: in R32, taking those back too left 37 to 43 pins over in every
+# round, since the next round's repair made the same resize again.
 set resize_move_max 10.0
-proc revert_far_resizes {before movable} {
+proc revert_far_resizes {before movable violators} {
   global resize_move_max
   set reverted {}
   foreach inst $movable {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
-    lassign [dict get $before $name] master location
+    lassign [dict get $before $name] master location nets orient
     if {$master eq [[$inst getMaster] getName]} continue
     lassign $location x0 y0
     lassign [$inst getLocation] x y
     if {[um [expr {abs($x - $x0) + abs($y - $y0)}]] <= $resize_move_max} continue
+    set drives_violator 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && [dict exists $violators [$net getName]]} {
+        set drives_violator 1
+      }
+    }
+    if {$drives_violator} continue
     replace_cell [get_cells $name] $master
+    $inst setOrient $orient
     $inst setLocation $x0 $y0
     lappend reverted $inst
   }
@@ -608,7 +623,7 @@ while 1 {
   }
   set_placement_padding -masters $tie_cell -left 1 -right 1
   detailed_placement
-  set reverted [revert_far_resizes $before $movable]
+  set reverted [revert_far_resizes $before $movable $violators]
   if {[llength $reverted]} {
     foreach inst $reverted { $inst setPlacementStatus LOCKED }
     detailed_placement

@@ -35,7 +35,7 @@ KINDS = [
     ("fanout", "repair: fanout (fanout*)"),
     ("setup", "repair: setup (rebuffer*, split*, clone*)"),
     ("hold", "repair: hold (hold*)"),
-    ("eco_drive", "repair: ECO drive (eco_drive*)"),
+    ("eco_drive", "repair: ECO drive and NOR split inverters (eco_drive*, eco_split_*)"),
     ("diode", "antenna diodes (ANTENNA_*, diode_2)"),
 ]
 
@@ -51,6 +51,7 @@ REPAIR_PREFIXES = [
     (r"(rebuffer|split|clone|gate_clone)\d+$", "setup"),
     (r"hold\d+$", "hold"),
     (r"eco_drive\d+$", "eco_drive"),
+    (r"eco_split_\S+$", "eco_drive"),
 ]
 PORT_NAMES = r"(input\d+|output\d+|\w+_input_buffer\d*|scan_out_buffer_\d+)$"
 CLOCK_TREE_NAMES = r"(clkbuf_|delaybuf_|clock_balance_)\S*$|\w*clk_port_buffer\d*$"

@@ -46,6 +46,10 @@ R26  ECO        3      delay    56,006       63,109  --        --        --     
 R27  tree       3      delay    56,006       63,109  +2.050    0         +0.100     --        --   --            r27
 R28  GDS        3      delay    56,006       63,109  +0.645    0         +0.073     0         0    468,750       r27
 R29  ECO        3      delay    56,006       63,109  +0.643    0         +0.100     --        0    --            r27
+R30  ECO        3      delay    56,006       63,109  +0.643    0         +0.100     --        0    --            r30
+R31  ECO        3      delay    56,006       63,109  +0.643    0         +0.100     --        0    --            r30
+R32  GDS        3      delay    56,006       63,109  +0.660    0         +0.100     0         667  467,940       r30
+R33  GDS        3      delay    56,006       63,109  +0.620    0         +0.099     0         0    468,430       r30
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
@@ -86,6 +90,16 @@ command's figures. R29 is two ECO rounds on R28's ECO result
 outside make, with the figures of the ECO stage's own extraction (2 slew
 pins left).
 
-The file ``signoff.csv`` in this folder holds the main figures of run R28. It
+R30 and R31 are one ECO round each on R29's result outside make, with the
+figures of the ECO stage's own extraction (2 and 0 slew pins left). R32 is
+``make signoff`` from a clean checkout of commit a8c3468, with the sign-off
+command's figures (SIGNOFF FAIL; its 667 DRC markers, 307 of them
+nwell.2a and 160 nwell.1, lie on 40 cells put back with the wrong
+orientation). R33 is ``make signoff`` in
+R32's checkout and build folder after a fast-forward to commit f5a9c7d,
+which reran the ECO stage and everything after it on R32's routed
+database; its figures are the sign-off command's (SIGNOFF PASS).
+
+The file ``signoff.csv`` in this folder holds the main figures of run R33. It
 is written by ``signoff run signoff/cell_searcher.toml --record``, and the
 sign-off's record check compares every later run with it.

@@ -10,35 +10,30 @@ best hypothesis leaves as one 64-bit record. Software controls it over APB.
 It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 256x32 SRAM macros in place of the four 512x32 banks of the earlier plan.
 
-![Routed block, run R28](runs/r28_final_routed.png)
+![Routed block, run R33](runs/r33_final_routed.png)
 
-**Status: not signed off.** The latest full run is R28, `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 0ba7097 with an
-empty build folder: every stage from synthesis through the clock tree and
-its repair, routing and three ECO rounds to GDS and the hand-off views, then
-`signoff run signoff/cell_searcher.toml` in both modes at every corner and
-the project's own checks, 3 h 18 min. Its verdict is **SIGNOFF FAIL**: 28
-checks pass, among them slack (setup +0.645 ns at ss, hold +0.073 ns at
-ff), clocks (port skew of `clk` 0.144 ns at ss, clock slew 119.4 ps at tt),
-DRC, LVS, antennas, routing, IR drop, gate-level simulation, the netlist
-proofs, coverage and mutants, and one fails:
+**Status: SIGNOFF PASS in run R33; a confirming run from a clean checkout
+is still to be made.** R33 is `make signoff SIGNOFF_ARGS=--record` at commit
+f5a9c7d in the checkout and build folder of run R32: only the ECO script
+had changed since R32, so make kept R32's synthesis, placement, clock tree
+and routing (built from a clean checkout of commit a8c3468 with an empty
+build folder, whose stage inputs are the same) and ran the ECO stage (four
+rounds), the final stage, the hand-off views, `signoff run
+signoff/cell_searcher.toml` in both modes at every corner and the project's
+own checks again. Its verdict is **SIGNOFF PASS**: 29 checks pass, among
+them slack (setup +0.620 ns at ss, hold +0.099 ns at ff), clocks (port skew
+of `clk` 0.141 ns at ss, clock slew 120.2 ps at tt), electrical (no pin over
+the slew, capacitance or fanout limits at any corner), DRC, LVS, antennas,
+routing, IR drop, gate-level simulation, the netlist proofs, coverage and
+mutants. signoff/pending is empty.
 
-- electrical: 18 pins over the 0.5 ns slew limit at ss (worst 1.955 ns),
-  11 at tt and 11 at ff, and one pin over its capacitance limit, on six
-  nets. The worst, `cmd_config[21]`, spans 109 um and was routed in 2,774
-  um up the west edge of the die. The ECO stage's list of nets to buffer
-  had missed every net with a bus bit in its name, so none of these was
-  buffered.
-
-It stands in signoff/pending with its cause and attempts;
-runs/r27_gate_balance.rst gives the diagnosis. Of the project's 14 own
-checks, 12 pass on R28: the size breakdown found 13 cells of the ECO and
-balance stages without a kind (fixed since; on R28's database every cell now
-has one), and the fourteenth is the sign-off itself. Two
-further ECO rounds on R28's result (R29, outside make) with the net
-lookup mended took the ECO stage's own count of slew pins at ss from 19 to
-2; the two left are the output of one nor4_4 whose rise is too slow at ss
-whatever it drives. A clean run with these fixes has not been made yet.
+Of the project's 14 own checks, 13 passed in R33; the size breakdown failed
+because that checkout did not yet give the ECO's NOR split inverter a kind.
+The script of the head passes on R33's final database. Not yet done: one
+`make signoff` from a clean checkout of the head in one call, which would
+rebuild every stage; R32, the last such run (commit a8c3468), failed because
+its ECO stage put 40 cells back with the wrong orientation
+(runs/r30_nor_split.rst).
 
 R28 is the first run with the clock gates balanced against the ungated
 registers (commits 721a38c and 8c5f8ec): in R20 the gated branches arrived
@@ -56,28 +51,29 @@ estimates, with the global router ripping up the changed nets itself.
 
 ## Targets
 
-Each figure names the run that made it (runs/index.rst). R28 is the latest
-full run (commit 0ba7097), and runs/signoff.csv holds its figures.
+Each figure names the run that made it (runs/index.rst). R33 is the latest
+signed-off run (commit f5a9c7d, on R32's routed database), and
+runs/signoff.csv holds its figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | met: setup WNS +0.645 ns at ss in the functional mode, +4.172 ns at tt, +4.962 ns at ff; shift mode +18.765 ns | R28, sign-off |
-| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.073 ns at ff, +0.150 ns at tt, +0.331 ns at ss | R28, sign-off |
-| Clock slew | 150 ps at typical | met: 119.4 ps, 0 of 4,257 clock pins over | R28, sign-off |
-| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | met: port skew of `clk` 0.144 ns at ss (0.090 ns at tt, 0.064 ns at ff), 0 of 174 port registers over; `pclk` 0.048 ns | R28, sign-off |
-| Slew and capacitance | 0.5 ns, Liberty's capacitance | **missed**: 18 pins over at ss (worst 1.955 ns), 11 at tt (1.194 ns), 11 at ff (0.830 ns); one pin over its capacitance limit at ss (440.1 fF against 365.3 fF) | R28, sign-off |
-| DRC, LVS, antennas, routing | clean | clean | R28, sign-off |
-| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R28, sign-off goals |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | met: setup WNS +0.620 ns at ss in the functional mode, +4.438 ns at tt, +4.961 ns at ff; shift mode +19.812 ns | R33, sign-off |
+| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.099 ns at ff, +0.184 ns at tt, +0.426 ns at ss | R33, sign-off |
+| Clock slew | 150 ps at typical | met: 120.2 ps, 0 of 4,257 clock pins over | R33, sign-off |
+| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | met: port skew of `clk` 0.141 ns at ss (0.075 ns at tt, 0.051 ns at ff), 0 of 174 port registers over; `pclk` 0.050 ns | R33, sign-off |
+| Slew and capacitance | 0.5 ns, Liberty's capacitance | met: 0 pins over at every corner in both modes; worst 0.394 ns at ss, on a listed SRAM address pin | R33, sign-off |
+| DRC, LVS, antennas, routing | clean | clean | R33, sign-off |
+| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R33, sign-off goals |
 | Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 51.7% of that area on the checked database by the floorplan check | R28 own checks |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.1 mV) at 83.8 mW | R28, sign-off |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.1 mV) on VDD, 0.22% on VSS, at 83.8 mW | R33, sign-off |
 | Energy-store update | at most 4 cycles | 4 cycles | unit test `energy_store_tb` |
 | Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R28 own checks |
-| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R28 sign-off |
-| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R28 sign-off |
-| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,095 in the final database | R28 |
+| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R33 sign-off |
+| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R33 sign-off |
+| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,078 in the final database | R33 (size breakdown of the head's script) |
 | 512x32 instances | none | none | synthesis check, R28 |
-| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R28, sign-off |
-| Mutants | 85% general, 70% control | 96.7% and 85% | R28, sign-off |
+| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R33, sign-off |
+| Mutants | 85% general, 70% control | 96.7% and 85% | R33, sign-off |
 
 Four mutants survive, each a change that the ports cannot show: the FFT
 memory's read flag without reset (the first clock edge clears it), the valid
@@ -130,11 +126,12 @@ missing and calls it.
     make check-fail-demo               # each floorplan and constraint check on a damaged copy
     make signoff                       # every stage from a clean checkout, the sign-off and own checks
 
-`make eco` runs the ECO rounds on the routed database (at most three, fewer
+`make eco` runs the ECO rounds on the routed database (at most four, fewer
 once a round leaves no miss), and `make final` takes their result;
-`FINAL_FROM=route` skips them. `make signoff` took 3 h 18 min in R28
-(placement 16 minutes, routing 94, three ECO rounds 59 at 12 threads, the
-sign-off and own checks about 20). It runs `signoff run signoff/cell_searcher.toml`, which covers both
+`FINAL_FROM=route` skips them. `make signoff` from a clean checkout took
+about 2 h 20 min in R32 (placement 12 minutes, routing 57, four ECO rounds
+46 at 12 threads, the sign-off and own checks about 20); the four ECO rounds
+of R33 took 66 minutes. It runs `signoff run signoff/cell_searcher.toml`, which covers both
 modes at every corner, and then the project's own checks on the final
 database and netlist: the floorplan check, the damaged-input demonstration of
 each check, the scan flush through every chain, the four-state reset check,

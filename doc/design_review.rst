@@ -158,7 +158,7 @@ its failing test.
      - high
      - Placement repaired slew on Steiner estimates with no wire length limit, and routing repaired none, so long nets routed far longer than estimated
      - Repair wires capped at 400 um, derived from a buf_4 at ss (specification 11.9); ``repair_design`` on the global routes, which on the R6 tree database cut the misses at global routing from 487 to 24 in two minutes
-     - runs R8 and R13, sign-off electrical. On R13 repair at global routing inserted 508 buffers and left the setup path and the clock nets alone; sign-off still finds 374 pins over at ss (115 on the ``nco_clk`` and ``rate_clk`` trees), so the finding stays open. One ECO round on R13's routed database (R14) left 131 pins at ss, a second (R15) 128 by its own extraction: repair on Steiner estimates does not see the detours. The ECO now repairs first on the extracted parasitics and then on Steiner estimates, and the tree stage repairs the clock tree; R20 (clean run, three rounds) left 63 pins at ss and none at tt or ff; R28 (clean run) left 18 at ss and 11 at tt and ff, on nets that the ECO never buffered because it looked up nets with a bus bit by the timer's unescaped name. With that mended, two ECO rounds on R28's result (R29) left 2 pins by the ECO's own extraction, both on one nor4_4 whose own rise at ss is too slow. The ECO now splits such a NOR into its OR cell and an inverter where setup has room, and takes back resizes inside the margin that legalisation carried over 10 um, with their orientation (runs R30 to R33). R33 (the ECO stage and sign-off again on the routed database of R32, a clean run at commit a8c3468) left no pin over the slew or capacitance limits at any corner: sign-off electrical passes and the verdict is SIGNOFF PASS. A clean run at the head in one call is still to confirm it
+     - runs R8 and R13, sign-off electrical. On R13 repair at global routing inserted 508 buffers and left the setup path and the clock nets alone; sign-off still finds 374 pins over at ss (115 on the ``nco_clk`` and ``rate_clk`` trees), so the finding stays open. One ECO round on R13's routed database (R14) left 131 pins at ss, a second (R15) 128 by its own extraction: repair on Steiner estimates does not see the detours. The ECO now repairs first on the extracted parasitics and then on Steiner estimates, and the tree stage repairs the clock tree; R20 (clean run, three rounds) left 63 pins at ss and none at tt or ff; R28 (clean run) left 18 at ss and 11 at tt and ff, on nets that the ECO never buffered because it looked up nets with a bus bit by the timer's unescaped name. With that mended, two ECO rounds on R28's result (R29) left 2 pins by the ECO's own extraction, both on one nor4_4 whose own rise at ss is too slow. The ECO now splits such a NOR into its OR cell and an inverter where setup has room, and takes back resizes inside the margin that legalisation carried over 10 um, with their orientation (runs R30 to R33). R33 (the ECO stage and sign-off again on the routed database of R32, a clean run at commit a8c3468) left no pin over the slew or capacitance limits at any corner: sign-off electrical passes and the verdict is SIGNOFF PASS. R34, ``make signoff`` from a clean checkout of commit c5788a1 in one call, rebuilt every stage and gave the same final layout, byte for byte, and the same verdict, SIGNOFF PASS, with the project's own checks passing; the finding is closed
    * - RV-3
      - high
      - The SRAM model held ``dout0`` from one read to the next, so RTL that took the data a cycle late passed

@@ -50,6 +50,7 @@ R30  ECO        3      delay    56,006       63,109  +0.643    0         +0.100 
 R31  ECO        3      delay    56,006       63,109  +0.643    0         +0.100     --        0    --            r30
 R32  GDS        3      delay    56,006       63,109  +0.660    0         +0.100     0         667  467,940       r30
 R33  GDS        3      delay    56,006       63,109  +0.620    0         +0.099     0         0    468,430       r30
+R34  GDS        3      delay    56,006       63,109  +0.620    0         +0.099     0         0    468,430       r30
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
@@ -98,8 +99,13 @@ nwell.2a and 160 nwell.1, lie on 40 cells put back with the wrong
 orientation). R33 is ``make signoff`` in
 R32's checkout and build folder after a fast-forward to commit f5a9c7d,
 which reran the ECO stage and everything after it on R32's routed
-database; its figures are the sign-off command's (SIGNOFF PASS).
+database; its figures are the sign-off command's (SIGNOFF PASS). R34 is
+``make signoff`` from a clean checkout of commit c5788a1 with an empty
+build folder, in one call, with the sign-off command's figures (SIGNOFF
+PASS, and all 14 own checks pass); its final layout is byte for byte R33's.
+R34 is the closing run.
 
-The file ``signoff.csv`` in this folder holds the main figures of run R33. It
+The file ``signoff.csv`` in this folder holds the main figures of run R34,
+which equal R33's. It
 is written by ``signoff run signoff/cell_searcher.toml --record``, and the
 sign-off's record check compares every later run with it.

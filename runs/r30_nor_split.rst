@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r30_nor_split.rst           Runs R30 to R33: the ECO's last slew misses
+.. r30_nor_split.rst           Runs R30 to R34: the ECO's last slew misses
 .. ===========================================================================
 
 ##################################################
-R30 to R33: NOR split and resizes that move away
+R30 to R34: NOR split and resizes that move away
 ##################################################
 
 R30 One ECO round with the NOR split, on R29's result
@@ -158,5 +158,49 @@ kind; 46 ECO drive buffers and split inverters). The worst setup and hold
 paths and the slew report's head are in ``r33_worst_paths.txt``, the
 layout in ``r33_final_routed.png``.
 
-Left: one ``make signoff`` from a clean checkout at the head, in one call,
-to confirm R33's verdict with every stage rebuilt.
+R34 was then run to confirm R33's verdict with every stage rebuilt (next
+section).
+
+R34 clean run at commit c5788a1
+===============================
+
+R34 is ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit
+c5788a1 with an empty build folder, in one call. Since f5a9c7d, where R33
+ran, only the records and ``scripts/size_report.py`` had changed. Stage
+times from the stages' own ``.seconds`` files: synthesis 58 s, placement
+710 s, tree 185 s, routing 4,322 s, ECO 4,324 s (four rounds, 12 threads),
+final 83 s, views 119 s; the whole call took 2 h 57 min (R32, the same
+stages, about 2 h 20 min).
+
+The ECO rounds, by the stage's own extraction, are R33's to the digit:
+
+.. code-block:: text
+
+   round 0  setup 0.671/0.000  hold 0.011/0.000  electrical 633
+   round 1  setup 0.634/0.000  hold 0.100/0.000  electrical 16
+   round 2  setup 0.620/0.000  hold 0.100/0.000  electrical 8
+   round 3  setup 0.618/0.000  hold 0.100/0.000  electrical 4
+   round 4  setup 0.620/0.000  hold 0.099/0.000  electrical 0
+
+Sign-off: **SIGNOFF PASS**, 29 checks passed; frozen, rebuilt, levels,
+faults and record not applicable. The figures line:
+
+.. code-block:: text
+
+   synth_cells=56006 die_area_um2=2.9169e+06 core_area_um2=2.8452e+06
+   cell_area_um2=4.6843e+05 wire_length_um=1.9794e+06 power_mw=83.82
+   period_ns=13.333 setup_slack_ns=0.62021 hold_slack_ns=0.099446
+   timed_endpoints=19164 exceptions=22 excepted_endpoints=1570
+   bench_pass_cycles=88735 pass_lane_cycles=2.662e+05
+
+The project's own checks: 14 passed, 0 failed (``size_report`` included).
+The final DEF, the layout picture and the sign-off's
+``timing/func/ss_100C_1v60/setup.rpt``, ``timing/func/ff_n40C_1v95/hold.rpt``
+and ``timing/func/ss_100C_1v60/max_slew.rpt`` are byte for byte R33's, and
+``runs/signoff.csv`` as written by R34's ``--record`` equals R33's; so
+``r33_final_routed.png`` and ``r33_worst_paths.txt`` stand for R34 too, and
+every figure of the R33 section above holds for R34. With the thread counts
+pinned, the flow repeated every stage exactly.
+
+R34 is the closing run: the block is signed off at commit c5788a1, and the
+pending list is empty.

@@ -10,30 +10,28 @@ best hypothesis leaves as one 64-bit record. Software controls it over APB.
 It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 256x32 SRAM macros in place of the four 512x32 banks of the earlier plan.
 
-![Routed block, run R33](runs/r33_final_routed.png)
+![Routed block, runs R33 and R34](runs/r33_final_routed.png)
 
-**Status: SIGNOFF PASS in run R33; a confirming run from a clean checkout
-is still to be made.** R33 is `make signoff SIGNOFF_ARGS=--record` at commit
-f5a9c7d in the checkout and build folder of run R32: only the ECO script
-had changed since R32, so make kept R32's synthesis, placement, clock tree
-and routing (built from a clean checkout of commit a8c3468 with an empty
-build folder, whose stage inputs are the same) and ran the ECO stage (four
-rounds), the final stage, the hand-off views, `signoff run
-signoff/cell_searcher.toml` in both modes at every corner and the project's
-own checks again. Its verdict is **SIGNOFF PASS**: 29 checks pass, among
+**Status: signed off. SIGNOFF PASS from a clean checkout in one call, run
+R34.** R34 is `make signoff SIGNOFF_ARGS=--record` on a clean clone of
+commit c5788a1 with an empty build folder (2 h 57 min): it rebuilt every
+stage (synthesis, floorplan, grid, placement, clock tree, routing, four ECO
+rounds, final database, GDS, hand-off views), ran `signoff run
+signoff/cell_searcher.toml` in both modes at every corner and then the
+project's own checks. Its verdict is **SIGNOFF PASS**: 29 checks pass, among
 them slack (setup +0.620 ns at ss, hold +0.099 ns at ff), clocks (port skew
 of `clk` 0.141 ns at ss, clock slew 120.2 ps at tt), electrical (no pin over
 the slew, capacitance or fanout limits at any corner), DRC, LVS, antennas,
 routing, IR drop, gate-level simulation, the netlist proofs, coverage and
-mutants. signoff/pending is empty.
+mutants; the project's 14 own checks all pass. signoff/pending is empty:
+no target of the specification is open.
 
-Of the project's 14 own checks, 13 passed in R33; the size breakdown failed
-because that checkout did not yet give the ECO's NOR split inverter a kind.
-The script of the head passes on R33's final database. Not yet done: one
-`make signoff` from a clean checkout of the head in one call, which would
-rebuild every stage; R32, the last such run (commit a8c3468), failed because
-its ECO stage put 40 cells back with the wrong orientation
-(runs/r30_nor_split.rst).
+R34 confirms R33, which ran only the ECO stage onward on the routed
+database of R32 (runs/r30_nor_split.rst): the final DEF, the layout picture
+and the sign-off's timing reports of R34 are byte for byte those of R33,
+and runs/signoff.csv is unchanged. The design files of c5788a1 are those of
+f5a9c7d, where R33 ran; the two commits between added only records and the size breakdown's
+counting of the ECO's NOR split inverter.
 
 R28 is the first run with the clock gates balanced against the ungated
 registers (commits 721a38c and 8c5f8ec): in R20 the gated branches arrived
@@ -51,29 +49,29 @@ estimates, with the global router ripping up the changed nets itself.
 
 ## Targets
 
-Each figure names the run that made it (runs/index.rst). R33 is the latest
-signed-off run (commit f5a9c7d, on R32's routed database), and
-runs/signoff.csv holds its figures.
+Each figure names the run that made it (runs/index.rst). R34 is the
+closing run (a clean checkout of commit c5788a1), and runs/signoff.csv
+holds its figures, which equal R33's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | met: setup WNS +0.620 ns at ss in the functional mode, +4.438 ns at tt, +4.961 ns at ff; shift mode +19.812 ns | R33, sign-off |
-| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.099 ns at ff, +0.184 ns at tt, +0.426 ns at ss | R33, sign-off |
-| Clock slew | 150 ps at typical | met: 120.2 ps, 0 of 4,257 clock pins over | R33, sign-off |
-| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | met: port skew of `clk` 0.141 ns at ss (0.075 ns at tt, 0.051 ns at ff), 0 of 174 port registers over; `pclk` 0.050 ns | R33, sign-off |
-| Slew and capacitance | 0.5 ns, Liberty's capacitance | met: 0 pins over at every corner in both modes; worst 0.394 ns at ss, on a listed SRAM address pin | R33, sign-off |
-| DRC, LVS, antennas, routing | clean | clean | R33, sign-off |
-| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R33, sign-off goals |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | met: setup WNS +0.620 ns at ss in the functional mode, +4.438 ns at tt, +4.961 ns at ff; shift mode +19.812 ns | R34, sign-off |
+| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.099 ns at ff, +0.184 ns at tt, +0.426 ns at ss | R34, sign-off |
+| Clock slew | 150 ps at typical | met: 120.2 ps, 0 of 4,257 clock pins over | R34, sign-off |
+| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | met: port skew of `clk` 0.141 ns at ss (0.075 ns at tt, 0.051 ns at ff), 0 of 174 port registers over; `pclk` 0.050 ns | R34, sign-off |
+| Slew and capacitance | 0.5 ns, Liberty's capacitance | met: 0 pins over at every corner in both modes; worst 0.394 ns at ss, on a listed SRAM address pin | R34, sign-off |
+| DRC, LVS, antennas, routing | clean | clean | R34, sign-off |
+| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R34, sign-off goals |
 | Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 51.7% of that area on the checked database by the floorplan check | R28 own checks |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.1 mV) on VDD, 0.22% on VSS, at 83.8 mW | R33, sign-off |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.1 mV) on VDD, 0.22% on VSS, at 83.8 mW | R34, sign-off |
 | Energy-store update | at most 4 cycles | 4 cycles | unit test `energy_store_tb` |
 | Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R28 own checks |
-| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R33 sign-off |
-| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R33 sign-off |
-| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,078 in the final database | R33 (size breakdown of the head's script) |
+| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R34 sign-off |
+| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R34 sign-off |
+| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,078 in the final database | R34 (size breakdown) |
 | 512x32 instances | none | none | synthesis check, R28 |
-| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R33, sign-off |
-| Mutants | 85% general, 70% control | 96.7% and 85% | R33, sign-off |
+| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R34, sign-off |
+| Mutants | 85% general, 70% control | 96.7% and 85% | R34, sign-off |
 
 Four mutants survive, each a change that the ports cannot show: the FFT
 memory's read flag without reset (the first clock edge clears it), the valid
@@ -81,6 +79,15 @@ flags of two lanes without reset (their clock gate stays closed until a
 pass starts, and the group's first element clears the stray term), and the
 rate estimator's clock enable held on (its registers hold while idle). No
 better test for them has been written.
+
+Other weaknesses, found by reasoning and left as they are: each ECO round
+takes back about 35 resizes made inside the margin, which the next round's
+repair makes again, so the rounds repeat work without changing the result
+(R33, R34); the unit testbenches `pass_tb`, `energy_store_tb` and `lane_tb`
+declare no `` `timescale ``, so the first two take 1 ns / 1 ps from the SRAM
+model compiled before them and `lane_tb` runs in the simulator's default
+unit; and no constraint times the scan capture cycle (integration
+notes, section 11).
 
 The placed count is 1.66 times the plan with the fewest lanes allowed
 (specification 9.1). The SRAM has only a typical timing view, so the
@@ -129,9 +136,10 @@ missing and calls it.
 `make eco` runs the ECO rounds on the routed database (at most four, fewer
 once a round leaves no miss), and `make final` takes their result;
 `FINAL_FROM=route` skips them. `make signoff` from a clean checkout took
-about 2 h 20 min in R32 (placement 12 minutes, routing 57, four ECO rounds
-46 at 12 threads, the sign-off and own checks about 20); the four ECO rounds
-of R33 took 66 minutes. It runs `signoff run signoff/cell_searcher.toml`, which covers both
+2 h 57 min in R34 (synthesis 1 minute, placement 12, tree 3, routing 72,
+four ECO rounds 72 at 12 threads, final database and views 4, the sign-off
+and own checks about 15); R32, the same stages on this machine, took
+about 2 h 20 min. It runs `signoff run signoff/cell_searcher.toml`, which covers both
 modes at every corner, and then the project's own checks on the final
 database and netlist: the floorplan check, the damaged-input demonstration of
 each check, the scan flush through every chain, the four-state reset check,

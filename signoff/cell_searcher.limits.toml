@@ -48,6 +48,26 @@ period_ns      = 50.0
 uncertainty_ns = [0.05, 1.2]
 
 # ----------------------------------------------------------------------------
+# Clocks, at-speed scan capture
+# ----------------------------------------------------------------------------
+# Capture (scan enable low, test mode high) pulses the functional clocks at
+# their functional periods, so it is held to the functional limits. The
+# entries bind once the configuration has a mode of this name.
+[[timing.clock]]
+name           = "clk"
+modes          = ["capture"]
+period_ns      = 13.333
+uncertainty_ns = [0.05, 0.4]
+optional       = true
+
+[[timing.clock]]
+name           = "pclk"
+modes          = ["capture"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional       = true
+
+# ----------------------------------------------------------------------------
 # Port budgets, functional mode
 # ----------------------------------------------------------------------------
 # Sample port and NPSS subframe strobe (west edge), on clk.
@@ -85,6 +105,36 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# ----------------------------------------------------------------------------
+# Port budgets, at-speed scan capture: those of the functional mode
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name      = ["smp_*"]
+modes     = ["capture"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+optional  = true
+
+[[timing.port]]
+name      = ["res_*"]
+modes     = ["capture"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 5.3]
+optional  = true
+
+[[timing.port]]
+name      = ["apb_*"]
+modes     = ["capture"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+optional  = true
+
+[[timing.port]]
+name      = ["irq"]
+modes     = ["capture"]
+output_ns = [0.0, 20.0]
+optional  = true
 
 # ----------------------------------------------------------------------------
 # Drivers and loads, every port and mode

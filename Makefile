@@ -9,6 +9,7 @@ RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 SRAM       := sky130_sram_1kbyte_1rw1r_32x256_8
 SDC_FUNC   := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT  := constraints/$(DESIGN)_shift.sdc
+SDC_CAPTURE := constraints/$(DESIGN)_capture.sdc
 CONFIG     := flow/config.tcl
 MACROS     := $(OUT_DIR)/macros
 DEMO_DIR   := $(OUT_DIR)/fail_demo
@@ -120,7 +121,7 @@ CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
 
 ci-flow: $(OUT_DIR)/global.odb
 	@status=0; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  CHECK_MODE=$$mode CHECK_ODB=$< timeout 900 $(OPENROAD) flow/ci_checks.tcl \
 	    | grep -E '^(PASS|FAIL|[0-9]+ passed)'; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
@@ -219,7 +220,7 @@ $(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.key
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 $(OUT_DIR)/final.key: $(OUT_DIR)/$(FINAL_FROM).odb FORCE
-	@$(STAMP) $@ $< flow/final.tcl $(BACK_DEPS) FINAL_FROM=$(FINAL_FROM)
+	@$(STAMP) $@ $< flow/final.tcl $(BACK_DEPS) $(SDC_CAPTURE) FINAL_FROM=$(FINAL_FROM)
 
 $(OUT_DIR)/final.odb: $(OUT_DIR)/final.key
 	$(call run_stage,final,env FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl)
@@ -252,11 +253,11 @@ VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_FILES    = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef \
                 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v \
                 $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) \
-                $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+                $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_capture.sdc
 CHECK_VIEWS   = $$PYTHON_EXE scripts/check_views.py $(OUT_DIR)
 
 $(OUT_DIR)/views.key: $(OUT_DIR)/final.odb FORCE
-	@$(STAMP) $@ $< $(OUT_DIR)/final_func.sdc $(OUT_DIR)/final_shift.sdc flow/views.tcl \
+	@$(STAMP) $@ $< $(OUT_DIR)/final_func.sdc $(OUT_DIR)/final_shift.sdc $(OUT_DIR)/final_capture.sdc flow/views.tcl \
 	  flow/common.tcl "$(CONFIG):Design and kit" $(SDC_FUNC) $(MACROS)/$(SRAM).lef $(MACROS)/$(SRAM).lib
 
 $(VIEWS)/$(DESIGN).gds: $(OUT_DIR)/final.gds
@@ -271,7 +272,7 @@ $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_power.v &: $(OUT_DIR)/views.key
 $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(OUT_DIR)/views.key
 	$(call run_stage,views_$*,env VIEW=model VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
 
-$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc &: $(OUT_DIR)/views.key
+$(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc $(VIEWS)/$(DESIGN)_capture.sdc &: $(OUT_DIR)/views.key
 	$(call run_stage,views_constraints,env VIEW=constraints $(OPENROAD) flow/views.tcl)
 
 views: $(VIEW_FILES)
@@ -285,6 +286,7 @@ VIEWS_DEMO := $(DEMO_DIR)/views
 DROP_PIN   := sed '/^  PIN smp_valid$$/,/^  END smp_valid$$/d'
 RESIZE     := sed 's/^  SIZE .*/  SIZE 2087 BY 1500 ;/'
 BURY       := sed 's/^    LAYER met5 ;$$/&\n      RECT 0 0 2087 1400 ;/'
+NO_BYPASS  := sed 's/^set_case_analysis 1 \[get_ports {test_mode}\]/set_case_analysis 0 [get_ports {test_mode}]/'
 DROP_ARC   := sed '/pin("res_valid")/,/^    }/{/^      timing() {/,/^      }/d}'
 EMPTY_SRAM  = $$PYTHON_EXE -c 'import sys, klayout.db as db; layout = db.Layout(); \
               layout.read(sys.argv[1]); layout.cell("$(SRAM)").clear(); \
@@ -308,6 +310,7 @@ check-views-fail-demo: views
 	$(call damaged_views,lib_corner,$(DESIGN)_ff_n40C_1v95.lib,cat,$(VIEWS)/$(DESIGN)_ss_100C_1v60.lib,liberty/corners)
 	$(call damaged_views,sdc_source,$(DESIGN)_func.sdc,cat,$(SDC_FUNC),sdc/func/source)
 	$(call expect_fail,sdc_source,sdc/func/delays,$(CHECK_VIEWS) --views $(VIEWS_DEMO)/sdc_source)
+	$(call damaged_views,capture_mode,$(DESIGN)_capture.sdc,$(NO_BYPASS),$(VIEWS)/$(DESIGN)_capture.sdc,sdc/capture/case)
 	$(call damaged_views,missing,$(DESIGN)_tt_025C_1v80.spef,,,files/$(DESIGN)_tt_025C_1v80.spef)
 	@echo "check-views-fail-demo: every check failed on its damaged view"
 

@@ -47,7 +47,7 @@ proc strict_query {command} {
 
 if {[catch {
   set mode $::env(CHECK_MODE)
-  set sdc [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
+  set sdc [dict get [dict create func $sdc_func shift $sdc_shift capture $sdc_capture] $mode]
   if {[info exists ::env(CHECK_SDC)]} { set sdc $::env(CHECK_SDC) }
   read_kit
   read_db $::env(CHECK_ODB)

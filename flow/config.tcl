@@ -34,6 +34,7 @@ set port_buffer   sky130_fd_sc_hd__buf_4
 
 set sdc_func      constraints/cell_searcher_func.sdc
 set sdc_shift     constraints/cell_searcher_shift.sdc
+set sdc_capture   constraints/cell_searcher_capture.sdc
 set async_inputs  {rst_n presetn}
 set threads       4
 

@@ -14,7 +14,7 @@ set fast_lib $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 # set. Two modes in one session were seen to lose the port budgets of one.
 if {[info exists ::env(FINAL_MODE)]} {
   set mode $::env(FINAL_MODE)
-  set sdc [dict get [dict create func $sdc_func shift $sdc_shift] $mode]
+  set sdc [dict get [dict create func $sdc_func shift $sdc_shift capture $sdc_capture] $mode]
 
   define_corners slow fast
   foreach view [list $tech_lef $cell_lef $sram_lef] { read_lef $view }
@@ -94,7 +94,7 @@ foreach {corner rules} {slow max fast min} {
 # Timing
 # ----------------------------------------------------------------------------
 set metrics [list [format "%-12s %10s %10s %10s %10s" scene setup_wns setup_tns hold_wns hold_tns]]
-foreach mode {func shift} {
+foreach mode {func shift capture} {
   exec env FINAL_MODE=$mode openroad -exit -no_splash -threads $stage_threads flow/final.tcl \
     >@ stdout 2>@ stderr
   set handle [open $out_dir/final_timing_$mode.txt]

@@ -18,7 +18,8 @@ file mkdir $views_dir
 # source a helper of the sign-off tool, which integration does not have.
 # These copies need no helper, and their port delays are numbers.
 if {$view eq "constraints"} {
-  foreach {mode title sdc} [list func Functional $sdc_func shift "Scan shift" $sdc_shift] {
+  foreach {mode title sdc} [list func Functional $sdc_func shift "Scan shift" $sdc_shift \
+                              capture "Scan capture" $sdc_capture] {
     set handle [open $out_dir/final_$mode.sdc]
     set text [read $handle]
     close $handle

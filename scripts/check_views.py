@@ -10,7 +10,10 @@ from pathlib import Path
 DESIGN = "cell_searcher"
 SRAM = "sky130_sram_1kbyte_1rw1r_32x256_8"
 CLOCKS = ("clk", "pclk")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
+
+# Test inputs held by case analysis in each mode: scan enable, test mode
+CASES = {"func": ("0", "0"), "shift": ("1", "1"), "capture": ("0", "1")}
 
 # Extraction corners of sign-off, each with its timing model
 CORNERS = ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")
@@ -424,6 +427,17 @@ def check_sdc(path, mode, ports, netlist):
         problems += [f"query {query} in {command}" for query in re.findall(r"\[([^\s\]]+)", bare)
                      if query not in SDC_QUERIES]
     report(f"{item}/commands", problems, f"{len(commands)} commands")
+
+    held = {}
+    for command, rest, _ in commands:
+        if command == "set_case_analysis":
+            value = rest.split()[0] if rest else ""
+            for name in objects("get_ports", rest):
+                held.setdefault(name, []).append(value)
+    problems = [f"{name} held at {held.get(name) or 'nothing'}, not {value}"
+                for name, value in zip(("scan_en", "test_mode"), CASES[mode])
+                if held.get(name) != [value]]
+    report(f"{item}/case", problems, "scan_en {}, test_mode {}".format(*CASES[mode]))
 
     problems, delayed = [], set()
     for command, rest, _ in commands:

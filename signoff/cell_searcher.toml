@@ -22,6 +22,13 @@ sdc  = ["constraints/cell_searcher_func.sdc"]
 name = "shift"
 sdc  = ["constraints/cell_searcher_shift.sdc"]
 
+# At-speed scan capture: the functional clocks and port budgets, with scan
+# enable low and test mode high, so that the resets bypass their
+# synchronizers.
+[[mode]]
+name = "capture"
+sdc  = ["constraints/cell_searcher_capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
@@ -37,19 +44,19 @@ name   = ["u_*_ram*.u_macro/addr0", "u_*_ram*.u_macro/addr1", "u_*_ram*.u_macro/
 reason = "the SRAM view limits these pins to 0.04 ns, which no cell meets"
 
 # ----------------------------------------------------------------------------
-# Scan ports in the functional mode
+# Scan ports in the functional and capture modes
 # ----------------------------------------------------------------------------
-# The chains end at these ports, so in func they carry the budget of the
-# clock of their chain: chain 7 is on pclk, the others on clk.
+# The chains end at these ports, so in func and capture they carry the
+# budget of the clock of their chain: chain 7 is on pclk, the others on clk.
 [[timing.port]]
 name      = ["scan_in[7]", "scan_out[7]"]
-modes     = ["func"]
+modes     = ["func", "capture"]
 input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
-modes     = ["func"]
+modes     = ["func", "capture"]
 input_ns  = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
@@ -61,6 +68,12 @@ scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
 reason = "test_mode bypasses every reset synchronizer, so in shift the resets are held inactive and the chains shift through"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["capture"]
+reason = "test_mode bypasses every reset synchronizer, and the tester holds both resets inactive from the end of the shift through the capture pulses"
 
 [[crossing]]
 scheme = "synchroniser"

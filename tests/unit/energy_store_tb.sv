@@ -2,6 +2,8 @@
 // energy_store_tb.sv     Unit testbench of energy_store
 // ============================================================================
 
+`timescale 1ns / 1ps
+
 module energy_store_tb;
 
   localparam int GROUPS  = 3000;

@@ -2,6 +2,8 @@
 // lane_tb.sv             Unit testbench of nsss_lane
 // ============================================================================
 
+`timescale 1ns / 1ps
+
 module lane_tb;
 
   localparam int MAX_GROUPS = 256;

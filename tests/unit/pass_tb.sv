@@ -2,6 +2,8 @@
 // pass_tb.sv             Pass datapath testbench, scheduler to result
 // ============================================================================
 
+`timescale 1ns / 1ps
+
 module pass_tb;
 
   parameter int LANES = 4;

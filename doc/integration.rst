@@ -88,17 +88,19 @@ interrupt. A reset of the APB side alone leaves a running search going
 2.3 Modes
 ---------
 
-The block has the two modes listed in the table below, each with its own
+The block has the three modes listed in the table below, each with its own
 SDC (section 7). ``scan_en`` selects the scan input of every flip-flop and
 opens every clock gate through its test enable. ``test_mode`` makes each
 reset synchronizer pass its port reset straight through.
 
-=========  ===========  =============  ==============  ==========================
-Mode       ``scan_en``  ``test_mode``  Clocks          Use
-=========  ===========  =============  ==============  ==========================
-``func``   0            0              13.333, 40 ns   functional operation
-``shift``  1            1              50, 50 ns       scan shift (section 8)
-=========  ===========  =============  ==============  ==========================
+===========  ===========  =============  ==============  ==========================
+Mode         ``scan_en``  ``test_mode``  Clocks          Use
+===========  ===========  =============  ==============  ==========================
+``func``     0            0              13.333, 40 ns   functional operation
+``shift``    1            1              50, 50 ns       scan shift (section 8)
+``capture``  0            1              13.333, 40 ns   at-speed scan capture
+                                                         (section 8)
+===========  ===========  =============  ==============  ==========================
 
 In functional use ``scan_en`` and ``test_mode`` are tied to 0.
 
@@ -301,7 +303,8 @@ SPEF     ``cell_searcher_<corner>.spef``   parasitics at the same three corners,
                                            extracted with the max, nominal and min
                                            rules as in sign-off
 SDC      ``cell_searcher_func.sdc``,       constraints of each mode, for timing the
-         ``cell_searcher_shift.sdc``       block with its netlist and parasitics
+         ``cell_searcher_shift.sdc``,      block with its netlist and parasitics
+         ``cell_searcher_capture.sdc``
 =======  ================================  ============================================
 
 Fill and tap cells are left out of both netlists. The met5 obstruction over
@@ -407,6 +410,14 @@ stages of a synchronizer stay consecutive in their chain, and no chain ends
 on a first stage. The chain lengths change with every placement and are
 taken from the scan chain report of the delivered database.
 
+For the capture pulses the tester sets ``scan_en`` = 0, keeps ``test_mode``
+= 1 and the resets high, and pulses the clocks at their functional periods
+(13.333 ns and 40 ns). The flip-flops then take their functional data and
+the clock gates follow their enables, while each reset synchronizer still
+passes its port reset through. The ``capture`` SDC times this mode with the
+port budgets of ``func``, and bounds ``rst_n`` and ``presetn`` by one
+period of each clock through the bypass.
+
 9 Front end
 ===========
 
@@ -491,7 +502,4 @@ strobe and frame counter         An error of ``smp_strobe`` of more than two
                                  samples is not corrected, and the frame
                                  counter drifts against the received timing
                                  between searches (specification 14.1, 14.2).
-capture timing                   The constraints cover the functional mode and
-                                 the scan shift. A capture cycle with
-                                 ``test_mode`` = 1 has no mode of its own.
 ===============================  ===============================================

@@ -50,9 +50,12 @@ rst_n      core reset    active low, asserted asynchronously
 presetn    APB reset     active low, asserted asynchronously
 =========  ============  ===================================================
 
-Hold uncertainty is 0.05 ns on both clocks. In the scan shift mode
-(``shift``) both clocks run at 50 ns with ``scan_en`` = 1 and
-``test_mode`` = 1. The functional mode is ``func``.
+Hold uncertainty is 0.05 ns on both clocks. The functional mode is
+``func``. In the scan shift mode (``shift``) both clocks run at 50 ns with
+``scan_en`` = 1 and ``test_mode`` = 1. In the at-speed scan capture mode
+(``capture``) both clocks run at their functional periods with ``scan_en``
+= 0 and ``test_mode`` = 1, so the resets reach the registers through the
+synchronizer bypass, and the port budgets are those of ``func``.
 
 2.1 Reset distribution
 ----------------------

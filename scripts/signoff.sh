@@ -33,7 +33,7 @@ if ! make final gds views > "$log_dir/build.log" 2>&1; then
 fi
 verdict build 0
 
-# The sign-off command, every group in both modes. It runs in the background
+# The sign-off command, every group in the three modes. It runs in the background
 # on 8 cores while the project's own checks below take the others; its
 # verdict is read once they are done. SIGNOFF_ARGS adds options, such as
 # --record for the closing run.
@@ -64,6 +64,12 @@ timeout 1800 make check-views > "$log_dir/views.log" 2>&1
 verdict views $?
 timeout 1800 make check-views-fail-demo > "$log_dir/views_fail_demo.log" 2>&1
 verdict views_fail_demo $?
+
+# Manifest of the views, named after RUN_NAME
+python3 scripts/view_manifest.py build/cell_searcher/views --run "${RUN_NAME:-unnamed}" \
+  --commit "$(git rev-parse --short HEAD)" --output build/cell_searcher/views_manifest.rst \
+  > "$log_dir/manifest.log" 2>&1
+verdict manifest $?
 timeout 3600 tests/strobe/run_strobe.sh > "$log_dir/strobe.log" 2>&1
 verdict strobe $?
 timeout 1800 make size-report > "$log_dir/size.log" 2>&1

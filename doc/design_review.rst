@@ -235,3 +235,50 @@ model before its RTL was written. The findings are listed below.
      - low
      - Memory table and statements on capture pairs
      - Corrected in specification sections 5.1, 6, 7.9 and 14.1
+
+6 Findings on the signed-off block
+==================================
+
+The six findings below were raised against commit bc1d0e0, after run R34
+had signed the block off. They are closed before release 1.1, except RV-13,
+which waits for the next change that rebuilds the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RV-8
+     - medium
+     - With ``scan_en`` = 0 and ``test_mode`` = 1 the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` reach the registers' reset pins directly while the clock gates follow their enables. Neither ``func`` nor ``shift`` times these paths, so the capture cycle had no recovery, removal, setup or hold check
+     - ``constraints/cell_searcher_capture.sdc``: both clocks at their functional periods, the functional port budgets, ``scan_en`` 0, ``test_mode`` 1, and each reset bounded by one period of each clock through the bypass with no hold check, because the tester holds it through the capture pulses. A third sign-off mode, ``capture``, with its own reset crossing entry and the scan ports' budgets; the final stage times it and its SDC is a hand-off view (specification 2, integration notes 2.3 and 8)
+     - Run R35, the sign-off with ``--release`` on R34's final database: ``capture`` passes at every corner (setup +0.620 ns at ss, hold +0.099 ns at ff, recovery from ``rst_n`` +8.441 ns at ss, port skew of ``clk`` 0.141 ns). ``make check-views`` (``sdc/capture/case``, seen to fail on a capture SDC with ``test_mode`` 0); the release run
+   * - RV-9
+     - medium
+     - The FFT memory's read flag and the valid flags of two lanes without their reset, and the rate estimator's clock enable held on, pass every bench run (default draw: 96.7% general, 85% control)
+     - Open: better tests through the block's ports are being written
+     - the mutant check of the release run
+   * - RV-10
+     - high
+     - On commit bc1d0e0 the mutant check with the draw of seed 7 catches 23 of 30 general mutants (76.7%, under the bar of 85%), and with seed 11 also 23. Seed 13 passes. Bit 7 of the FFT butterfly's ``term_im`` inverted and bit 7 of the NCO's ``freq_low`` stuck at 0 in its advance pass every bench run, because an error that moves an intermediate value but not a record field is not seen
+     - Open: the bench may read only the block's ports, because the sign-off command runs it on the flat gate-level netlists too and fails a bench that reaches inside the design; the values at the unit boundaries are compared with the model in a check of the project's own
+     - the mutant checks of the default draw and of seeds 7, 11 and 13; the release run
+   * - RV-11
+     - low
+     - Specification 9.1 gives run R13's counts (66,507 cells in the final database) where R34 has 67,078; the README takes utilization, the 512x32 check and the memory latencies from R28; RV-1 above still said the finding stays open on R28's figures, while R34 passes
+     - Open until the release run: every figure of the README, specification, integration notes, rebank map and this review is taken from the release run, written by the script that makes it where one exists, and names its run; run times name the machine and thread count
+     - the release run
+   * - RV-12
+     - low
+     - ``pass_tb``, ``energy_store_tb`` and ``lane_tb`` declared no ``timescale``, so the first two took the SRAM model's unit from compile order and ``lane_tb`` the simulator's default
+     - Each declares 1 ns / 1 ps, as the other unit testbenches do
+     - ``tests/unit/run_latency.sh`` passes (every memory interface 1 cycle, energy store 4), and ``tests/faults/show_latency.sh`` still sees it fail on a log with the energy store at 5 cycles
+   * - RV-13
+     - low
+     - Each of the four ECO rounds of R34 takes back about 35 resizes made inside the margin (40, 35, 35 and 35) because legalisation moved them over 10 um, and the next round's repair makes them again. The rounds took 72 of the run's 177 minutes
+     - Open, for the next change that rebuilds the layout: a cell whose resize was taken back keeps its size in the later rounds (dont_touch until the last round), so that a round repeats no work. Changing it now would move the layout of R34, which release 1.1 keeps
+     - to be covered by the ECO stage's log (``takes back`` lines) of the next clean run

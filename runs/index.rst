@@ -51,6 +51,7 @@ R31  ECO        3      delay    56,006       63,109  +0.643    0         +0.100 
 R32  GDS        3      delay    56,006       63,109  +0.660    0         +0.100     0         667  467,940       r30
 R33  GDS        3      delay    56,006       63,109  +0.620    0         +0.099     0         0    468,430       r30
 R34  GDS        3      delay    56,006       63,109  +0.620    0         +0.099     0         0    468,430       r30
+R35  sign-off   3      delay    56,006       63,109  +0.620    0         +0.099     --        0    468,430       r35
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
@@ -103,7 +104,11 @@ database; its figures are the sign-off command's (SIGNOFF PASS). R34 is
 ``make signoff`` from a clean checkout of commit c5788a1 with an empty
 build folder, in one call, with the sign-off command's figures (SIGNOFF
 PASS, and all 14 own checks pass); its final layout is byte for byte R33's.
-R34 is the closing run.
+R34 is the closing run. R35 is the sign-off command with ``--release`` in
+the three modes of commit 98d7c43 on R34's final database, after that
+commit's final stage and hand-off views were run again on it (the final
+database came out byte for byte R34's), with the sign-off command's
+figures.
 
 The file ``signoff.csv`` in this folder holds the main figures of run R34,
 which equal R33's. It

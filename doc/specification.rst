@@ -711,9 +711,9 @@ plus the pipeline.
 Size is counted in standard cells without fill, decap and tap cells, and the
 eight SRAM macros are counted apart. The first estimate was 38,000 cells with
 four lanes, about 36,700 cells of logic and the buffers and clock tree
-around it. The closing run R13 placed 63,109 cells with ``LANES`` = 3, the
-lowest value, and its final database holds 66,507. The figures below come
-from run R13 through ``make size-report``.
+around it. The closing run R34 placed 63,109 cells with ``LANES`` = 3, the
+lowest value, and its final database holds 67,078. The figures below come
+from run R34 through ``make size-report``.
 
 The synthesized cells of each unit are compared with the first estimate,
 taken for three lanes, in the table below. They come from a synthesis that
@@ -741,27 +741,29 @@ Unit                                                Instances  Cells   First est
 total                                                          63,829  32,700
 ==================================================  =========  ======  ==============
 
-The final database of run R13 holds the kinds of cell listed below.
+The final database of run R34 holds the kinds of cell listed below.
 
 ==================================================  ======  =============
 Kind                                                Cells   Area (mm^2)
 ==================================================  ======  =============
-logic from synthesis                                49,624  0.2586
-scan flip-flops (every flip-flop)                   4,257   0.1165
+logic from synthesis                                49,624  0.2596
+scan flip-flops (every flip-flop)                   4,257   0.1166
 clock gates                                         4       0.0001
 tie cells                                           121     0.0005
-clock-tree buffers, inverters and dummy loads       810     0.0154
+clock-tree buffers, inverters and dummy loads       825     0.0159
 port buffers                                        179     0.0016
 SRAM pin buffers                                    592     0.0036
-buffers of timing-driven global placement           8,011   0.0440
-buffers for wire length, slew and capacitance       1,568   0.0179
-hold buffers                                        261     0.0026
-antenna diodes                                      1,080   0.0027
-standard cells                                      66,507  0.4634
+buffers of timing-driven global placement           8,011   0.0445
+buffers for wire length, slew and capacitance       1,600   0.0183
+setup repair buffers                                2       0.0000
+hold buffers                                        334     0.0033
+ECO drive buffers and NOR split inverters           46      0.0007
+antenna diodes                                      1,483   0.0037
+standard cells                                      67,078  0.4684
 tap cells, not counted                              12,303  0.0154
 ==================================================  ======  =============
 
-The corrected planned size is about 63,000 cells at placement and 66,500
+The corrected planned size is about 63,000 cells at placement and 67,100
 standard cells in the final database, with about 12,300 tap cells beyond
 them, in place of the first estimate of 38,000 cells.
 
@@ -778,13 +780,13 @@ slack at placement (+2.28 ns in run R13) has not been traded for area.
 The rest comes from the back end. Timing-driven global placement inserts
 8,011 buffers while it repairs slew and capacitance, and with the port
 buffers 63,109 cells are placed. The clock tree, the SRAM pin buffers, the
-repair at global routing, the hold buffers and the antenna diodes add 3,398
-cells after placement. Scan replacement changes no count, but every scan
+repair at global routing and in the ECO rounds, the hold buffers and the
+antenna diodes add 3,969 cells after placement. Scan replacement changes no count, but every scan
 flip-flop is larger than the flip-flop that it replaces.
 
 The cell area is close to the first estimate although the count is not.
-The estimate was 456,000 um^2 (38,000 cells at 12 um^2), and run R13 holds
-463,427 um^2 of standard cells and 15,394 um^2 of taps, about 478,800 um^2
+The estimate was 456,000 um^2 (38,000 cells at 12 um^2), and run R34 holds
+468,430 um^2 of standard cells and 15,394 um^2 of taps, about 483,800 um^2
 in all, because the delay-oriented mapping uses small cells (7.0 um^2 on
 average). The outline of section 11.1 is derived from the placed area of
 run R3, so the corrected count changes no floorplan figure.
@@ -859,7 +861,7 @@ The macro's port-0 pins (``din0``, ``dout0``, ``addr0[0]``, ``wmask0``,
 turned so that its port-0 face opens into the street or the channel. The
 table below gives the placement and the positions of the lower-left corners
 in core coordinates (the core starts at x = 10.12, y = 10.88 um in the die),
-as the floorplan placed them in the closing run R13, with each port-0 edge on
+as the floorplan placed them in the closing run R34, with each port-0 edge on
 the tile grid of section 11.4.
 
 ============  ======  ======  ========  ========  ==================================

@@ -62,14 +62,14 @@ holds its figures, which equal R33's.
 | Slew and capacitance | 0.5 ns, Liberty's capacitance | met: 0 pins over at every corner in both modes; worst 0.394 ns at ss, on a listed SRAM address pin | R34, sign-off |
 | DRC, LVS, antennas, routing | clean | clean | R34, sign-off |
 | Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R34, sign-off goals |
-| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 51.7% of that area on the checked database by the floorplan check | R28 own checks |
+| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 51.7% of that area on the final database by the floorplan check | R34 own checks |
 | Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.1 mV) on VDD, 0.22% on VSS, at 83.8 mW | R34, sign-off |
 | Energy-store update | at most 4 cycles | 4 cycles | unit test `energy_store_tb` |
-| Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R28 own checks |
+| Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R34 own checks |
 | Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R34 sign-off |
 | Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R34 sign-off |
 | Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,078 in the final database | R34 (size breakdown) |
-| 512x32 instances | none | none | synthesis check, R28 |
+| 512x32 instances | none | none | synthesis check, R34 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R34, sign-off |
 | Mutants | 85% general, 70% control | 96.7% and 85% | R34, sign-off |
 
@@ -80,14 +80,16 @@ pass starts, and the group's first element clears the stray term), and the
 rate estimator's clock enable held on (its registers hold while idle). No
 better test for them has been written.
 
-Other weaknesses, found by reasoning and left as they are: each ECO round
-takes back about 35 resizes made inside the margin, which the next round's
-repair makes again, so the rounds repeat work without changing the result
-(R33, R34); the unit testbenches `pass_tb`, `energy_store_tb` and `lane_tb`
-declare no `` `timescale ``, so the first two take 1 ns / 1 ps from the SRAM
-model compiled before them and `lane_tb` runs in the simulator's default
-unit; and no constraint times the scan capture cycle (integration
-notes, section 11).
+Each ECO round takes back about 35 resizes made inside the margin, which
+the next round's repair makes again, so the rounds repeat work without
+changing the result (R33, R34). It stays as it is until the next change
+that rebuilds the layout (design review RV-13).
+
+The at-speed scan capture cycle is timed as a third mode, `capture`
+(`constraints/cell_searcher_capture.sdc`). Run R35, the sign-off with
+`--release` on R34's final database, passes it at every corner, with every
+other check passing but `record`, which the new mode's endpoints move until
+the next run with `--record` (runs/r35_capture_mode.rst).
 
 The placed count is 1.66 times the plan with the fewest lanes allowed
 (specification 9.1). The SRAM has only a typical timing view, so the
@@ -139,8 +141,10 @@ once a round leaves no miss), and `make final` takes their result;
 2 h 57 min in R34 (synthesis 1 minute, placement 12, tree 3, routing 72,
 four ECO rounds 72 at 12 threads, final database and views 4, the sign-off
 and own checks about 15); R32, the same stages on this machine, took
-about 2 h 20 min. It runs `signoff run signoff/cell_searcher.toml`, which covers both
-modes at every corner, and then the project's own checks on the final
+about 2 h 20 min. It runs `signoff run signoff/cell_searcher.toml`, which covers the
+three modes at every corner, and then the project's own checks on the final
 database and netlist: the floorplan check, the damaged-input demonstration of
 each check, the scan flush through every chain, the four-state reset check,
-the memory latencies and the feed points of the sign-off configuration.
+the memory latencies and the feed points of the sign-off configuration,
+and writes the manifest of the hand-off views (`RUN_NAME=R.. make signoff`
+names the run in it).

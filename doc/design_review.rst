@@ -153,7 +153,7 @@ its failing test.
      - high
      - R6: 71 of the 202 nets over the slew limit run between the south strip and the street, with detours of up to seven times their span, because the south pins were spread over the whole south edge and the strip held logic
      - South pins in three groups at the gap mouths (APB west, results middle, scan east); no register in the strip, port registers at the street end of their gap, tie cells locked under the port-1 pins; rows with repeaters and a met4 supply pair in each gap; a met2 reserve of 0.2 at routing so that the west gap takes its 84 nets (specification 11.4, 11.5, 11.7, 11.8, 11.10)
-     - ``make check-floorplan`` (``pins/group1`` to ``pins/group3``, seen to fail on ``pin_group``; ``strip/registers``, seen to fail on ``strip_register`` and on R8); runs R7, R8, R13 and R20. On R13 the floorplan check passes, global routing ends without overflow and hold is met at every corner, but slew misses remain on nets detoured at the gap mouths and at the pocket by the keep-out. The gap detours after the ECO (R14: 25 nets at 2.4 to 5.2 times their span) came from the ECO's own rip-up, which left the old wires in the global router's usage; with that fixed, the nets through the gaps run 1.0 to 1.1 times their span (R16, R19), and R20's 63 slew pins at ss are no longer on gap detours (runs/r16_tree_and_eco_repair.rst). Sign-off electrical still fails on R20, and on R28 (18 pins at ss), whose worst net, ``cmd_config[21]``, detours up the west edge of the die (2,774 um routed for a 109 um span) rather than through a gap; so the finding stays open
+     - ``make check-floorplan`` (``pins/group1`` to ``pins/group3``, seen to fail on ``pin_group``; ``strip/registers``, seen to fail on ``strip_register`` and on R8); runs R7, R8, R13 and R20. On R13 the floorplan check passes, global routing ends without overflow and hold is met at every corner, but slew misses remain on nets detoured at the gap mouths and at the pocket by the keep-out. The gap detours after the ECO (R14: 25 nets at 2.4 to 5.2 times their span) came from the ECO's own rip-up, which left the old wires in the global router's usage; with that fixed, the nets through the gaps run 1.0 to 1.1 times their span (R16, R19), and R20's 63 slew pins at ss are no longer on gap detours (runs/r16_tree_and_eco_repair.rst). Sign-off electrical still fails on R20, and on R28 (18 pins at ss), whose worst net, ``cmd_config[21]``, detours up the west edge of the die (2,774 um routed for a 109 um span) rather than through a gap. The ECO rounds that followed buffer such nets by the database's own names (runs R29 to R33), and R34, ``make signoff`` from a clean checkout of commit c5788a1, leaves no pin over the slew or capacitance limits at any corner with the floorplan check passing, so the finding is closed
    * - RV-2
      - high
      - Placement repaired slew on Steiner estimates with no wire length limit, and routing repaired none, so long nets routed far longer than estimated
@@ -178,7 +178,7 @@ its failing test.
      - medium
      - 62,510 placed cells against the planned 38,000
      - Breakdown by unit and by kind of cell, and a corrected planned size with its reason (specification 9.1)
-     - ``make size-report`` on run R13 (specification 9.1: 63,109 placed, 66,507 in the final database)
+     - ``make size-report`` on run R34 (specification 9.1: 63,109 placed, 67,078 in the final database)
    * - RV-7
      - low
      - The mode SDCs source a helper file of the installed sign-off tool, which integration does not have

@@ -114,43 +114,51 @@ def trial_transforms(capture_samples, previous_samples):
 # ----------------------------------------------------------------------------
 def trace_case(folder):
     samples = model.read_samples(folder / "samples.hex")
-    expect = model.read_expect(folder / "expect.hex")
-    if (folder / "expect_first.hex").exists():
-        raise TraceError(f"{folder.name}: cases with two searches are not traced")
-    if len(samples) != expect["length"]:
-        raise TraceError(f"{folder.name}: {len(samples)} samples, expect.hex says {expect['length']}")
+    expects = [model.read_expect(folder / name) for name in ("expect_first.hex", "expect.hex")
+               if (folder / name).exists()]
+    if len(samples) != expects[-1]["length"]:
+        raise TraceError(f"{folder.name}: {len(samples)} samples, expect.hex says "
+                         f"{expects[-1]['length']}")
 
     searcher = model.CellSearcher()
-    result = searcher.run(samples, [(expect["start"], expect["config"], expect["cell_range"])])[0]
-    record = result.record if result.record is not None else 0
-    if (record, result.end_code, result.passes) != (expect["record"], expect["end_code"],
-                                                     expect["passes"]):
-        raise TraceError(f"{folder.name}: the model no longer gives the record of expect.hex")
-
+    results = searcher.run(samples, [(item["start"], item["config"], item["cell_range"])
+                                     for item in expects])
     streams = Streams()
+    for expect, result in zip(expects, results):
+        record = result.record if result.record is not None else 0
+        if (record, result.end_code, result.passes) != (expect["record"], expect["end_code"],
+                                                         expect["passes"]):
+            raise TraceError(f"{folder.name}: the model no longer gives the record of search "
+                             f"{result.number + 1}")
+        trace_search(folder.name, samples, result, streams)
+    return streams
+
+
+def trace_search(case, samples, result, streams):
     settings = result.settings
     history = {}
+    search = f"s{result.number + 1}."
 
     # Captures, products and angles
     for number, capture in enumerate(result.captures):
         words = capture_words(samples, capture)
         history[id(capture)] = words
         for index, value in enumerate(words):
-            streams.add("capture", f"c{number}.w{index}", capture.frame, capture.position, word(value))
+            streams.add("capture", f"{search}c{number}.w{index}", capture.frame, capture.position, word(value))
         if capture.p is None:
             continue
         previous = result.captures[number - 1]
         if model.product(model.npss_at(words, 0), model.npss_at(history[id(previous)], 0)) != capture.p:
-            raise TraceError(f"{folder.name}: capture {number} does not give the model's P")
-        streams.add("product_p", f"c{number}", mask(capture.p[0], 34), mask(capture.p[1], 34))
-        streams.add("angle_p", f"c{number}", mask(capture.a_p, 16))
+            raise TraceError(f"{case}: capture {number} does not give the model's P")
+        streams.add("product_p", f"{search}c{number}", mask(capture.p[0], 34), mask(capture.p[1], 34))
+        streams.add("angle_p", f"{search}c{number}", mask(capture.a_p, 16))
         if capture.q is not None:
-            streams.add("product_q", f"c{number}", mask(capture.q[0], 34), mask(capture.q[1], 34))
-            streams.add("angle_q", f"c{number}", mask(capture.a_q, 16))
+            streams.add("product_q", f"{search}c{number}", mask(capture.q[0], 34), mask(capture.q[1], 34))
+            streams.add("angle_q", f"{search}c{number}", mask(capture.a_q, 16))
 
     # Passes
     for item in result.details:
-        label = f"p{item.number}"
+        label = f"{search}p{item.number}"
         position = result.captures.index(item.capture)
         capture_samples = history[id(item.capture)]
         previous_samples = history[id(result.captures[position - 1])]
@@ -159,9 +167,9 @@ def trace_case(folder):
         trials = trial_transforms(capture_samples, previous_samples)
         refined = model.refine(capture_samples, previous_samples)
         if refined.offset != item.refinement.offset or refined.trials != item.refinement.trials:
-            raise TraceError(f"{folder.name}: pass {item.number} trials differ from the model's")
+            raise TraceError(f"{case}: pass {item.number} trials differ from the model's")
         if trials[-1][1] != item.fft:
-            raise TraceError(f"{folder.name}: pass {item.number} last transform differs from the model's")
+            raise TraceError(f"{case}: pass {item.number} last transform differs from the model's")
         for trial, (_, buffer, peak) in enumerate(trials):
             for address, value in enumerate(buffer):
                 streams.add("fft256", f"{label}.t{trial}.a{address}", word(value))
@@ -183,7 +191,7 @@ def trace_case(folder):
             cosine, sine = model.NCO[phase >> 24]
             re, im = raw
             if ((re * cosine + im * sine) >> 10, (im * cosine - re * sine) >> 10) != rotated:
-                raise TraceError(f"{folder.name}: pass {item.number} NCO sequence differs at {index}")
+                raise TraceError(f"{case}: pass {item.number} NCO sequence differs at {index}")
             streams.add("nco", f"{label}.n{index}", phase >> 12, mask(next_phase, 12),
                         frequency >> 20, mask(next_frequency, 20))
             streams.add("rotated", f"{label}.n{index}", mask(re, 12), mask(im, 12),
@@ -220,8 +228,7 @@ def trace_case(folder):
             streams.add("peak", label, cell, shift, total, int(item.tie))
 
     if result.record is not None:
-        streams.add("record", "search", result.record)
-    return streams
+        streams.add("record", search.rstrip("."), result.record)
 
 
 # ----------------------------------------------------------------------------
@@ -246,8 +253,9 @@ def main():
             failed += 1
             continue
         target.mkdir(parents=True, exist_ok=True)
-        for file in ("samples.hex", "expect.hex"):
-            shutil.copy(source / file, target / file)
+        for file in ("samples.hex", "expect.hex", "expect_first.hex"):
+            if (source / file).exists():
+                shutil.copy(source / file, target / file)
         streams.write(target)
         counts = streams.counts()
         print(f"{name}: " + ", ".join(f"{key} {value}" for key, value in counts.items()))

@@ -13,7 +13,7 @@ work=${TRACE_WORK:-build/checks/trace/run}
 rtl_root=$root
 jobs=4
 case_timeout=300
-cases=(workload reps4 reps16 freq1000 rate_first lane2_row2 shift2 missed_strobe strobe_late1
+cases=(workload reps4 reps16 freq1000 rate_first lane2_row2 shift2 missed_strobe parity strobe_late1
        strobe_step_early)
 
 fail() {

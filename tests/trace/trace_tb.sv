@@ -11,6 +11,7 @@ module trace_tb;
   localparam logic [11:0] ADDR_CONFIG     = 12'h008;
   localparam logic [11:0] ADDR_RANGE      = 12'h00C;
   localparam logic [11:0] ADDR_STATUS     = 12'h010;
+  localparam logic [11:0] ADDR_IRQ_STATUS = 12'h014;
   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h018;
   localparam real         CLK_HALF_NS     = 6.6665;
   localparam real         PCLK_HALF_NS    = 20.0;
@@ -92,7 +93,8 @@ module trace_tb;
   longint      cycle_limit  = 4_000_000;
   int          errors       = 0;
   logic [24:0] samples  [0:SAMPLE_WORDS-1];
-  logic [63:0] settings [0:8];
+  logic [63:0] settings [0:1][0:8];
+  int          searches     = 1;
   int          sample_count = 0;
   int          feed_index   = 0;
   int          feed_stop    = 0;
@@ -173,14 +175,21 @@ module trace_tb;
     return 1'b1;
   endfunction
 
+  // The parity case holds a first search in expect_first.hex
   task automatic load_case();
+    string       files [2] = '{"expect_first.hex", "expect.hex"};
+    logic [63:0] words [0:8];
     if (!readable({folder, "/expect.hex"}) || !readable({folder, "/samples.hex"})) begin
       $display("ERROR cannot read expect.hex and samples.hex in '%s'", folder);
       $display("TRACE FAIL case files");
       $finish;
     end
-    $readmemh({folder, "/expect.hex"}, settings, 0, 8);
-    sample_count = int'(settings[2]);
+    searches = readable({folder, "/expect_first.hex"}) ? 2 : 1;
+    for (int search = 0; search < searches; search++) begin
+      $readmemh({folder, "/", files[search + 2 - searches]}, words, 0, 8);
+      for (int index = 0; index < 9; index++) settings[search][index] = words[index];
+    end
+    sample_count = int'(settings[searches - 1][2]);
     if (sample_count <= 0 || sample_count > SAMPLE_WORDS) begin
       $display("ERROR sample count %0d out of range", sample_count);
       $display("TRACE FAIL case files");
@@ -192,17 +201,46 @@ module trace_tb;
   // --------------------------------------------------------------------------
   // Search
   // --------------------------------------------------------------------------
-  initial begin
+  // The stream is held at the start index until the command has crossed, and
+  // after the start up to resume_to until the search has ended.
+  task automatic run_search(input int search, input int resume_to);
     logic [31:0] status;
-    int          start_index;
-    int          polls;
-    longint      wait_start;
+    int          polls = 0;
+
+    feed_stop = int'(settings[search][6]);
+    while (feed_index < feed_stop) @(negedge clk);
+    repeat (4) @(negedge clk);
+    apb_write(ADDR_CONFIG, settings[search][0][31:0]);
+    apb_write(ADDR_RANGE, settings[search][1][31:0]);
+    apb_write(ADDR_CTRL, 32'h1);
+    do begin
+      apb_read(ADDR_STATUS, status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 8);
+    if (status[0] !== 1'b1) fail("STATUS.BUSY does not read 1 after the start");
+    repeat (8) @(negedge pclk);
+    feed_stop = resume_to;
+
+    while (irq !== 1'b1) @(negedge pclk);
+    apb_read(ADDR_STATUS, status);
+    $display("search %0d end: end code %0d, passes %0d, sample %0d of %0d, clk cycle %0d", search + 1,
+             status[2:1], status[8:4], feed_index, sample_count, cycle);
+    if (status[2:1] !== settings[search][4][1:0])
+      fail($sformatf("end code %0d, expected %0d", status[2:1], settings[search][4][1:0]));
+    if (status[8:4] !== settings[search][5][4:0])
+      fail($sformatf("%0d passes, expected %0d", status[8:4], settings[search][5][4:0]));
+    apb_write(ADDR_IRQ_STATUS, 32'h1);
+    repeat (4) @(negedge pclk);
+    if (irq !== 1'b0) fail("irq still high after IRQ_STATUS.DONE was cleared");
+  endtask
+
+  initial begin
+    longint wait_start;
 
     if (!$value$plusargs("dir=%s", folder)) folder = ".";
     if ($value$plusargs("cycles=%d", cycle_limit)) begin
     end
     load_case();
-    start_index = int'(settings[6]);
 
     // Reset
     #2.0;
@@ -215,31 +253,8 @@ module trace_tb;
     repeat (8) @(negedge pclk);
     apb_write(ADDR_IRQ_ENABLE, 32'h1);
 
-    // The stream is held at the start index until the command has crossed
-    feed_stop = start_index;
-    while (feed_index < start_index) @(negedge clk);
-    repeat (4) @(negedge clk);
-    apb_write(ADDR_CONFIG, settings[0][31:0]);
-    apb_write(ADDR_RANGE, settings[1][31:0]);
-    apb_write(ADDR_CTRL, 32'h1);
-    polls = 0;
-    do begin
-      apb_read(ADDR_STATUS, status);
-      polls++;
-    end while (status[0] !== 1'b1 && polls < 8);
-    if (status[0] !== 1'b1) fail("STATUS.BUSY does not read 1 after the start");
-    repeat (8) @(negedge pclk);
-    feed_stop = sample_count;
-
-    // End of the search
-    while (irq !== 1'b1) @(negedge pclk);
-    apb_read(ADDR_STATUS, status);
-    $display("search end: end code %0d, passes %0d, sample %0d of %0d, clk cycle %0d",
-             status[2:1], status[8:4], feed_index, sample_count, cycle);
-    if (status[2:1] !== settings[4][1:0])
-      fail($sformatf("end code %0d, expected %0d", status[2:1], settings[4][1:0]));
-    if (status[8:4] !== settings[5][4:0])
-      fail($sformatf("%0d passes, expected %0d", status[8:4], settings[5][4:0]));
+    for (int search = 0; search < searches; search++)
+      run_search(search, search + 1 < searches ? int'(settings[search + 1][6]) : sample_count);
 
     // Let the stream run out, so that a capture after the end would be seen
     wait_start = cycle;

@@ -39,7 +39,6 @@ module trace_monitor (
 
   localparam int SHOWN       = 4;
   localparam int SNAPSHOT    = 4;
-  localparam int LANES       = 3;
 
   // Rate estimator states, in the order of its state_t
   localparam int ST_NORMALIZE = 2;

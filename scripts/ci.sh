@@ -53,10 +53,18 @@ verdict signoff_early $status
 # Own unit checks: memory latencies, control units, reset values
 timeout 1800 tests/unit/run_latency.sh > "$log_dir/latency.log" 2>&1
 verdict latency $?
+timeout 1800 tests/faults/show_latency.sh > "$log_dir/latency_fault.log" 2>&1
+verdict latency_fault $?
 timeout 1800 tests/unit/run_top.sh > "$log_dir/control_units.log" 2>&1
 verdict control_units $?
 timeout 600 tests/xcheck/run_reset_x.sh > "$log_dir/reset_x.log" 2>&1
 verdict reset_x $?
+
+# Unit boundaries against the model, and the check on two planted faults
+timeout 1800 tests/trace/run_trace.sh > "$log_dir/trace.log" 2>&1
+verdict trace $?
+timeout 1800 tests/faults/show_trace.sh > "$log_dir/trace_fault.log" 2>&1
+verdict trace_fault $?
 
 wait $function_job
 status=$?

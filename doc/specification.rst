@@ -99,6 +99,19 @@ runs.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``smp_ready``, ``res_valid`` and ``apb_pready`` are 0 from reset flip-flops.
+The assertion of a reset clears these flip-flops without a clock edge, so
+the outputs listed below take their reset values as soon as the reset
+falls, also while both clocks are stopped.
+
+=============  =====  ========
+Output         Value  Reset
+=============  =====  ========
+smp_ready      0      rst_n
+res_valid      0      rst_n
+apb_pready     0      presetn
+apb_pslverr    0      presetn
+irq            0      presetn
+=============  =====  ========
 
 2.3 Minimum reset length
 ------------------------
@@ -110,6 +123,12 @@ other clock and the two-flop request and acknowledge stages of a crossing,
 which take at most 3 cycles of that clock. An access may start in the
 first cycle after a reset is released. The APB slave then inserts wait
 states until its own reset synchronizer has released (section 8).
+
+In test mode the resets need no clock edge, because the synchronizers pass
+them straight through. While no search runs, both resets may then be
+asserted and released with both clocks stopped. The block starts as after
+a reset of the minimum length: ``STATUS`` and ``IRQ_STATUS`` read 0, and no
+command or end that crossed before the reset is delivered again.
 
 3 Ports
 =======
@@ -290,6 +309,11 @@ A timeout of 0 disables the timeout. Each end clears ``STATUS.BUSY``, sets
 ``STATUS.END_CODE`` and ``STATUS.PASSES`` and sets ``IRQ_STATUS.DONE``.
 If the result register still holds an earlier record, the end of a search
 that found a record waits until that record is taken.
+
+A stop that arrives after the last pass has started does not shorten the
+search, which ends with end code 0 and its record when that pass ends. If
+the result register then still holds an earlier record, the stop ends the
+search with end code 1 and the record of the search is dropped.
 
 A write of 1 to ``CTRL.START`` while ``STATUS.BUSY`` is 1 is ignored.
 Writes to ``CONFIG`` and ``CELL_RANGE`` during a search change the
@@ -666,9 +690,12 @@ set at the first rising edge of pclk that finds ``apb_psel`` and
 ``apb_penable`` high with ``apb_pready`` low, and the transfer completes at
 the next edge. Read data is captured and a write takes effect at the first
 of these edges. An access that starts while the slave is in reset waits
-until the slave leaves reset. ``apb_pslverr`` is set with ``apb_pready`` for
-an unmapped address or a write to a read-only register. Addresses are byte
-addresses, and bits 1:0 are ignored.
+until the slave leaves reset, which is two rising edges of pclk after
+``presetn`` rises (at once in test mode). An access whose setup phase starts
+at the release of ``presetn`` therefore gets ``apb_pready`` one edge later
+than an access to a slave out of reset. ``apb_pslverr`` is set with
+``apb_pready`` for an unmapped address or a write to a read-only register.
+Addresses are byte addresses, and bits 1:0 are ignored.
 
 =======  ===========  ====  =========================================================
 Address  Name         Type  Fields

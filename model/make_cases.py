@@ -20,6 +20,18 @@ CASES       = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 @dataclasses.dataclass
+class Variant:
+    name:        str            # written to expect_NAME.hex
+    summary:     str
+    reps:        int = None
+    parity:      int = None
+    scale:       int = None
+    first_cell:  int = None
+    last_cell:   int = None
+    notes:       list = dataclasses.field(default_factory=list)
+
+
+@dataclasses.dataclass
 class Case:
     name:        str
     summary:     str
@@ -46,6 +58,7 @@ class Case:
     strobe_text: str = None     # strobes line of case.txt for a moving strobe
     scale:       int = None     # SCALE, None to choose it from the true correlation
     truth:       bool = False   # write truth.hex with the true cell and timing
+    variants:    tuple = ()     # further searches on the stream, each after a core reset
 
 
 def generation_length(case):
@@ -158,6 +171,24 @@ def strobe_notes(offset):
     return lines
 
 
+NOISE_VARIANT = Variant(
+    "noise", "Odd frames without NSSS over the full range, near ties",
+    reps=1, parity=1, scale=5, first_cell=0, last_cell=503, notes=[
+        "The search takes frame 3, whose subframe 9 carries no NSSS, so every sum",
+        "is noise. SCALE 5 leaves the sums small, and a later hypothesis of the",
+        "pass comes within 64 of the largest sum without reaching it, so the",
+        "comparison of the peak picker is decided by the low bits.",
+    ])
+
+BANK_VARIANT = Variant(
+    "bank1", "One cell whose four entries lie in energy bank 1",
+    scale=5, first_cell=98, last_cell=98, notes=[
+        "Cell 98 gives the even entries 504 s + 98, all in words 1 mod 4, so every",
+        "update of the pass reads and writes energy bank 1. With four repetitions",
+        "each later pass adds to a stored sum, and the metric is the exact sum of",
+        "one hypothesis.",
+    ])
+
 TIMEOUT_NOTES = [
     "Strobes are given for block frames 0 to 2 only. The NSSS of frame 2 is",
     "taken and its pass ends, and no capture follows, so the search ends with",
@@ -175,7 +206,7 @@ def case_list():
              first_cell=0, last_cell=503, seed=21),
         Case("reps4", "Four repetitions, first NSSS with shift 0",
              cell=101, first_frame=22, freq_hz=-5830, rate_hz_s=120, snr_db=0.0, reps=4,
-             first_cell=97, last_cell=112, seed=22),
+             first_cell=97, last_cell=112, seed=22, variants=(BANK_VARIANT,)),
         Case("reps16", "Sixteen repetitions over eight cells",
              cell=403, first_frame=36, freq_hz=11530, rate_hz_s=-200, snr_db=0.0, reps=16,
              first_cell=400, last_cell=407, amplitude=340.0, seed=23),
@@ -189,7 +220,8 @@ def case_list():
         Case("parity", "Wrong frame parity, then a second search with the right parity",
              cell=47, first_frame=60, freq_hz=8642, rate_hz_s=-90, snr_db=3.0, reps=2,
              first_cell=46, last_cell=61, seed=26,
-             first_search={"reps": 1, "parity": 1}, notes=PARITY_NOTES),
+             first_search={"reps": 1, "parity": 1}, notes=PARITY_NOTES,
+             variants=(NOISE_VARIANT,)),
         Case("rate_first", "Rate of +500 Hz/s, one repetition",
              cell=118, first_frame=14, freq_hz=7411, rate_hz_s=500, snr_db=10.0, reps=1,
              first_cell=112, last_cell=123, amplitude=520.0, seed=27),
@@ -245,6 +277,21 @@ def starts_of(case, scale):
     # Start the second search after the first has ended and before the strobe of frame 4
     second = case.lead + 3 * FRAME + 2300
     return [(0, first_config, cell_range), (second, config, cell_range)]
+
+
+def variant_settings(case, variant, scale):
+    config = model.make_config(reps=variant.reps or case.reps,
+                               parity=case.parity if variant.parity is None else variant.parity,
+                               scale=scale if variant.scale is None else variant.scale,
+                               timeout=case.timeout)
+    first = case.first_cell if variant.first_cell is None else variant.first_cell
+    last = case.last_cell if variant.last_cell is None else variant.last_cell
+    return config, model.make_cell_range(first, last)
+
+
+def simulate_variant(case, variant, signal, scale):
+    config, cell_range = variant_settings(case, variant, scale)
+    return model.CellSearcher().run(signal.samples, [(0, config, cell_range)])[0]
 
 
 def simulate(case, signal, scale):
@@ -370,6 +417,33 @@ def check_case(case, signal, results):
     return problems
 
 
+def update_order(settings):
+    return [model.CELLS * shift + cell for shift in range(4)
+            for cell in range(settings.first_cell, settings.last_cell + 1)]
+
+
+def check_variant(variant, result):
+    if result.end_code != model.END_FOUND or result.record is None:
+        return [f"variant {variant.name} did not end with code 0"]
+    problems = []
+    fields = model.decode_record(result.record)
+    entry = model.CELLS * fields["timing"] + fields["cell"]
+    last = result.details[-1]
+    if variant is NOISE_VARIANT:
+        order = update_order(result.settings)
+        later = order[order.index(entry) + 1:]
+        best = fields["metric"]
+        if not any(best - 64 < last.sums[item] < best for item in later):
+            problems.append("no later sum comes within 64 of the largest")
+    if variant is BANK_VARIANT:
+        if any((item >> 1) % 4 != 1 or item % 2 for item in update_order(result.settings)):
+            problems.append("an entry of the range lies outside bank 1 or is odd")
+        stored = [item.sums[entry] for item in result.details[:-1]]
+        if all(value & 16 for value in stored):
+            problems.append("bit 4 of every stored sum of the record entry is 1")
+    return problems
+
+
 def check_strobe_case(case, signal, final):
     problems = []
     fields = model.decode_record(final.record) if final.record is not None else None
@@ -412,7 +486,7 @@ def describe_result(result):
             f"metric {fields['metric']}, tie {fields['tie']}")
 
 
-def case_text(case, signal, results, scale):
+def case_text(case, signal, results, scale, variants=()):
     starts = starts_of(case, scale)
     lines = [
         f"Case {case.name}: {case.summary}.",
@@ -478,6 +552,24 @@ def case_text(case, signal, results, scale):
         ]
     if case.notes:
         lines += case.notes + [""]
+    for variant, result in variants:
+        settings = result.settings
+        lines += [
+            f"Search {variant.name} (expect_{variant.name}.hex): {variant.summary}",
+            f"  start sample           {result.start}, after a core reset",
+            f"  CONFIG                 0x{settings.config:08x} (REPS {settings.reps}, PARITY "
+            f"{settings.parity}, SCALE {settings.scale}, TIMEOUT {settings.timeout})",
+            f"  CELL_RANGE             0x{settings.cell_range:08x} ({settings.first_cell} to "
+            f"{settings.last_cell})",
+            f"  end code               {result.end_code}",
+            f"  passes                 {result.passes}",
+            f"  record                 " + (f"0x{result.record:016x}" if result.record is not None
+                                            else "none"),
+            f"  decoded                {describe_result(result)}",
+            f"  NSSS frames            " + (", ".join(f"{item.frame} (r {item.rotation})"
+                                                      for item in result.details) or "none"),
+            "",
+        ] + variant.notes + [""]
     return "\n".join(lines)
 
 
@@ -570,6 +662,8 @@ samples.hex       one sample per line, 7 hex digits: bit 24 strobe, bits
                   23:12 I, bits 11:0 Q (12-bit two's complement each)
 expect.hex        expected results of the search, 64-bit words in hex
 expect_first.hex  as expect.hex, for the earlier search of the parity case
+expect_NAME.hex   as expect.hex, for a further search on the same stream,
+                  started after a core reset
 truth.hex         strobe cases only: true cell, true timing, strobe offset
                   of the first NSSS taken in samples (positive when late),
                   1 when the true cell is required (64-bit words in hex)
@@ -606,6 +700,12 @@ In the parity case the first search is started at sample 0 and the second at
 the index given in ``expect.hex``. The stream is held at that index until the
 first search has ended, because a start is ignored while a search runs.
 
+A further search of ``expect_NAME.hex`` runs on the same stream after a core
+reset, which aligns the frame counter again at the first strobe. The
+variants are listed below.
+
+{variant_table()}
+
 The model runs a case folder with::
 
    python3 model/cell_searcher_model.py tests/cases/NAME
@@ -619,6 +719,17 @@ The cases are listed below.
 
 {case_table()}
 """
+
+
+def variant_table():
+    rows = [(f"{name}/expect_{variant.name}.hex", variant.summary)
+            for name, case in case_list().items() for variant in case.variants]
+    width = max(len("File"), max(len(name) for name, _ in rows))
+    rule = "=" * width + "  " + "=" * max(len(summary) for _, summary in rows)
+    lines = [rule, f"{'File':{width}}  Search", rule]
+    lines += [f"{name:{width}}  {summary}" for name, summary in rows]
+    lines.append(rule)
+    return "\n".join(lines)
 
 
 def case_table():
@@ -659,9 +770,17 @@ def write_case(case, directory):
             expect_lines(config, cell_range, len(signal.samples), result, case))
     if case.truth:
         (directory / "truth.hex").write_text(truth_lines(case, signal, results[-1]))
-    (directory / "case.txt").write_text(case_text(case, signal, results, scale))
+    variants = []
+    for variant in case.variants:
+        result = simulate_variant(case, variant, signal, scale)
+        config, cell_range = variant_settings(case, variant, scale)
+        (directory / f"expect_{variant.name}.hex").write_text(
+            expect_lines(config, cell_range, len(signal.samples), result, case))
+        problems += check_variant(variant, result)
+        variants.append((variant, result))
+    (directory / "case.txt").write_text(case_text(case, signal, results, scale, variants))
     (directory / "trace.txt").write_text(trace_text(case, signal, results))
-    return results, problems
+    return results + [result for _, result in variants], problems
 
 
 def main():

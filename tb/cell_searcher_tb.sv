@@ -91,13 +91,16 @@ module cell_searcher_tb;
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
-  real period_ns = 13.333;
+  real period_ns    = 13.333;
+  bit  clocks_held  = 1'b0;
 
+  // While clocks_held is set both clocks stop low
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
     forever begin
-      #(period_ns / 2.0) clk = ~clk;
+      #(period_ns / 2.0);
+      if (!clocks_held || clk) clk = ~clk;
     end
   end
 
@@ -105,7 +108,8 @@ module cell_searcher_tb;
   initial begin
     #5.3;
     forever begin
-      #(PCLK_HALF_NS) pclk = ~pclk;
+      #(PCLK_HALF_NS);
+      if (!clocks_held || pclk) pclk = ~pclk;
     end
   end
 
@@ -141,9 +145,12 @@ module cell_searcher_tb;
   longint      stall_cycles   = 0;
   int          stall_run      = 0;
   bit          rst_n_seen_low = 1'b0;
+  int          lead_left      = 0;
+  bit          lead_strobe    = 1'b0;
 
   // result port
   bit          backpressure   = 1'b0;
+  bit          hold_records   = 1'b0;
   int          hold_left      = 0;
   bit          res_waiting    = 1'b0;
   logic [63:0] res_held       = '0;
@@ -157,6 +164,7 @@ module cell_searcher_tb;
   bit          apb_at_edge      = 1'b0;
   bit          apb_strict       = 1'b1;
   bit          apb_aborted      = 1'b0;
+  int          apb_waits        = 0;
   bit          presetn_seen_low = 1'b0;
 
   // search bookkeeping
@@ -208,14 +216,21 @@ module cell_searcher_tb;
     end
 
     if (presenting && smp_ready === 1'b1 && rst_n === 1'b1) begin
-      feed_index++;
       presenting = 1'b0;
-      if (feed_wrap && feed_index >= sample_count) feed_index = 0;
+      if (lead_left > 0) begin
+        lead_left--;
+        lead_strobe = 1'b0;
+      end else begin
+        feed_index++;
+        if (feed_wrap && feed_index >= sample_count) feed_index = 0;
+      end
     end
 
     if (!presenting) begin
       if (gap_left > 0) begin
         gap_left--;
+      end else if (feed_on && lead_left > 0) begin
+        presenting = 1'b1;
       end else if (feed_on && feed_index < feed_stop && feed_index < sample_count) begin
         if (gap_per_256 > 0 && ($urandom % 256) < gap_per_256) begin
           gap_left = 1 + ($urandom % gap_max);
@@ -227,7 +242,8 @@ module cell_searcher_tb;
 
     if (!feed_on) presenting = 1'b0;
     smp_valid = presenting;
-    if (presenting) {smp_strobe, smp_i, smp_q} = samples[feed_index];
+    if (presenting && lead_left > 0) {smp_strobe, smp_i, smp_q} = {lead_strobe, 24'h0};
+    else if (presenting)              {smp_strobe, smp_i, smp_q} = samples[feed_index];
   end
 
   // --------------------------------------------------------------------------
@@ -275,7 +291,7 @@ module cell_searcher_tb;
       end
 
       if (res_valid === 1'b1) begin
-        res_ready = (hold_left == 0);
+        res_ready = (hold_left == 0) && !hold_records;
         if (hold_left > 0) hold_left--;
         res_waiting = !res_ready;
         res_held    = res_data;
@@ -330,6 +346,7 @@ module cell_searcher_tb;
       end
       @(negedge pclk);
     end
+    apb_waits = waits;
     if (apb_pready === 1'b1) begin
       if (apb_strict && waits != 0)
         fail($sformatf("%0d wait states instead of one for address %h", waits + 1, addr));
@@ -383,6 +400,21 @@ module cell_searcher_tb;
     if (apb)  presetn = 1'b1;
   endtask
 
+  // Both clocks stop low, so that a reset can be judged before any edge
+  task automatic hold_clocks();
+    clocks_held = 1'b1;
+    wait (clk === 1'b0 && pclk === 1'b0);
+    #1.0;
+  endtask
+
+  task automatic expect_reset_outputs(input string label, input bit core, input bit apb);
+    if (core && smp_ready !== 1'b0)   fail($sformatf("%s: smp_ready reads %b", label, smp_ready));
+    if (core && res_valid !== 1'b0)   fail($sformatf("%s: res_valid reads %b", label, res_valid));
+    if (apb && apb_pready !== 1'b0)   fail($sformatf("%s: apb_pready reads %b", label, apb_pready));
+    if (apb && apb_pslverr !== 1'b0)  fail($sformatf("%s: apb_pslverr reads %b", label, apb_pslverr));
+    if (apb && irq !== 1'b0)          fail($sformatf("%s: irq reads %b", label, irq));
+  endtask
+
   task automatic power_on_reset();
     #2.0;
     rst_n   = 1'b0;
@@ -429,6 +461,11 @@ module cell_searcher_tb;
     end
   endtask
 
+  task automatic load_variant(input string name, input string variant);
+    load_expect(name, {"expect_", variant, ".hex"}, 1'b0);
+    use_expect(1'b0);
+  endtask
+
   task automatic use_expect(input bit first);
     for (int i = 0; i < 16; i++) case_words[i] = first ? expect_first[i] : expect_words[i];
   endtask
@@ -464,7 +501,7 @@ module cell_searcher_tb;
   // --------------------------------------------------------------------------
   task automatic wait_feed(input int index, input longint limit);
     longint start = cycle;
-    while (feed_index < index) begin
+    while (lead_left > 0 || feed_index < index) begin
       if (cycle - start > limit) begin
         fail($sformatf("sample stream stuck at %0d of %0d (smp_ready %b)", feed_index, index, smp_ready));
         return;
@@ -615,6 +652,22 @@ module cell_searcher_tb;
     $display("FIGURE lanes %0d", lanes);
     if (record_count > search_record_base) $display("FIGURE search_cycles %0d", record_cycle - search_start_cycle);
     $display("workload: %0d cycles with smp_valid and not smp_ready", stall_cycles);
+    stop_in_last_pass(record_cycle - search_start_cycle);
+  endtask
+
+  // The same search again, with CTRL.STOP written a third of a pass before
+  // the record of the first run. The last pass has started by then, so the
+  // search must still end with its record.
+  task automatic stop_in_last_pass(input longint search_cycles);
+    longint stop_at;
+    core_reset_between();
+    load_case("workload");
+    start_search(case_words[0][31:0], case_words[1][31:0], int'(case_words[6]), sample_count);
+    stop_at = search_start_cycle + search_cycles - 30000;
+    while (cycle < stop_at) @(negedge clk);
+    if (record_count != search_record_base) fail("stop in the last pass: record before CTRL.STOP");
+    apb_write(ADDR_CTRL, 32'h2);
+    end_search("stop in the last pass", 64'd500_000, 1'b0);
   endtask
 
   // A search is started and stopped while the stream is held before the first
@@ -643,6 +696,14 @@ module cell_searcher_tb;
     apb_write(ADDR_IRQ_ENABLE, 32'h1);
     stopped_search(name);
     run_case(name, limit);
+  endtask
+
+  task automatic test_reps4();
+    test_single("reps4", 64'd800_000);
+    core_reset_between();
+    load_samples("reps4", sample_count);
+    load_variant("reps4", "bank1");
+    run_case("reps4 bank1", 64'd800_000);
   endtask
 
   task automatic test_stalls();
@@ -692,17 +753,31 @@ module cell_searcher_tb;
     if (irq !== 1'b1) fail("irq dropped across the core reset");
     clear_irq();
 
+    // a timeout of 0 never ends the search
     load_case("rate_first");
-    run_case("rate_first", 64'd500_000);
+    start_search({case_words[0][31:24], 8'h00, case_words[0][15:0]}, case_words[1][31:0],
+                 int'(case_words[6]), sample_count);
+    end_search("rate_first without timeout", 64'd500_000, 1'b0);
 
     // true cells on the third lane
     core_reset_between();
     load_case("lane2_row0");
     run_case("lane2_row0", 64'd500_000);
 
+    // 62 frames of zeros ahead of the stream, so that its captures have the
+    // frame numbers 62 to 64
     core_reset_between();
     load_case("lane2_row2");
-    run_case("lane2_row2", 64'd500_000);
+    lead_frames(62);
+    run_case("lane2_row2 from frame 62", 64'd500_000);
+  endtask
+
+  // Zero samples ahead of the loaded stream, the first with the strobe, so
+  // that the first strobe of the stream comes at position 0 of frame number
+  // count.
+  task automatic lead_frames(input int count);
+    lead_strobe = 1'b1;
+    lead_left   = count * FRAME_SAMPLES - first_strobe();
   endtask
 
   task automatic test_parity();
@@ -719,6 +794,12 @@ module cell_searcher_tb;
     use_expect(1'b0);
     start_search(case_words[0][31:0], case_words[1][31:0], int'(case_words[6]), sample_count);
     end_search("parity second", 64'd600_000, 1'b0);
+
+    // noise over the full range
+    core_reset_between();
+    load_samples("parity", sample_count);
+    load_variant("parity", "noise");
+    run_case("parity noise", 64'd600_000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -726,7 +807,7 @@ module cell_searcher_tb;
   // --------------------------------------------------------------------------
   // The record must match the model, and within the strobe range of the
   // specification it must also give the true cell and timing of truth.hex.
-  task automatic test_strobe(input string name);
+  task automatic test_strobe(input string name, input bit first);
     string       path;
     string       where;
     string       need;
@@ -740,10 +821,17 @@ module cell_searcher_tb;
     else                fail($sformatf("cannot read %s", path));
     offset = int'($signed(truth_words[2]));
 
-    watchdog_limit = 64'd900_000 + sample_count;
-    power_on_reset();
-    read_lanes();
-    apb_write(ADDR_IRQ_ENABLE, 32'h1);
+    if (first) begin
+      watchdog_limit = 64'd900_000 + sample_count;
+      power_on_reset();
+      read_lanes();
+      apb_write(ADDR_IRQ_ENABLE, 32'h1);
+    end else begin
+      watchdog_limit = cycle + 64'd900_000 + sample_count;
+      core_reset_between();
+      feed_index = 0;
+      feed_on    = 1'b1;
+    end
     run_case(name, 64'd800_000);
 
     record = record_data;
@@ -924,6 +1012,30 @@ module cell_searcher_tb;
     if (core) rst_n = 1'b1;
     if (apb)  presetn = 1'b1;
     first_access(write, addr, wdata, rdata);
+
+    // The slave leaves reset two pclk edges after presetn rises, or at once in
+    // test mode, and only then takes the access.
+    if (apb_waits != ((apb && !test_mode) ? 1 : 0))
+      fail($sformatf("%0d wait states in the first access after a reset (presetn %0d, test_mode %b)",
+                     apb_waits + 1, apb, test_mode));
+  endtask
+
+  // A search that the timeout ends, with no command after its START
+  task automatic timeout_search(input string label);
+    apb_write(ADDR_CONFIG, 32'h0001_0000);
+    apb_write(ADDR_RANGE, 32'h0003_0000);
+    apb_write(ADDR_CTRL, 32'h1);
+    poll_busy(1'b1, 4);
+    wait_pclk(8);
+    feed_stop   = 0;
+    lead_strobe = 1'b0;
+    lead_left   = FRAME_SAMPLES + 100;
+    feed_on     = 1'b1;
+    wait_irq(64'd20_000);
+    feed_on     = 1'b0;
+    lead_left   = 0;
+    apb_expect(ADDR_STATUS, 32'h1FF, 32'h4, {label, ": STATUS after a timeout without a pass"});
+    clear_irq();
   endtask
 
   task automatic test_apb_reset();
@@ -1005,6 +1117,10 @@ module cell_searcher_tb;
     apb_write(ADDR_IRQ_ENABLE, 32'h1);
     clear_irq();
 
+    // Three commands and two ends have crossed now, so a crossing end that a
+    // reset missed would replay the START or an end.
+    timeout_search("before the resets");
+
     // an access in the first pclk cycle after each reset
     for (int kind = 0; kind < 3; kind++) begin
       bit          core;
@@ -1022,7 +1138,10 @@ module cell_searcher_tb;
       reset_then_access(core, apb, 1'b1, ADDR_CONFIG, 32'h0034_0021, data);
       apb_expect(ADDR_CONFIG, CONFIG_MASK, 32'h0034_0021, {kinds[kind], ": CONFIG written in the first cycle"});
       wait_pclk(4);
-      apb_expect(ADDR_STATUS, 32'h9, 32'h0, {kinds[kind], ": STATUS.BUSY and CORE_RESET after the reset"});
+      apb_expect(ADDR_STATUS, 32'h1FF, 32'h0, {kinds[kind], ": STATUS after the reset"});
+      wait_pclk(30);
+      apb_expect(ADDR_STATUS, 32'h1FF, 32'h0, {kinds[kind], ": STATUS 30 pclk cycles after the reset"});
+      apb_expect(ADDR_IRQ, 32'h1, 32'h0, {kinds[kind], ": IRQ_STATUS after the reset"});
     end
 
     // test mode: the reset synchronizers pass the port resets through
@@ -1039,6 +1158,39 @@ module cell_searcher_tb;
     wait_irq(64'd20_000);
     apb_expect(ADDR_STATUS, 32'h1FF, 32'h2, "test mode: STATUS after START and STOP");
     clear_irq();
+
+    // test mode: rst_n alone ends a running search
+    apb_write(ADDR_CTRL, 32'h1);
+    poll_busy(1'b1, 4);
+    wait_pclk(8);
+    @(negedge pclk);
+    rst_n = 1'b0;
+    wait_pclk(2);
+    apb_expect(ADDR_STATUS, 32'h8, 32'h8, "test mode: STATUS.CORE_RESET during rst_n");
+    @(negedge pclk);
+    rst_n = 1'b1;
+    wait_pclk(8);
+    apb_expect(ADDR_STATUS, 32'h1FF, 32'h6, "test mode: STATUS after rst_n in mid-search");
+    apb_expect(ADDR_IRQ, 32'h1, 32'h1, "test mode: IRQ_STATUS after rst_n in mid-search");
+    clear_irq();
+
+    // test mode: both resets asserted and released with the clocks stopped
+    timeout_search("test mode");
+    hold_clocks();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #2.0;
+    expect_reset_outputs("test mode, clocks stopped", 1'b1, 1'b1);
+    #20.0;
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    #20.0;
+    clocks_held = 1'b0;
+    wait_pclk(30);
+    if (smp_ready !== 1'b1) fail("test mode: smp_ready low after a reset with the clocks stopped");
+    apb_expect(ADDR_STATUS, 32'h1FF, 32'h0, "test mode: STATUS after a reset with the clocks stopped");
+    apb_expect(ADDR_IRQ, 32'h1, 32'h0, "test mode: IRQ_STATUS after a reset with the clocks stopped");
+
     reset_pulse(1'b1, 1'b1, RESET_MIN_NS);
     test_mode = 1'b0;
     reset_pulse(1'b1, 1'b1, RESET_MIN_NS);
@@ -1064,7 +1216,33 @@ module cell_searcher_tb;
     if (reg_values[6] !== 32'h0)        fail($sformatf("IRQ_ENABLE after presetn in mid-search: %h", reg_values[6]));
     if (reg_values[7] !== 32'h0)        fail($sformatf("PASS_CYCLES after presetn in mid-search: %h", reg_values[7]));
     apb_write(ADDR_IRQ_ENABLE, 32'h1);
-    end_search("presetn in mid-search", 64'd500_000, 1'b0);
+    hold_records = 1'b1;
+    end_search("presetn in mid-search", 64'd500_000, 1'b1);
+
+    // Both resets asserted with the clocks stopped, while a record is held,
+    // the interrupt is high and smp_ready is 1. They are then held with the
+    // clocks running for the minimum length.
+    if (res_valid !== 1'b1 || irq !== 1'b1 || smp_ready !== 1'b1)
+      fail($sformatf("before the reset with the clocks stopped: res_valid %b irq %b smp_ready %b",
+                     res_valid, irq, smp_ready));
+    hold_clocks();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #2.0;
+    expect_reset_outputs("reset with the clocks stopped", 1'b1, 1'b1);
+    clocks_held = 1'b0;
+    hold_records = 1'b0;
+    #(RESET_MIN_NS + 40.0);
+    @(negedge pclk);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    expect_reset_outputs("release after the clocks stopped", 1'b1, 1'b1);
+    first_access(1'b0, ADDR_STATUS, '0, data);
+    wait_pclk(8);
+    apb_expect(ADDR_STATUS, 32'h1FF, 32'h0, "STATUS after the reset with the clocks stopped");
+    apb_expect(ADDR_IRQ, 32'h1, 32'h0, "IRQ_STATUS after the reset with the clocks stopped");
+    wait_clk(4);
+    if (res_valid !== 1'b0) fail("res_valid high after the reset with the clocks stopped");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1203,6 +1381,7 @@ module cell_searcher_tb;
   // Main
   // --------------------------------------------------------------------------
   initial begin
+    string then_name;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if ($value$plusargs("cases=%s", case_root)) begin
@@ -1213,7 +1392,7 @@ module cell_searcher_tb;
     void'($urandom(seed));
 
     if      (test_name == "workload")      test_workload();
-    else if (test_name == "reps4")         test_single("reps4", 64'd800_000);
+    else if (test_name == "reps4")         test_reps4();
     else if (test_name == "stalls")        test_stalls();
     else if (test_name == "reps16")        test_single("reps16", 64'd3_000_000);
     else if (test_name == "freq_rate")     test_freq_rate();
@@ -1222,7 +1401,10 @@ module cell_searcher_tb;
     else if (test_name == "timeout_stop")  test_timeout_stop();
     else if (test_name == "apb_reset")     test_apb_reset();
     else if (test_name == "reset_min")     test_reset_min();
-    else if (test_name.len() > 7 && test_name.substr(0, 6) == "strobe_") test_strobe(test_name);
+    else if (test_name.len() > 7 && test_name.substr(0, 6) == "strobe_") begin
+      test_strobe(test_name, 1'b1);
+      if ($value$plusargs("then=%s", then_name)) test_strobe(then_name, 1'b0);
+    end
     else fail({"unknown test ", test_name});
 
     finish_bench();

@@ -71,7 +71,7 @@
       "+test=timeout_stop",
       "+test=apb_reset",
       "+test=reset_min +seed=3",
-      "+test=strobe_late1 +then=strobe_late2",
+      "+test=strobe_late1 +then=strobe_early1",
       "+test=strobe_step_early +then=strobe_early2"
     ],
     "timescale": "1ns/1ps"

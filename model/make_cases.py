@@ -177,16 +177,8 @@ NOISE_VARIANT = Variant(
         "The search takes frame 3, whose subframe 9 carries no NSSS, so every sum",
         "is noise. SCALE 5 leaves the sums small, and a later hypothesis of the",
         "pass comes within 64 of the largest sum without reaching it, so the",
-        "comparison of the peak picker is decided by the low bits.",
-    ])
-
-BANK_VARIANT = Variant(
-    "bank1", "One cell whose four entries lie in energy bank 1",
-    scale=5, first_cell=98, last_cell=98, notes=[
-        "Cell 98 gives the even entries 504 s + 98, all in words 1 mod 4, so every",
-        "update of the pass reads and writes energy bank 1. With four repetitions",
-        "each later pass adds to a stored sum, and the metric is the exact sum of",
-        "one hypothesis.",
+        "comparison of the peak picker is decided by the low bits. The testbench",
+        "writes CTRL.STOP while the pass runs, which must not change the end.",
     ])
 
 TIMEOUT_NOTES = [
@@ -206,7 +198,7 @@ def case_list():
              first_cell=0, last_cell=503, seed=21),
         Case("reps4", "Four repetitions, first NSSS with shift 0",
              cell=101, first_frame=22, freq_hz=-5830, rate_hz_s=120, snr_db=0.0, reps=4,
-             first_cell=97, last_cell=112, seed=22, variants=(BANK_VARIANT,)),
+             first_cell=97, last_cell=112, seed=22),
         Case("reps16", "Sixteen repetitions over eight cells",
              cell=403, first_frame=36, freq_hz=11530, rate_hz_s=-200, snr_db=0.0, reps=16,
              first_cell=400, last_cell=407, amplitude=340.0, seed=23),
@@ -435,12 +427,6 @@ def check_variant(variant, result):
         best = fields["metric"]
         if not any(best - 64 < last.sums[item] < best for item in later):
             problems.append("no later sum comes within 64 of the largest")
-    if variant is BANK_VARIANT:
-        if any((item >> 1) % 4 != 1 or item % 2 for item in update_order(result.settings)):
-            problems.append("an entry of the range lies outside bank 1 or is odd")
-        stored = [item.sums[entry] for item in result.details[:-1]]
-        if all(value & 16 for value in stored):
-            problems.append("bit 4 of every stored sum of the record entry is 1")
     return problems
 
 

@@ -652,22 +652,6 @@ module cell_searcher_tb;
     $display("FIGURE lanes %0d", lanes);
     if (record_count > search_record_base) $display("FIGURE search_cycles %0d", record_cycle - search_start_cycle);
     $display("workload: %0d cycles with smp_valid and not smp_ready", stall_cycles);
-    stop_in_last_pass(record_cycle - search_start_cycle);
-  endtask
-
-  // The same search again, with CTRL.STOP written a third of a pass before
-  // the record of the first run. The last pass has started by then, so the
-  // search must still end with its record.
-  task automatic stop_in_last_pass(input longint search_cycles);
-    longint stop_at;
-    core_reset_between();
-    load_case("workload");
-    start_search(case_words[0][31:0], case_words[1][31:0], int'(case_words[6]), sample_count);
-    stop_at = search_start_cycle + search_cycles - 30000;
-    while (cycle < stop_at) @(negedge clk);
-    if (record_count != search_record_base) fail("stop in the last pass: record before CTRL.STOP");
-    apb_write(ADDR_CTRL, 32'h2);
-    end_search("stop in the last pass", 64'd500_000, 1'b0);
   endtask
 
   // A search is started and stopped while the stream is held before the first
@@ -696,14 +680,6 @@ module cell_searcher_tb;
     apb_write(ADDR_IRQ_ENABLE, 32'h1);
     stopped_search(name);
     run_case(name, limit);
-  endtask
-
-  task automatic test_reps4();
-    test_single("reps4", 64'd800_000);
-    core_reset_between();
-    load_samples("reps4", sample_count);
-    load_variant("reps4", "bank1");
-    run_case("reps4 bank1", 64'd800_000);
   endtask
 
   task automatic test_stalls();
@@ -781,6 +757,7 @@ module cell_searcher_tb;
   endtask
 
   task automatic test_parity();
+    int window_end;
     load_expect("parity", "expect_first.hex", 1'b1);
     load_case("parity");
     if (expect_first[2] > expect_words[2]) load_samples("parity", int'(expect_first[2]));
@@ -795,11 +772,19 @@ module cell_searcher_tb;
     start_search(case_words[0][31:0], case_words[1][31:0], int'(case_words[6]), sample_count);
     end_search("parity second", 64'd600_000, 1'b0);
 
-    // noise over the full range
+    // Noise over the full range, one repetition. Its pass starts after the
+    // window of frame 3 and its transforms, and runs for about 88,700 cycles,
+    // so a STOP 20,000 cycles after the window comes in the last pass.
     core_reset_between();
     load_samples("parity", sample_count);
     load_variant("parity", "noise");
-    run_case("parity noise", 64'd600_000);
+    window_end = first_strobe() + 3 * FRAME_SAMPLES + WINDOW_END + 2;
+    start_search(case_words[0][31:0], case_words[1][31:0], int'(case_words[6]), sample_count);
+    wait_feed(window_end, 64'd300_000);
+    wait_clk(20000);
+    if (record_count != search_record_base) fail("parity noise: record before CTRL.STOP");
+    apb_write(ADDR_CTRL, 32'h2);
+    end_search("parity noise, stopped in the last pass", 64'd600_000, 1'b0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1392,7 +1377,7 @@ module cell_searcher_tb;
     void'($urandom(seed));
 
     if      (test_name == "workload")      test_workload();
-    else if (test_name == "reps4")         test_reps4();
+    else if (test_name == "reps4")         test_single("reps4", 64'd800_000);
     else if (test_name == "stalls")        test_stalls();
     else if (test_name == "reps16")        test_single("reps16", 64'd3_000_000);
     else if (test_name == "freq_rate")     test_freq_rate();

@@ -128,7 +128,9 @@ In test mode the resets need no clock edge, because the synchronizers pass
 them straight through. While no search runs, both resets may then be
 asserted and released with both clocks stopped. The block starts as after
 a reset of the minimum length: ``STATUS`` and ``IRQ_STATUS`` read 0, and no
-command or end that crossed before the reset is delivered again.
+command or end that crossed before the reset is delivered again. ``presetn``
+alone may be pulsed in this way also while a search starts or runs, and
+``STATUS.BUSY`` then follows the core as after any APB reset (section 2.2).
 
 3 Ports
 =======

@@ -1176,6 +1176,41 @@ module cell_searcher_tb;
     apb_expect(ADDR_STATUS, 32'h1FF, 32'h0, "test mode: STATUS after a reset with the clocks stopped");
     apb_expect(ADDR_IRQ, 32'h1, 32'h0, "test mode: IRQ_STATUS after a reset with the clocks stopped");
 
+    // test mode: presetn alone with the clocks stopped, swept over the START
+    // crossing and the return of BUSY. Whenever STATUS.BUSY reads 0 after it,
+    // no search may be left to end.
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [31:0] status;
+      logic [31:0] done;
+      apb_write(ADDR_CONFIG, 32'h0001_0000);
+      apb_write(ADDR_RANGE, 32'h0003_0000);
+      apb_write(ADDR_CTRL, 32'h1);
+      #(8.0 * offset);
+      hold_clocks();
+      presetn = 1'b0;
+      #5.0;
+      presetn = 1'b1;
+      #5.0;
+      clocks_held = 1'b0;
+      wait_pclk(6);
+      apb_read(ADDR_STATUS, status);
+      feed_stop   = 0;
+      lead_strobe = 1'b0;
+      lead_left   = FRAME_SAMPLES + 200;
+      feed_on     = 1'b1;
+      wait_feed(0, 64'd10_000);
+      wait_pclk(20);
+      feed_on = 1'b0;
+      apb_read(ADDR_IRQ, done);
+      $display("test mode: presetn %0.0f ns after START, STATUS.BUSY %b, then IRQ_STATUS.DONE %b",
+               8.0 * offset, status[0], done[0]);
+      if (done[0] !== status[0])
+        fail($sformatf("test mode: presetn %0.0f ns after START: STATUS.BUSY read %b, then IRQ_STATUS.DONE %b",
+                       8.0 * offset, status[0], done[0]));
+      if (status[0] === 1'b1) apb_expect(ADDR_STATUS, 32'h7, 32'h4, "test mode: STATUS after the timeout");
+      apb_write(ADDR_IRQ, 32'h1);
+    end
+
     reset_pulse(1'b1, 1'b1, RESET_MIN_NS);
     test_mode = 1'b0;
     reset_pulse(1'b1, 1'b1, RESET_MIN_NS);

@@ -314,8 +314,9 @@ STOP in a pass, not the last      The pass ends normally, no further pass starts
                                   includes the pass. No record is delivered.
 STOP in the last pass             The pass ends normally. If the result register is   ``search_control_tb``
                                   empty the record is loaded and the search ends      (STOP at the end of the
-                                  with end code 0. Otherwise it ends with end code 1  pass), untested earlier
-                                  and the record is discarded.                        in the pass
+                                  with end code 0. Otherwise it ends with end code 1  pass), bench
+                                  and the record is discarded.                        +test=parity (empty
+                                                                                      register, mid-pass)
 STOP as a pass ends               A STOP that reaches the core in the ``clk`` cycle   ``search_control_tb``
                                   in which a pass ends acts as a STOP during that
                                   pass (the two rows above). The pass counts in

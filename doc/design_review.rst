@@ -260,13 +260,13 @@ which waits for the next change that rebuilds the layout.
    * - RV-9
      - medium
      - The FFT memory's read flag and the valid flags of two lanes without their reset, and the rate estimator's clock enable held on, pass every bench run (default draw: 96.7% general, 85% control)
-     - Open: better tests through the block's ports are being written
-     - the mutant check of the release run
+     - Specification 2.2 now gives the value of each port-driving reset flip-flop while a reset is asserted with both clocks stopped, 2.3 resets in test mode with the clocks stopped, 5 a stop that arrives during the last pass, and 8 the wait states of the first access after ``presetn``. The bench judges the outputs the moment the resets fall with the clocks stopped, resets the block in test mode (``rst_n`` alone during a search, both with the clocks stopped, ``presetn`` alone swept in 8 ns steps over a START crossing) and reads ``STATUS`` and ``IRQ_STATUS`` after every reset. The four mutants still pass: the stray read data is never used, the stray lane term is cleared by its group's first element, and the estimator's registers hold while its enable is on, so none of them reaches a port, and the bench may read only the ports. The clock-gating rule of specification 10 concerns internal enables and has no port-level test
+     - mutant check of the default draw (29 of 30 general, 17 of 20 control, the same four survivors) and the release run
    * - RV-10
      - high
      - On commit bc1d0e0 the mutant check with the draw of seed 7 catches 23 of 30 general mutants (76.7%, under the bar of 85%), and with seed 11 also 23. Seed 13 passes. Bit 7 of the FFT butterfly's ``term_im`` inverted and bit 7 of the NCO's ``freq_low`` stuck at 0 in its advance pass every bench run, because an error that moves an intermediate value but not a record field is not seen
-     - Open: the bench may read only the block's ports, because the sign-off command runs it on the flat gate-level netlists too and fails a bench that reaches inside the design; the values at the unit boundaries are compared with the model in a check of the project's own
-     - the mutant checks of the default draw and of seeds 7, 11 and 13; the release run
+     - The bench may read only the block's ports, because the sign-off command runs it on the flat gate-level netlists too and fails a bench that reaches inside the design. So the values at the unit boundaries are compared with the model by an own check, ``tests/trace/run_trace.sh``: eleven cases run as full top-level searches at RTL, and 22 streams (captures, P, A_P, Q, A_Q, the start trials' transforms and peaks, the refinement, delta, Tc, T, F40, R40, the NCO's phase and frequency, the rotated window, the 16-point buffer, the resource elements, the lane inputs, correlations, energies, sums, the energy store, the peak and the record) are compared bit for bit and in order. It fails on ``freq_low`` bit 7 held at 0, which no record shows, and on ``term_im`` bit 7 inverted (``tests/faults/show_trace.sh``). The bench itself catches more through the ports: test-mode resets, clocks stopped at a reset, a timeout of 0, a stop in the last pass, captures across frame 64, near ties over the full range and the strobe cases one and two samples early
+     - ``tests/trace/run_trace.sh`` and ``tests/faults/show_trace.sh`` in CI and ``make signoff``; mutant checks with the bench of commit 8de2a7d: default draw 29/30 and 17/20, seed 7 26/30 and 16/20, seed 11 28/30 and 17/20, seed 13 29/30 and 17/20 (each at or above 85% and 70%); the survivors and the reason each is not seen at the ports are listed in the README
    * - RV-11
      - low
      - Specification 9.1 gives run R13's counts (66,507 cells in the final database) where R34 has 67,078; the README takes utilization, the 512x32 check and the memory latencies from R28; RV-1 above still said the finding stays open on R28's figures, while R34 passes

@@ -256,7 +256,7 @@ which waits for the next change that rebuilds the layout.
      - medium
      - With ``scan_en`` = 0 and ``test_mode`` = 1 the reset synchronizers are bypassed, so ``rst_n`` and ``presetn`` reach the registers' reset pins directly while the clock gates follow their enables. Neither ``func`` nor ``shift`` times these paths, so the capture cycle had no recovery, removal, setup or hold check
      - ``constraints/cell_searcher_capture.sdc``: both clocks at their functional periods, the functional port budgets, ``scan_en`` 0, ``test_mode`` 1, and each reset bounded by one period of each clock through the bypass with no hold check, because the tester holds it through the capture pulses. A third sign-off mode, ``capture``, with its own reset crossing entry and the scan ports' budgets; the final stage times it and its SDC is a hand-off view (specification 2, integration notes 2.3 and 8)
-     - Run R35, the sign-off with ``--release`` on R34's final database: ``capture`` passes at every corner (setup +0.620 ns at ss, hold +0.099 ns at ff, recovery from ``rst_n`` +8.441 ns at ss, port skew of ``clk`` 0.141 ns). ``make check-views`` (``sdc/capture/case``, seen to fail on a capture SDC with ``test_mode`` 0); the release run
+     - Run R35, the sign-off with ``--release`` on R34's final database: ``capture`` passes at every corner (setup +0.620 ns at ss, hold +0.099 ns at ff, recovery from ``rst_n`` +8.441 ns at ss, port skew of ``clk`` 0.141 ns). ``make check-views`` (``sdc/capture/case``, seen to fail on a capture SDC with ``test_mode`` 0); runs R37 and R38, the clean build of commit 2c0b96e and its sign-off (SIGNOFF PASS in the three modes)
    * - RV-9
      - medium
      - The FFT memory's read flag and the valid flags of two lanes without their reset, and the rate estimator's clock enable held on, pass every bench run (default draw: 96.7% general, 85% control)
@@ -270,7 +270,7 @@ which waits for the next change that rebuilds the layout.
    * - RV-11
      - low
      - Specification 9.1 gives run R13's counts (66,507 cells in the final database) where R34 has 67,078; the README takes utilization, the 512x32 check and the memory latencies from R28; RV-1 above still said the finding stays open on R28's figures, while R34 passes
-     - Open until the release run: every figure of the README, specification, integration notes, rebank map and this review is taken from the release run, written by the script that makes it where one exists, and names its run; run times name the machine and thread count
+     - Open until the release run. The specification, README and this review now take their figures from R34, R37 and R38, whose layout is one and the same. In the release run every figure of the README, specification, integration notes, rebank map and this review is taken from the release run, written by the script that makes it where one exists, and names its run; run times name the machine and thread count
      - the release run
    * - RV-12
      - low

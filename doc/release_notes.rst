@@ -16,8 +16,8 @@ commit. The releases are listed in the table below, the latest first.
 =======  ========  ======  ===============  ======================================
 Release  Commit    Run     Verdict          State
 =======  ========  ======  ===============  ======================================
-1.1      --        --      --               in preparation, not yet built
-1.0      28c3ecc   R13     SIGNOFF FAIL     superseded by 1.1 once it is built
+1.1      --        --      --               prepared, release run not yet made
+1.0      28c3ecc   R13     SIGNOFF FAIL     last release
 =======  ========  ======  ===============  ======================================
 
 The run records are in ``runs/``, indexed by ``runs/index.rst``. The views
@@ -27,10 +27,20 @@ and each release's files with their sizes and SHA-256 in its view manifest.
 2 Release 1.1
 =============
 
-Release 1.1 has not been built yet. It takes the RTL, testbench and
-floorplan of release 1.0 unchanged and the layout of run R34, and is closed
-by one ``make signoff SIGNOFF_ARGS="--release --record"`` from a clean
-checkout of its commit.
+Release 1.1 keeps the RTL and the layout of run R34. Run R37, ``make
+signoff`` with ``--release --record`` from a clean checkout of commit
+2c0b96e in one call, rebuilt every stage to a final database, DEF, netlist
+and layout picture that are byte for byte R34's, and the project's own
+checks passed. The sign-off command refuses ``--release`` with
+``--record`` and judged nothing in that call. Run R38, the sign-off with
+``--record`` on R37's build, gave SIGNOFF PASS in the three modes at every
+corner and wrote the record that a release run compares with, and run
+R39, the sign-off with ``--release`` on the same build and record, gave
+SIGNOFF PASS with 30 checks, the record among them
+(runs/r37_release_build.rst). Release 1.1 is the commit that holds that
+record once ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
+it gives SIGNOFF PASS. The views that R37 built are listed with their sizes
+and SHA-256 in runs/views_manifest.rst.
 
 2.1 Changes since 1.0
 ---------------------
@@ -48,6 +58,14 @@ are those of release 1.0. The changes are in the flow and the checks:
 * A third timing mode, ``capture``, times the at-speed scan capture cycle
   (``scan_en`` = 0, ``test_mode`` = 1, functional periods and port
   budgets). Its SDC is part of the hand-off views.
+* The top-level testbench sees more through the ports: outputs at a reset
+  with the clocks stopped, resets in test mode, a timeout of 0, a stop in
+  the last pass, captures across frame 64, near ties over the full range
+  and more strobe cases. The specification gives the rules these tests
+  need (sections 2.2, 2.3, 5 and 8).
+* An own check compares the values at the unit boundaries with the model
+  in eleven cases (``tests/trace/run_trace.sh``), and fails on two planted
+  datapath faults.
 * The unit testbenches all declare their time unit.
 * A manifest gives the size and SHA-256 of each hand-off view.
 
@@ -57,6 +75,18 @@ are those of release 1.0. The changes are in the flow and the checks:
 The limitations of the block itself are listed in section 14 of the
 specification and section 11 of the integration notes. The SRAM has a
 typical timing view only, so every path through a macro is an estimate.
+The following are open:
+
+* Each ECO round takes back about 35 resizes that the next round makes
+  again (design review RV-13). It is left for the next change that
+  rebuilds the layout.
+* Mutants survive that no port can show, four with the default draw and
+  four to eight with the draws of seeds 7, 11 and 13, each listed in the
+  README with its reason. One of them, bit 7 of the FFT butterfly's
+  ``term_im`` register inverted, has no known reason.
+* In test mode, both resets asserted with the clocks stopped during a
+  search leave ``STATUS.BUSY`` at 1. The specification allows such a reset
+  only while no search runs.
 
 3 Release 1.0
 =============
@@ -76,4 +106,5 @@ DRC, LVS, antennas, routing, the power grid, IR drop (0.22% at 83.5 mW),
 gate-level simulation, the netlist proofs, coverage and mutants passed, and
 hold was met at every corner (+0.043 ns at ff). Run R13 is recorded in
 ``runs/r12_east_channel.rst``. Release 1.0 was the first full-size layout of
-the block. It is kept here as built, and is superseded by release 1.1.
+the block. It is kept here as built, and is superseded once release 1.1
+passes its release run.

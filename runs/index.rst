@@ -52,6 +52,10 @@ R32  GDS        3      delay    56,006       63,109  +0.660    0         +0.100 
 R33  GDS        3      delay    56,006       63,109  +0.620    0         +0.099     0         0    468,430       r30
 R34  GDS        3      delay    56,006       63,109  +0.620    0         +0.099     0         0    468,430       r30
 R35  sign-off   3      delay    56,006       63,109  +0.620    0         +0.099     --        0    468,430       r35
+R36  route      3      delay    56,006       63,109  --        --        --         --        --   --            r37
+R37  GDS        3      delay    56,006       63,109  +0.620    0         +0.099     0         --   --            r37
+R38  sign-off   3      delay    56,006       63,109  +0.620    0         +0.099     --        0    468,430       r37
+R39  sign-off   3      delay    56,006       63,109  +0.620    0         +0.099     --        0    468,430       r37
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
@@ -109,8 +113,16 @@ the three modes of commit 98d7c43 on R34's final database, after that
 commit's final stage and hand-off views were run again on it (the final
 database came out byte for byte R34's), with the sign-off command's
 figures.
+R36 is ``make signoff`` from a clean checkout of commit d1b8dca, stopped in
+its routing stage. R37 is ``make signoff SIGNOFF_ARGS="--release --record"``
+from a clean checkout of commit 2c0b96e, which built every stage (its
+figures are the final stage's own) and ran the own checks, while the
+sign-off command refused the two options together. R38 is the sign-off
+command with ``--record`` on R37's build, and R39 the sign-off command with
+``--release`` on the same build against R38's record (SIGNOFF PASS), each
+with its figures.
 
-The file ``signoff.csv`` in this folder holds the main figures of run R34,
-which equal R33's. It
+The file ``signoff.csv`` in this folder holds the main figures of run R38.
+It
 is written by ``signoff run signoff/cell_searcher.toml --record``, and the
 sign-off's record check compares every later run with it.

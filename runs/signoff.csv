@@ -5,8 +5,8 @@ cell_searcher,bench_search_cycles,245590
 cell_searcher,cell_area_um2,468431
 cell_searcher,core_area_um2,2.84525e+06
 cell_searcher,die_area_um2,2.91688e+06
-cell_searcher,excepted_endpoints,1570
-cell_searcher,exceptions,22
+cell_searcher,excepted_endpoints,2990
+cell_searcher,exceptions,34
 cell_searcher,hold_slack_ns,0.099446
 cell_searcher,max_delays_ns,103.333
 cell_searcher,pass_lane_cycles,266205
@@ -14,5 +14,5 @@ cell_searcher,period_ns,13.333
 cell_searcher,power_mw,83.8204
 cell_searcher,setup_slack_ns,0.620206
 cell_searcher,synth_cells,56006
-cell_searcher,timed_endpoints,19164
+cell_searcher,timed_endpoints,28746
 cell_searcher,wire_length_um,1.97936e+06

@@ -57,7 +57,7 @@ def compare(name, data, other_dir):
     if other_data == data:
         return "equal"
     if undated(name, other_data) == undated(name, data):
-        stamp = "*DATE line" if name.endswith(".spef") else "BGNLIB and BGNSTR dates"
+        stamp = "``*DATE`` line" if name.endswith(".spef") else "BGNLIB and BGNSTR dates"
         return f"differs only in the time stamp ({stamp})"
     return "differs in content"
 

@@ -10,68 +10,68 @@ best hypothesis leaves as one 64-bit record. Software controls it over APB.
 It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 256x32 SRAM macros in place of the four 512x32 banks of the earlier plan.
 
-![Routed block, runs R33 and R34](runs/r33_final_routed.png)
+![Routed block, runs R33, R34 and R37](runs/r33_final_routed.png)
 
-**Status: signed off. SIGNOFF PASS from a clean checkout in one call, run
-R34.** R34 is `make signoff SIGNOFF_ARGS=--record` on a clean clone of
-commit c5788a1 with an empty build folder (2 h 57 min): it rebuilt every
-stage (synthesis, floorplan, grid, placement, clock tree, routing, four ECO
-rounds, final database, GDS, hand-off views), ran `signoff run
-signoff/cell_searcher.toml` in both modes at every corner and then the
-project's own checks. Its verdict is **SIGNOFF PASS**: 29 checks pass, among
-them slack (setup +0.620 ns at ss, hold +0.099 ns at ff), clocks (port skew
-of `clk` 0.141 ns at ss, clock slew 120.2 ps at tt), electrical (no pin over
-the slew, capacitance or fanout limits at any corner), DRC, LVS, antennas,
-routing, IR drop, gate-level simulation, the netlist proofs, coverage and
-mutants; the project's 14 own checks all pass. signoff/pending is empty:
-no target of the specification is open.
+**Status: signed off; release 1.1 prepared, its release run not yet
+made.** Run R37 is `RUN_NAME=R37 make signoff SIGNOFF_ARGS="--release
+--record"` on a clean clone of commit 2c0b96e with an empty build folder, in
+one call. It rebuilt every stage (synthesis, floorplan, grid, placement,
+clock tree, routing, four ECO rounds, final database, GDS, hand-off views;
+3 h 03 min), and its final database, DEF, netlist and layout picture are
+byte for byte those of R34 (commit c5788a1). The project's 17 own checks
+passed. The sign-off command refused the two options together (`SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run of
+your own`) and judged nothing in that call. R38 is `signoff run
+signoff/cell_searcher.toml --record` in the same checkout on R37's build:
+**SIGNOFF PASS**, 29 checks passed in the three modes (`func`, `shift`,
+`capture`) at every corner, with setup +0.620 ns at ss and hold +0.099 ns
+at ff, and runs/signoff.csv holds its figures. R39 is `signoff run
+signoff/cell_searcher.toml --release` on the same build with that record:
+**SIGNOFF PASS under the release bars**, 30 checks passed, `record` among
+them. signoff/pending is empty.
 
-R34 confirms R33, which ran only the ECO stage onward on the routed
-database of R32 (runs/r30_nor_split.rst): the final DEF, the layout picture
-and the sign-off's timing reports of R34 are byte for byte those of R33,
-and runs/signoff.csv is unchanged. The design files of c5788a1 are those of
-f5a9c7d, where R33 ran; the two commits between added only records and the size breakdown's
-counting of the ECO's NOR split inverter.
+Release 1.1 is to be the commit that holds R38's record, judged by `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout of it in one call.
+That run has not been made, so release 1.1 is not yet released (doc/release_notes.rst).
+runs/views_manifest.rst gives the size and SHA-256 of every view that R37
+built (runs/r37_release_build.rst).
 
-R28 is the first run with the clock gates balanced against the ungated
-registers (commits 721a38c and 8c5f8ec): in R20 the gated branches arrived
-0.4 to 0.9 ns before the ungated registers, which hold nearly all port
-registers, and the port skew of `clk` was 0.716 ns at ss.
+Since R34 the project added the capture mode (its SDC, sign-off mode,
+final-stage timing and view), a bench that sees more through the ports, the
+trace check at the unit boundaries and the view manifest. No RTL and no
+stage before the final one changed.
 
 **Release 1.0** is commit 28c3ecc, built and judged by run R13 (SIGNOFF
-FAIL on slack, electrical and clocks; runs/r12_east_channel.rst). R14, one
-ECO round on R13's database, met setup (+0.510 ns) and left 131 slew pins
-at ss and 216 ps of clock slew at tt. Since then the tree stage repairs the
-clock tree on its estimates (registers re-homed to the nearest leaf of
-their branch, weak buffers upsized, slow trunk nets split), and the ECO
-stage repairs slew first on the extracted parasitics and then on Steiner
-estimates, with the global router ripping up the changed nets itself.
+FAIL on slack, electrical and clocks; runs/r12_east_channel.rst), and stays
+the last release until release 1.1 passes its release run.
 
 ## Targets
 
-Each figure names the run that made it (runs/index.rst). R34 is the
-closing run (a clean checkout of commit c5788a1), and runs/signoff.csv
-holds its figures, which equal R33's.
+Each figure names the run that made it (runs/index.rst). R37 rebuilt
+every stage from a clean checkout of commit 2c0b96e and ran the own checks,
+R38 is the sign-off of R37's build, and runs/signoff.csv holds R38's
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | met: setup WNS +0.620 ns at ss in the functional mode, +4.438 ns at tt, +4.961 ns at ff; shift mode +19.812 ns | R34, sign-off |
-| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.099 ns at ff, +0.184 ns at tt, +0.426 ns at ss | R34, sign-off |
-| Clock slew | 150 ps at typical | met: 120.2 ps, 0 of 4,257 clock pins over | R34, sign-off |
-| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | met: port skew of `clk` 0.141 ns at ss (0.075 ns at tt, 0.051 ns at ff), 0 of 174 port registers over; `pclk` 0.050 ns | R34, sign-off |
-| Slew and capacitance | 0.5 ns, Liberty's capacitance | met: 0 pins over at every corner in both modes; worst 0.394 ns at ss, on a listed SRAM address pin | R34, sign-off |
-| DRC, LVS, antennas, routing | clean | clean | R34, sign-off |
-| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R34, sign-off goals |
-| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 51.7% of that area on the final database by the floorplan check | R34 own checks |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.1 mV) on VDD, 0.22% on VSS, at 83.8 mW | R34, sign-off |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | met: setup WNS +0.620 ns at ss in the functional mode, +4.438 ns at tt, +4.961 ns at ff; shift mode +19.812 ns | R38, sign-off |
+| Capture mode | functional clocks and port budgets with `test_mode` = 1 | met: setup +0.620 ns at ss, hold +0.099 ns at ff, recovery from `rst_n` +8.441 ns at ss | R38, sign-off |
+| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.099 ns at ff, +0.184 ns at tt, +0.426 ns at ss | R38, sign-off |
+| Clock slew | 150 ps at typical | met: 120.2 ps, 0 of 4,257 clock pins over | R38, sign-off |
+| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | met: port skew of `clk` 0.141 ns at ss (0.075 ns at tt, 0.051 ns at ff), 0 of 174 port registers over; `pclk` 0.050 ns | R38, sign-off |
+| Slew and capacitance | 0.5 ns, Liberty's capacitance | met: 0 pins over at every corner in the three modes; worst 0.394 ns at ss, on a listed SRAM address pin | R38, sign-off |
+| DRC, LVS, antennas, routing | clean | clean | R38, sign-off |
+| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R38, sign-off goals |
+| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 51.7% of that area on the final database by the floorplan check | R37 own checks |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.1 mV) on VDD, 0.22% on VSS, at 83.8 mW | R38, sign-off |
 | Energy-store update | at most 4 cycles | 4 cycles | unit test `energy_store_tb` |
-| Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R34 own checks |
-| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R34 sign-off |
-| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R34 sign-off |
-| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,078 in the final database | R34 (size breakdown) |
-| 512x32 instances | none | none | synthesis check, R34 |
-| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R34, sign-off |
-| Mutants | 85% general, 70% control | 96.7% and 85% (default draw); seeds 7, 11 and 13 at or above both bars | R34, sign-off; four draws on commit 8aab9f6 |
+| Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R37 own checks |
+| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R38 sign-off |
+| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R38 sign-off |
+| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,078 in the final database | R37 (size breakdown) |
+| 512x32 instances | none | none | synthesis check, R37 |
+| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R38, sign-off |
+| Mutants | 85% general, 70% control | 96.7% and 85% (default draw); seeds 7, 11 and 13 at or above both bars | R38, sign-off; four draws on commit 8aab9f6 |
 
 The bench may read only the block's ports, because the sign-off command
 runs it on the gate-level netlists too. The values at the unit boundaries
@@ -130,14 +130,12 @@ runs (section 2.3), and no test covers the case.
 
 Each ECO round takes back about 35 resizes made inside the margin, which
 the next round's repair makes again, so the rounds repeat work without
-changing the result (R33, R34). It stays as it is until the next change
+changing the result (R33, R34, R37). It stays as it is until the next change
 that rebuilds the layout (design review RV-13).
 
 The at-speed scan capture cycle is timed as a third mode, `capture`
-(`constraints/cell_searcher_capture.sdc`). Run R35, the sign-off with
-`--release` on R34's final database, passes it at every corner, with every
-other check passing but `record`, which the new mode's endpoints move until
-the next run with `--record` (runs/r35_capture_mode.rst).
+(`constraints/cell_searcher_capture.sdc`), which R35 first passed on R34's
+final database and R38 passes on R37's at every corner (runs/r35_capture_mode.rst).
 
 The placed count is 1.66 times the plan with the fewest lanes allowed
 (specification 9.1). The SRAM has only a typical timing view, so the
@@ -186,13 +184,17 @@ missing and calls it.
 `make eco` runs the ECO rounds on the routed database (at most four, fewer
 once a round leaves no miss), and `make final` takes their result;
 `FINAL_FROM=route` skips them. `make signoff` from a clean checkout took
-2 h 57 min in R34 (synthesis 1 minute, placement 12, tree 3, routing 72,
-four ECO rounds 72 at 12 threads, final database and views 4, the sign-off
-and own checks about 15); R32, the same stages on this machine, took
-about 2 h 20 min. It runs `signoff run signoff/cell_searcher.toml`, which covers the
+3 h 03 min to the views in R37 on this machine (15 cores, the flow's pinned
+thread counts, with other jobs running in its first hour): synthesis 2
+minutes, placement 18, tree 3, routing 86, four ECO rounds 70 at 12
+threads, final database and views 4; its own checks took about 15 minutes,
+and the sign-off, run apart as R38 with 12 jobs, 13 minutes. R34, the same
+stages on a quieter run of this machine, took 2 h 57 min in all. It runs `signoff run signoff/cell_searcher.toml`, which covers the
 three modes at every corner, and then the project's own checks on the final
 database and netlist: the floorplan check, the damaged-input demonstration of
 each check, the scan flush through every chain, the four-state reset check,
 the memory latencies and the feed points of the sign-off configuration,
 and writes the manifest of the hand-off views (`RUN_NAME=R.. make signoff`
-names the run in it).
+names the run in it). `SIGNOFF_ARGS=--record` writes runs/signoff.csv, and
+`SIGNOFF_ARGS=--release` judges under the release bars against it. The
+sign-off command takes only one of the two in a call.

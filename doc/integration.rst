@@ -58,7 +58,8 @@ on ``pclk``, and the Liberty views carry the insertion delay (section 7).
 The two resets are listed in the table below. Each is active low, asserted
 asynchronously and released through a two-flop synchronizer on each clock
 (specification 2.1). The two may be asserted and released in any order and
-at any time, and both clocks must run while a reset is held.
+at any time, and both clocks must run while a reset is held, except in test
+mode, as specification 2.3 allows.
 
 =======  ================================  ======================================
 Reset    Clears                            Minimum low time

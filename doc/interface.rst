@@ -70,9 +70,11 @@ Held sample                Released when
 =========================  ====================================================
 strobe sample              the capture bank is no longer read for the previous
                            estimate or transform
-sample accepted 958        for a frame whose NSSS is taken, the decision of
+sample accepted 960        for a frame whose NSSS is taken, the decision of
 samples after the strobe   step 3 (with the ten transforms of the strobe
-sample                     refinement) is made and the NCO is loaded
+sample (958 at the         refinement) is made and the NCO is loaded
+datapath, behind the
+delay line)
 sample of a taken window   the FFT engine releases the FFT buffer
 =========================  ====================================================
 
@@ -109,7 +111,9 @@ in specification section 7.8.
 Bits     Width  Field   Encoding             Unit
 =======  =====  ======  ===================  ================================
 63:55    9      cell    unsigned, 0 to 503   cell ID
-54:53    2      timing  unsigned, 0 to 3     frame-timing shift
+54:53    2      timing  unsigned, 0 to 3     shift s of the largest sum, which
+                                             is the frame-timing shift of the
+                                             first NSSS of the search
 52:33    20     freq    two's complement     0.2289 Hz (2^-20 cycle/sample)
 32:17    16     rate    two's complement     0.838 Hz/s (2^-36 cycle/sample^2)
 16:1     16     metric  unsigned             energy sum, saturates at 65535
@@ -226,7 +230,8 @@ the slave, and until the search ends. At the end ``BUSY`` falls,
 and ``IRQ_STATUS.DONE`` is set, all at one ``pclk`` edge. A read after the
 interrupt therefore sees the whole result. ``PASSES`` counts the passes that
 ended in the search (0 to 16). ``PASS_CYCLES`` is that of the last pass that
-ended, and 0 when the search ended without a pass.
+ended, and 0 when the search ended without a pass or its last pass was
+empty.
 
 An end with code 3 (core reset) is made by the APB side, which does not know
 the passes of the search. It sets ``END_CODE`` to 3 and leaves ``PASSES`` and
@@ -301,6 +306,9 @@ START, ``BUSY`` = 1               Ignored without an error. The running search a
                                   ``BUSY`` stays 1 until the end has crossed to       ``top_smoke_tb``,
                                   ``pclk``, so a START while the end crosses is       bench +test=timeout_stop
                                   ignored as well.
+START as an end arrives           A START whose T2 is the ``pclk`` edge at which the  untested
+                                  end arrives is ignored, because ``BUSY`` reads 1
+                                  before that edge.
 START, ``CORE_RESET`` = 1         Ignored without an error. ``BUSY`` stays 0 and no   ``apb_cdc_tb``
                                   end is reported.
 STOP, ``BUSY`` = 0                Ignored without an error, and nothing crosses to    ``apb_cdc_tb``,
@@ -332,7 +340,8 @@ START and STOP, ``BUSY`` = 1      START is ignored and STOP stops the search.   
 STOP and timeout                  Order free. The end code is that of the first to    untested
                                   reach the core (1 or 2). In one ``clk`` cycle the
                                   STOP wins.
-timeout in a pass                 As a STOP during that pass, with end code 2.        untested
+timeout in a pass                 As a STOP during that pass, with end code 2 in      untested
+                                  place of 1.
 ================================  ==================================================  =======================
 
 7.2 Interrupt bits
@@ -417,8 +426,8 @@ first-pass update                 The update adds to zero, and the other half of
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer on each clock (specification 2.1). Both clocks must run while a
-reset is held. The effect of each reset, alone and with the other, is given
-in the table below.
+reset is held, except in test mode, as specification 2.3 allows. The effect
+of each reset, alone and with the other, is given in the table below.
 
 ===================  ==========================================================  =======================
 Reset                Effect                                                      Test

@@ -69,7 +69,8 @@ rst_n    the core: search, sample path,    4 cycles of the slower clock: 160 ns
 presetn  the APB registers and interrupt   as ``rst_n``
 =======  ================================  ======================================
 
-Either reset clears both ends of both clock crossings (specification 2.1).
+Either reset ends every transfer in both clock crossings, the other side at
+an edge of its own clock (specification 2.1).
 At power-up both resets are held low until both clocks run, and then for the
 minimum time. After the release the chip can proceed as follows:
 

@@ -461,8 +461,12 @@ shorter reset is not supported.
 -----------------------------------------
 
 The outcome of an APB access or a crossing that meets a reset is given in the
-table below. Either reset clears both ends of both crossings at once, so a
-command or an end in flight is never half taken.
+table below. Each side of a crossing is cleared at once by its own reset and
+at an edge of its own clock by the flag of the other reset (specification
+2.1), so a command or an end in flight is lost or taken whole, never half
+taken. ``reset_cross_tb`` pulses each reset alone at random phases in every
+cycle of a START, a STOP and the end that follows, and checks that no input
+of the other side's registers changes between edges of their clock.
 
 ================================  ==================================================  =======================
 Request and reset                 Outcome                                             Test
@@ -480,21 +484,24 @@ access during ``rst_n``           Completes normally with one wait state. START 
 access just after ``rst_n``       Completes normally. ``CORE_RESET`` may still read   ``apb_cdc_tb``
                                   1, and START is accepted once it reads 0.
 ``rst_n`` meets a START           A START that waits on the ``pclk`` side or crosses  ``apb_cdc_tb`` (ten
-                                  when ``rst_n`` falls is lost. ``BUSY`` reads 1, so  offsets), bench
-                                  the APB side ends the search with end code 3 and    +test=reset_min
-                                  sets ``DONE``. A STOP waiting there is dropped.
-``rst_n`` meets an end            An end that crosses when ``rst_n`` falls is lost.   ``apb_cdc_tb`` (ten
-                                  ``BUSY`` still reads 1, so the APB side ends the    offsets, each code 3)
-                                  search with end code 3 and sets ``DONE``. The
+                                  when ``rst_n`` falls is lost. ``BUSY`` reads 1, so  offsets),
+                                  the APB side ends the search with end code 3 and    ``reset_cross_tb``,
+                                  sets ``DONE``. A STOP waiting there is dropped.     bench +test=reset_min
+``rst_n`` meets an end            Order free. An end that crosses when ``rst_n``      ``apb_cdc_tb`` (ten
+                                  falls is lost, ``BUSY`` still reads 1, and the APB  offsets),
+                                  side ends the search with end code 3 and sets       ``reset_cross_tb``
+                                  ``DONE``; or the end arrives whole before the flag
+                                  of the core reset, with its own end code. The
                                   record, if any, is lost with the core reset.
 ``presetn`` meets a START         Order free. A START that crosses when ``presetn``   ``apb_cdc_tb``,
-                                  falls is lost, or its search runs and ``BUSY``      bench +test=reset_min
-                                  reads 1 until it ends.
+                                  falls is lost, or its search runs with the          ``reset_cross_tb``,
+                                  settings of the START and ``BUSY`` reads 1 until    bench +test=reset_min
+                                  it ends.
 ``presetn`` meets an end          An end that crosses when ``presetn`` falls is lost  ``apb_cdc_tb``
                                   (specification 2.2). ``BUSY`` falls, ``DONE``       (``BUSY``, ``DONE``,
-                                  stays 0, and ``END_CODE``, ``PASSES`` and           ``END_CODE``), the
-                                  ``PASS_CYCLES`` read their reset values. A record   record untested
-                                  is still delivered.
+                                  stays 0, and ``END_CODE``, ``PASSES`` and           ``END_CODE``),
+                                  ``PASS_CYCLES`` read their reset values. A record   ``reset_cross_tb``, the
+                                  is still delivered.                                 record untested
 ================================  ==================================================  =======================
 
 After ``rst_n`` rises, ``smp_ready`` rises within four ``clk`` cycles. This

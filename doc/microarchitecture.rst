@@ -275,8 +275,14 @@ lies after the window, an armed window always arrives.
 The command crossing carries ``{start, stop, config[23:0], cell_range
 [24:0]}`` from pclk to clk. The status crossing carries ``{end_code[1:0],
 passes[4:0], pass_cycles[31:0]}`` from clk to pclk at the end of a search.
-``busy`` of search_control crosses to pclk through a ``sync_2ff``.
-``cdc_handshake`` holds its data in a source register while a toggle request
-and acknowledge pass through two-flop synchronizers. The receiver captures
-the data when it sees the request change and gives a one-cycle
-``dst_valid``. A new word is accepted when ``src_ready`` is 1.
+``busy`` of search_control crosses to pclk through a ``sync_2ff``, which
+``rst_n`` clears only in test mode. ``cdc_handshake`` holds its data in a
+source register while a four-phase request and acknowledge pass through
+two-flop synchronizers. A word is taken when no earlier word waits, or at
+the edge at which the earlier one's acknowledge is seen, and its request
+rises one edge later, once that acknowledge has fallen. The receiver
+captures the data when it sees the request high with its acknowledge low,
+and gives a one-cycle ``dst_valid``. Each side is cleared at once by its
+own reset (``src_rst_n``, ``dst_rst_n``) and at an edge of its clock by the
+flag of the other reset (``src_clr``, ``dst_clr``), which holds the request
+low or drops the word.

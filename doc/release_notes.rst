@@ -27,7 +27,10 @@ and each release's files with their sizes and SHA-256 in its view manifest.
 2 Release 1.1
 =============
 
-Release 1.1 keeps the RTL and the layout of run R34. Run R37, ``make
+Release 1.1 is prepared. Its RTL differs from that of run R34 in the
+reset crossings (section 2.1), so its layout is rebuilt by run R40. The
+runs named in the rest of this paragraph judged the layout of commit
+2c0b96e, which has the earlier crossings. Run R37, ``make
 signoff`` with ``--release --record`` from a clean checkout of commit
 2c0b96e in one call, rebuilt every stage to a final database, DEF, netlist
 and layout picture that are byte for byte R34's, and the project's own
@@ -45,8 +48,19 @@ and SHA-256 in runs/views_manifest.rst.
 2.1 Changes since 1.0
 ---------------------
 
-The RTL, the top-level testbench and the functional and shift constraints
-are those of release 1.0. The changes are in the flow and the checks:
+The functional and shift constraints are those of release 1.0. The RTL
+changed in its reset crossings, and the other changes are in the flow and
+the checks:
+
+* Each side of a clock crossing is cleared at once only by its own reset,
+  whose registers take its outputs, and at an edge of its own clock by a
+  two-flop flag of the other reset, so that no register sees the other
+  side's reset between edges. The crossings use a four-phase handshake, in
+  which a reset only lowers a request or an acknowledge. In test mode both
+  port resets clear both ends of both crossings, and ``rst_n`` the busy
+  synchronizer, so that a reset with the clocks stopped leaves ``STATUS``
+  and ``IRQ_STATUS`` at 0 from any power-up state and during a search
+  (specification 2.1 to 2.3, interface 8.3).
 
 * The clock tree stage repairs the tree on its estimates, moves each
   register to the nearest leaf of its branch and balances each clock gate's
@@ -67,6 +81,11 @@ are those of release 1.0. The changes are in the flow and the checks:
   in eleven cases (``tests/trace/run_trace.sh``), and fails on two planted
   datapath faults.
 * The unit testbenches all declare their time unit.
+* ``reset_cross_tb`` pulses each reset alone at random phases across a
+  command and an end and fails when an input of the other side's registers
+  changes between edges of their clock. The bench's ``apb_reset`` run
+  begins with a power-up in test mode with the clocks stopped, and
+  ``tb/run_bench.sh`` repeats it from all ones and random states.
 * A manifest gives the size and SHA-256 of each hand-off view.
 
 2.2 Known limitations
@@ -84,9 +103,6 @@ The following are open:
   four to eight with the draws of seeds 7, 11 and 13, each listed in the
   README with its reason. One of them, bit 7 of the FFT butterfly's
   ``term_im`` register inverted, has no known reason.
-* In test mode, both resets asserted with the clocks stopped during a
-  search leave ``STATUS.BUSY`` at 1. The specification allows such a reset
-  only while no search runs.
 
 3 Release 1.0
 =============

@@ -61,22 +61,41 @@ synchronizer bypass, and the port budgets are those of ``func``.
 ----------------------
 
 Each reset port feeds two reset synchronizers, one on each clock. Assertion
-is asynchronous and release is synchronized by two flip-flops.
+is asynchronous and release is synchronized by two flip-flops. Each reset
+also reaches the other side as a flag on that side's clock: a two-flop
+synchronizer behind the reset synchronizer, whose output changes only at
+edges of that clock.
 
 ==================  =========  =============================================
 Synchronized reset  Clock      Clears
 ==================  =========  =============================================
-core_rst_n          clk        every clk register of the search datapath
-core_rst_p_n        pclk       the pclk side of both crossings, and tells
-                               the APB registers that the core is in reset
-apb_rst_n           pclk       the APB registers and interrupt
-apb_rst_c_n         clk        the clk side of both crossings
+core_rst_n          clk        every clk register of the search datapath,
+                               and the clk side of both crossings
+core_rst_p_n        pclk       feeds the flag ``core_in_reset``
+apb_rst_n           pclk       the APB registers, the interrupt and the pclk
+                               side of both crossings
+apb_rst_c_n         clk        feeds the flag ``apb_in_reset_c``
 ==================  =========  =============================================
 
-Both ends of a crossing are cleared by either reset, so no half-finished
-transfer survives a reset of one side. While ``test_mode`` is 1 each
-synchronizer passes its port reset straight through, so a 0 shifted into a
-synchronizer stage never clears a domain.
+==================  =====  ==================================================
+Flag                Clock  Use
+==================  =====  ==================================================
+``core_in_reset``   pclk   ``STATUS.CORE_RESET``, the end with code 3, and a
+                           clear of the pclk side of both crossings at an
+                           edge
+``apb_in_reset_c``  clk    a clear of the clk side of both crossings at an
+                           edge
+==================  =====  ==================================================
+
+So every register takes a reset of the other side at an edge of its own
+clock, and no register sees it change between edges. Both crossings use a
+four-phase request and acknowledge. A reset only lowers a request or an
+acknowledge, and a falling request is never taken as a word, so a reset of
+one side never makes the other see a word that was not sent. While
+``test_mode`` is 1 each synchronizer and each flag passes its port reset
+straight through, either port reset clears both ends of both crossings at
+once and ``rst_n`` clears the synchronizer of the core's busy flag, so a 0
+shifted into a synchronizer stage never clears a domain.
 
 2.2 What each reset does
 ------------------------
@@ -86,16 +105,18 @@ search, empties the sample path and the result register, and deasserts
 ``smp_ready`` and ``res_valid``. Memory contents are kept but are not used
 again before they are rewritten. The APB registers keep their values. If a
 search was running (``STATUS.BUSY`` = 1) the APB side ends it with end code
-3 (core reset) and sets ``IRQ_STATUS.DONE``. ``STATUS.CORE_RESET`` reads 1
+3 (core reset) and sets ``IRQ_STATUS.DONE``, unless the search's own end
+reaches the APB side first, whole. ``STATUS.CORE_RESET`` reads 1
 while the core is in reset.
 
 A reset of the APB side alone (``presetn`` low, ``rst_n`` high) returns the
 APB registers to their reset values, deasserts ``apb_pready``,
-``apb_pslverr`` and ``irq``, and clears both crossings. A running search
-continues with the settings it was started with. A command or an end event
-that is in flight in a crossing when ``presetn`` falls is lost. ``STATUS.BUSY``
-follows the core, so it still reads 1 after the APB reset while the search
-runs.
+``apb_pslverr`` and ``irq``, and ends every transfer in both crossings. A
+running search continues with the settings it was started with. A command
+that is in flight in a crossing when ``presetn`` falls is lost or reaches
+the core whole, with the settings of its START. An end event in flight is
+lost. ``STATUS.BUSY`` follows the core, so it still reads 1 after the APB
+reset while the search runs.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``smp_ready``, ``res_valid`` and ``apb_pready`` are 0 from reset flip-flops.
@@ -117,20 +138,22 @@ irq            0      presetn
 ------------------------
 
 Each reset must be held low for at least 4 cycles of the slower clock (160
-ns in ``func``, 200 ns in ``shift``). Assertion reaches every register
-asynchronously, so the length only has to cover the synchronizer on the
-other clock and the two-flop request and acknowledge stages of a crossing,
-which take at most 3 cycles of that clock. An access may start in the
+ns in ``func``, 200 ns in ``shift``). Assertion reaches the registers of its
+own side asynchronously, so the length only has to cover the flag on the
+other clock and the edge at which it lowers that side's request, at most 4
+cycles of that clock, before the side in reset samples the request again
+two edges of its own clock after the release. An access may start in the
 first cycle after a reset is released. The APB slave then inserts wait
 states until its own reset synchronizer has released (section 8).
 
-In test mode the resets need no clock edge, because the synchronizers pass
-them straight through. While no search runs, both resets may then be
-asserted and released with both clocks stopped. The block starts as after
-a reset of the minimum length: ``STATUS`` and ``IRQ_STATUS`` read 0, and no
-command or end that crossed before the reset is delivered again. ``presetn``
-alone may be pulsed in this way also while a search starts or runs, and
-``STATUS.BUSY`` then follows the core as after any APB reset (section 2.2).
+In test mode the resets need no clock edge, because the synchronizers and
+the flags pass them straight through. Both resets may then be asserted and
+released with both clocks stopped, from any power-up state and also while a
+search runs. The block starts as after a reset of the minimum length:
+``STATUS`` and ``IRQ_STATUS`` read 0, and no command or end that crossed
+before the reset is delivered again. ``presetn`` alone may be pulsed in
+this way also while a search starts or runs, and ``STATUS.BUSY`` then
+follows the core as after any APB reset (section 2.2).
 
 3 Ports
 =======

@@ -7,7 +7,7 @@ module apb_regs #(
 ) (
   input  logic        pclk,
   input  logic        rst_n,
-  input  logic        core_rst_n,
+  input  logic        core_in_reset,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -65,8 +65,6 @@ module apb_regs #(
   logic        end_hold;
   logic        start_pending;
   logic        stop_pending;
-  logic        core_rst_sync;
-  logic        core_in_reset;
   logic        core_in_reset_q;
 
   logic        access;
@@ -83,20 +81,6 @@ module apb_regs #(
   logic        search_end;
   logic        irq_done_next;
   logic        irq_enable_next;
-
-  // ------------------------------------------------------------------------
-  // Core reset seen from pclk
-  // ------------------------------------------------------------------------
-  // No reset on this synchronizer, so that CORE_RESET is valid in the first
-  // access after presetn is released.
-  sync_2ff u_core_reset_sync (
-    .clk   (pclk),
-    .rst_n (1'b1),
-    .d     (core_rst_n),
-    .q     (core_rst_sync)
-  );
-
-  assign core_in_reset = ~core_rst_sync;
 
   // ------------------------------------------------------------------------
   // Access decode

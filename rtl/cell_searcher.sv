@@ -42,6 +42,12 @@ module cell_searcher #(
   logic core_rst_p_n;
   logic apb_rst_n;
   logic apb_rst_c_n;
+  logic core_rst_sync;
+  logic apb_rst_sync;
+  logic core_in_reset;
+  logic apb_in_reset_c;
+  logic core_test_rst_n;
+  logic apb_test_rst_n;
   logic cross_clk_rst_n;
   logic cross_pclk_rst_n;
 
@@ -73,9 +79,37 @@ module cell_searcher #(
     .rst_out_n (apb_rst_c_n)
   );
 
-  // Either reset clears both ends of each crossing
-  assign cross_clk_rst_n  = core_rst_n & apb_rst_c_n;
-  assign cross_pclk_rst_n = apb_rst_n & core_rst_p_n;
+  // Each reset seen on the clock of the other side. In the functional mode
+  // these flags change only at edges of their clock, so that the registers
+  // of the other side take a reset as a synchronous input. In test mode they
+  // follow the port reset, as the reset synchronizers do.
+  sync_2ff u_core_reset_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_rst_p_n),
+    .q     (core_rst_sync)
+  );
+
+  sync_2ff u_apb_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (apb_rst_c_n),
+    .q     (apb_rst_sync)
+  );
+
+  assign core_in_reset  = test_mode ? ~core_rst_p_n : ~core_rst_sync;
+  assign apb_in_reset_c = test_mode ? ~apb_rst_c_n  : ~apb_rst_sync;
+
+  // In test mode, where the resets need no clock edge, either port reset
+  // clears both ends of both crossings, and rst_n the busy synchronizer.
+  assign core_test_rst_n = core_rst_p_n | ~test_mode;
+  assign apb_test_rst_n  = apb_rst_c_n | ~test_mode;
+
+  // In the functional mode each half of a crossing is cleared at once by the
+  // reset of its own side, whose registers take its outputs, and at an edge
+  // of its own clock by the flag of the other side's reset.
+  assign cross_clk_rst_n  = core_rst_n & apb_test_rst_n;
+  assign cross_pclk_rst_n = apb_rst_n & core_test_rst_n;
 
   // ==========================================================================
   // Clock gates
@@ -718,11 +752,13 @@ module cell_searcher #(
   cdc_handshake #(.WIDTH(51)) u_command_cdc (
     .src_clk   (pclk),
     .src_rst_n (cross_pclk_rst_n),
+    .src_clr   (core_in_reset),
     .src_valid (cmd_valid),
     .src_ready (cmd_ready),
     .src_data  ({cmd_start, cmd_stop, cmd_config, cmd_cell_range}),
     .dst_clk   (clk),
     .dst_rst_n (cross_clk_rst_n),
+    .dst_clr   (apb_in_reset_c),
     .dst_valid (core_cmd_valid),
     .dst_data  ({core_cmd_start, core_cmd_stop, core_cmd_config, core_cmd_cell_range})
   );
@@ -730,20 +766,22 @@ module cell_searcher #(
   cdc_handshake #(.WIDTH(39)) u_status_cdc (
     .src_clk   (clk),
     .src_rst_n (cross_clk_rst_n),
+    .src_clr   (apb_in_reset_c),
     .src_valid (sts_valid),
     .src_ready (sts_ready),
     .src_data  ({sts_end_code, sts_passes, sts_pass_cycles}),
     .dst_clk   (pclk),
     .dst_rst_n (cross_pclk_rst_n),
+    .dst_clr   (core_in_reset),
     .dst_valid (apb_sts_valid),
     .dst_data  ({apb_sts_end_code, apb_sts_passes, apb_sts_pass_cycles})
   );
 
-  // No reset here, so that STATUS.BUSY follows the core again right after
-  // an APB reset.
+  // Cleared only by rst_n in test mode, so that STATUS.BUSY follows the core
+  // again right after an APB reset.
   sync_2ff u_busy_sync (
     .clk   (pclk),
-    .rst_n (1'b1),
+    .rst_n (core_test_rst_n),
     .d     (busy),
     .q     (busy_sync)
   );
@@ -751,7 +789,7 @@ module cell_searcher #(
   apb_regs #(.LANES(LANES)) u_apb_regs (
     .pclk            (pclk),
     .rst_n           (apb_rst_n),
-    .core_rst_n      (core_rst_p_n),
+    .core_in_reset   (core_in_reset),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),

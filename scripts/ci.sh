@@ -30,6 +30,11 @@ signoff run signoff/cell_searcher.toml --only lock,design,bench,coverage,mutants
   --out build/signoff_ci > "$log_dir/signoff_function.log" 2>&1 &
 function_job=$!
 
+# The bench's apb_reset run at RTL, from power-up states of zeros, all ones
+# and three random draws
+BENCH_WORK=build/bench/powerup timeout 3600 tb/run_bench.sh apb_reset > "$log_dir/bench_powerup.log" 2>&1 &
+powerup_job=$!
+
 # Flow through global placement with its own checks
 timeout 5400 make ci-flow > "$log_dir/ci_flow.log" 2>&1
 verdict ci_flow $?
@@ -65,6 +70,14 @@ timeout 1800 tests/trace/run_trace.sh > "$log_dir/trace.log" 2>&1
 verdict trace $?
 timeout 1800 tests/faults/show_trace.sh > "$log_dir/trace_fault.log" 2>&1
 verdict trace_fault $?
+
+# Either reset alone at random phases across a command and an end, on the
+# intact RTL and on the crossings of 44082c2, where it must fail
+timeout 1800 tests/faults/show_reset_cross.sh > "$log_dir/reset_cross_fault.log" 2>&1
+verdict reset_cross_fault $?
+
+wait $powerup_job
+verdict bench_powerup $?
 
 wait $function_job
 status=$?

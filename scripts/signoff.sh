@@ -61,12 +61,19 @@ timeout 1800 tests/faults/show_latency.sh > "$log_dir/latency_fault.log" 2>&1
 verdict latency_fault $?
 timeout 1800 tests/unit/run_top.sh > "$log_dir/control_units.log" 2>&1
 verdict control_units $?
+BENCH_WORK=build/bench/powerup timeout 3600 tb/run_bench.sh apb_reset > "$log_dir/bench_powerup.log" 2>&1
+verdict bench_powerup $?
 
 # Unit boundaries against the model, and the check on two planted faults
 timeout 1800 tests/trace/run_trace.sh > "$log_dir/trace.log" 2>&1
 verdict trace $?
 timeout 1800 tests/faults/show_trace.sh > "$log_dir/trace_fault.log" 2>&1
 verdict trace_fault $?
+
+# Either reset alone at random phases across a command and an end, on the
+# intact RTL and on the crossings of 44082c2, where it must fail
+timeout 1800 tests/faults/show_reset_cross.sh > "$log_dir/reset_cross_fault.log" 2>&1
+verdict reset_cross_fault $?
 
 timeout 1800 make check-views > "$log_dir/views.log" 2>&1
 verdict views $?

@@ -67,13 +67,13 @@ output_ns = [0.0, 6.0]
 scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
-reason = "test_mode bypasses every reset synchronizer, so in shift the resets are held inactive and the chains shift through"
+reason = "test_mode bypasses every reset synchronizer and reset flag, so in shift the resets are held inactive and the chains shift through"
 
 [[crossing]]
 scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["capture"]
-reason = "test_mode bypasses every reset synchronizer, and the tester holds both resets inactive from the end of the shift through the capture pulses"
+reason = "test_mode bypasses every reset synchronizer and reset flag, and the tester holds both resets inactive from the end of the shift through the capture pulses"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -84,13 +84,13 @@ reason = "two-flop synchronizers of the command and status handshakes and of the
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "released on each clock through its own reset synchronizer"
+reason = "asserted at once only on the clk registers and the clk side of both crossings, which take only each other's outputs, and on the pclk side at a pclk edge through the two-flop flag core_in_reset; released on each clock through its own reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
 modes  = ["func"]
-reason = "released on each clock through its own reset synchronizer"
+reason = "asserted at once only on the APB registers and the pclk side of both crossings, which take only each other's outputs, and on the clk side at a clk edge through the two-flop flag apb_in_reset_c; released on each clock through its own reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -1023,6 +1023,46 @@ module cell_searcher_tb;
     clear_irq();
   endtask
 
+  // Power-up in test mode with both clocks stopped before their first edge.
+  // Both resets are pulsed while no search runs (specification 2.3), and the
+  // block must then start as after a reset of the minimum length, whatever
+  // state its flip-flops powered up in.
+  task automatic test_mode_power_up();
+    logic [31:0] status;
+    logic [31:0] done;
+
+    clocks_held = 1'b1;
+    test_mode   = 1'b1;
+    #2.0;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #1.0;
+    expect_reset_outputs("test mode, power-up, clocks stopped", 1'b1, 1'b1);
+    monitors_on = 1'b1;
+    #100.0;
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    #20.0;
+    clocks_held = 1'b0;
+
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_IRQ, done);
+    if (status !== 32'h0 || done !== 32'h0)
+      fail($sformatf("test mode, power-up: first reads STATUS %h IRQ_STATUS %h, expected 0 and 0", status, done));
+    wait_pclk(2000);
+    apb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "test mode, power-up: STATUS 2,000 pclk cycles later");
+    apb_expect(ADDR_IRQ, 32'hFFFF_FFFF, 32'h0, "test mode, power-up: IRQ_STATUS 2,000 pclk cycles later");
+    apb_write(ADDR_CTRL, 32'h1);
+    apb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h1, "test mode, power-up: STATUS after START");
+    wait_pclk(8);
+    apb_write(ADDR_CTRL, 32'h2);
+    for (int i = 0; i < 100 && done[0] !== 1'b1; i++) apb_read(ADDR_IRQ, done);
+    apb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h2, "test mode, power-up: STATUS after STOP");
+    apb_expect(ADDR_IRQ, 32'hFFFF_FFFF, 32'h1, "test mode, power-up: IRQ_STATUS after STOP");
+    apb_write(ADDR_IRQ, 32'h1);
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] data;
     bit          error;
@@ -1034,6 +1074,7 @@ module cell_searcher_tb;
     load_case("freq1000");
     watchdog_limit = 64'd1_000_000 + sample_count;
     feed_on = 1'b0;
+    test_mode_power_up();
     power_on_reset();
     read_lanes();
 
@@ -1175,6 +1216,34 @@ module cell_searcher_tb;
     if (smp_ready !== 1'b1) fail("test mode: smp_ready low after a reset with the clocks stopped");
     apb_expect(ADDR_STATUS, 32'h1FF, 32'h0, "test mode: STATUS after a reset with the clocks stopped");
     apb_expect(ADDR_IRQ, 32'h1, 32'h0, "test mode: IRQ_STATUS after a reset with the clocks stopped");
+
+    // test mode: both resets asserted and released with the clocks stopped
+    // while a search runs
+    apb_write(ADDR_CTRL, 32'h1);
+    poll_busy(1'b1, 4);
+    wait_pclk(8);
+    hold_clocks();
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #2.0;
+    expect_reset_outputs("test mode, clocks stopped, search running", 1'b1, 1'b1);
+    #20.0;
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    #20.0;
+    clocks_held = 1'b0;
+    apb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "test mode: first STATUS after both resets in a search");
+    apb_expect(ADDR_IRQ, 32'hFFFF_FFFF, 32'h0, "test mode: first IRQ_STATUS after both resets in a search");
+    wait_pclk(30);
+    apb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "test mode: STATUS 30 pclk cycles after both resets in a search");
+    apb_write(ADDR_IRQ_ENABLE, 32'h1);
+    apb_write(ADDR_CTRL, 32'h1);
+    poll_busy(1'b1, 4);
+    wait_pclk(8);
+    apb_write(ADDR_CTRL, 32'h2);
+    wait_irq(64'd20_000);
+    apb_expect(ADDR_STATUS, 32'h1FF, 32'h2, "test mode: STATUS after START and STOP behind both resets in a search");
+    clear_irq();
 
     // test mode: presetn alone with the clocks stopped, swept over the START
     // crossing and the return of BUSY. Whenever STATUS.BUSY reads 0 after it,

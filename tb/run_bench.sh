@@ -27,6 +27,19 @@ runs=(
   "+test=strobe_step_early +then=strobe_early2"
 )
 
+# The apb_reset run begins with a power-up in test mode with the clocks
+# stopped. It runs again from flip-flops and memories that power up all ones
+# and at random, which the build allows with --x-initial unique.
+powerups=(
+  "+verilator+rand+reset+1"
+  "+verilator+rand+reset+2 +verilator+seed+1"
+  "+verilator+rand+reset+2 +verilator+seed+2"
+  "+verilator+rand+reset+2 +verilator+seed+3"
+)
+for powerup in "${powerups[@]}"; do
+  runs+=("+test=apb_reset $powerup")
+done
+
 # ----------------------------------------------------------------------------
 # Design files
 # ----------------------------------------------------------------------------
@@ -43,7 +56,7 @@ fi
 # Build
 # ----------------------------------------------------------------------------
 echo "building testbench"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique \
        -j 2 --Mdir "$work/obj_dir" --top-module cell_searcher_tb -o cell_searcher_tb \
        $rtl tests/models/*.v tb/cell_searcher_tb.sv > "$work/build.log" 2>&1; then
   tail -40 "$work/build.log"
@@ -64,8 +77,12 @@ for run in "${runs[@]}"; do
   if [ $# -gt 0 ] && [[ ! " $* " == *" $name "* ]]; then
     continue
   fi
+  case "$run" in
+    *rand+reset+1*)      name="$name/ones" ;;
+    *verilator+seed+*)   name="$name/random${run##*+verilator+seed+}" ;;
+  esac
 
-  log="$work/$name.log"
+  log="$work/${name//\//_}.log"
   start=$(date +%s.%N)
   # PLUSARGS goes before the clock period, which the sign-off tool also adds last
   "$work/obj_dir/cell_searcher_tb" $run ${PLUSARGS:-} +period_ns=13.333 > "$log" 2>&1

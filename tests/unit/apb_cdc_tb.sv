@@ -58,6 +58,12 @@ module apb_cdc_tb;
   logic        core_rst_p_n;
   logic        apb_rst_n;
   logic        apb_rst_c_n;
+  logic        core_rst_sync;
+  logic        apb_rst_sync;
+  logic        core_in_reset;
+  logic        apb_in_reset_c;
+  logic        core_test_rst_n;
+  logic        apb_test_rst_n;
   logic        cross_clk_rst_n;
   logic        cross_pclk_rst_n;
 
@@ -66,8 +72,15 @@ module apb_cdc_tb;
   reset_sync u_apb_rst_sync    (.clk(pclk), .rst_in_n(presetn), .test_mode(test_mode), .rst_out_n(apb_rst_n));
   reset_sync u_apb_rst_c_sync  (.clk(clk),  .rst_in_n(presetn), .test_mode(test_mode), .rst_out_n(apb_rst_c_n));
 
-  assign cross_clk_rst_n  = core_rst_n & apb_rst_c_n;
-  assign cross_pclk_rst_n = apb_rst_n & core_rst_p_n;
+  sync_2ff u_core_reset_sync (.clk(pclk), .rst_n(1'b1), .d(core_rst_p_n), .q(core_rst_sync));
+  sync_2ff u_apb_reset_sync  (.clk(clk),  .rst_n(1'b1), .d(apb_rst_c_n),  .q(apb_rst_sync));
+
+  assign core_in_reset    = test_mode ? ~core_rst_p_n : ~core_rst_sync;
+  assign apb_in_reset_c   = test_mode ? ~apb_rst_c_n  : ~apb_rst_sync;
+  assign core_test_rst_n  = core_rst_p_n | ~test_mode;
+  assign apb_test_rst_n   = apb_rst_c_n | ~test_mode;
+  assign cross_clk_rst_n  = core_rst_n & apb_test_rst_n;
+  assign cross_pclk_rst_n = apb_rst_n & core_test_rst_n;
 
   logic        cmd_valid;
   logic        cmd_ready;
@@ -88,7 +101,7 @@ module apb_cdc_tb;
   apb_regs #(.LANES(4)) u_apb_regs (
     .pclk            (pclk),
     .rst_n           (apb_rst_n),
-    .core_rst_n      (core_rst_p_n),
+    .core_in_reset   (core_in_reset),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
@@ -114,11 +127,13 @@ module apb_cdc_tb;
   cdc_handshake #(.WIDTH(51)) u_command_cdc (
     .src_clk   (pclk),
     .src_rst_n (cross_pclk_rst_n),
+    .src_clr   (core_in_reset),
     .src_valid (cmd_valid),
     .src_ready (cmd_ready),
     .src_data  ({cmd_start, cmd_stop, cmd_config, cmd_cell_range}),
     .dst_clk   (clk),
     .dst_rst_n (cross_clk_rst_n),
+    .dst_clr   (apb_in_reset_c),
     .dst_valid (core_cmd_valid),
     .dst_data  (core_cmd)
   );
@@ -126,18 +141,20 @@ module apb_cdc_tb;
   cdc_handshake #(.WIDTH(39)) u_status_cdc (
     .src_clk   (clk),
     .src_rst_n (cross_clk_rst_n),
+    .src_clr   (apb_in_reset_c),
     .src_valid (sts_valid),
     .src_ready (sts_ready),
     .src_data  (sts_word),
     .dst_clk   (pclk),
     .dst_rst_n (cross_pclk_rst_n),
+    .dst_clr   (core_in_reset),
     .dst_valid (apb_sts_valid),
     .dst_data  (apb_sts_word)
   );
 
   sync_2ff u_busy_sync (
     .clk   (pclk),
-    .rst_n (1'b1),
+    .rst_n (core_test_rst_n),
     .d     (core_busy),
     .q     (busy_sync)
   );

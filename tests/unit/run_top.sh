@@ -4,7 +4,8 @@
 # ============================================================================
 #
 # Usage: tests/unit/run_top.sh [TEST ...]
-# TEST is apb_cdc_tb, search_control_tb or top_smoke_tb, all by default.
+# TEST is apb_cdc_tb, search_control_tb, top_smoke_tb or reset_cross_tb, all
+# by default.
 # TOP_WORK moves the scratch folder (default build/unit_top).
 
 set -u
@@ -27,10 +28,11 @@ declare -A sources
 sources[apb_cdc_tb]="rtl/apb_regs.sv rtl/cdc_handshake.sv rtl/sync_2ff.sv rtl/reset_sync.sv"
 sources[search_control_tb]="rtl/search_control.sv"
 sources[top_smoke_tb]="$design $models"
+sources[reset_cross_tb]="$design $models"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(apb_cdc_tb search_control_tb top_smoke_tb)
+  tests=(apb_cdc_tb search_control_tb top_smoke_tb reset_cross_tb)
 fi
 
 passed=0

@@ -12,8 +12,10 @@ It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 
 ![Routed block, runs R33, R34 and R37](runs/r33_final_routed.png)
 
-**Status: signed off; release 1.1 prepared, its release run not yet
-made.** Run R37 is `RUN_NAME=R37 make signoff SIGNOFF_ARGS="--release
+**Status: the reset crossings changed in the RTL after the layout below;
+the layout of this RTL is being rebuilt by run R40, and is not yet signed
+off.** The figures below are those of the layout of commit 2c0b96e, which
+has the earlier crossings. Run R37 is `RUN_NAME=R37 make signoff SIGNOFF_ARGS="--release
 --record"` on a clean clone of commit 2c0b96e with an empty build folder, in
 one call. It rebuilt every stage (synthesis, floorplan, grid, placement,
 clock tree, routing, four ECO rounds, final database, GDS, hand-off views;
@@ -38,8 +40,19 @@ built (runs/r37_release_build.rst).
 
 Since R34 the project added the capture mode (its SDC, sign-off mode,
 final-stage timing and view), a bench that sees more through the ports, the
-trace check at the unit boundaries and the view manifest. No RTL and no
-stage before the final one changed.
+trace check at the unit boundaries and the view manifest. Since R37 the
+RTL changed in its reset crossings (specification 2.1): each side of a
+crossing is cleared at once only by its own reset, and at an edge of its
+clock by a two-flop flag of the other reset; the crossings use a
+four-phase handshake; and in test mode both port resets clear both ends of
+both crossings and `rst_n` the busy synchronizer. `tests/unit/reset_cross_tb.sv`
+pulses each reset alone at random phases across a START, a STOP and the end
+that follows, and fails when an input of the other side's registers changes
+between edges of their clock; `tests/faults/show_reset_cross.sh` shows it
+failing on the crossings of commit 44082c2. The bench's `apb_reset` run now
+begins with a power-up in test mode with both clocks stopped and resets the
+block with the clocks stopped during a search; `tb/run_bench.sh` runs it
+again from all ones and three random power-up states.
 
 **Release 1.0** is commit 28c3ecc, built and judged by run R13 (SIGNOFF
 FAIL on slack, electrical and clocks; runs/r12_east_channel.rst), and stays
@@ -122,11 +135,6 @@ With the draw of seed 7 the tool set aside three mutants (7, 30 and 32) as
 changing only idle RAM pins or unused reads. An earlier run of the same draw
 set aside one and kept mutant 30 as a survivor, so that score depends on
 that analysis finishing.
-
-In test mode, if both resets are asserted with the clocks stopped while a
-search runs, `STATUS.BUSY` stays at 1, because the busy flag's synchronizer
-has no reset. The specification allows such a reset only while no search
-runs (section 2.3), and no test covers the case.
 
 Each ECO round takes back about 35 resizes made inside the margin, which
 the next round's repair makes again, so the rounds repeat work without

@@ -1285,6 +1285,42 @@ module cell_searcher_tb;
     reset_pulse(1'b1, 1'b1, RESET_MIN_NS);
     wait_pclk(8);
 
+    // presetn alone in each half clk cycle after a STOP, over the STOP's
+    // crossing and that of the end it makes. An end in flight when presetn
+    // falls is lost (specification 2.2), so once BUSY reads 0 after the
+    // reset, STATUS and IRQ_STATUS read 0. A STOP that the reset met may be
+    // lost, and the search then runs on until the next STOP.
+    for (int offset = 0; offset < 60; offset++) begin
+      logic [31:0] status;
+      logic [31:0] done;
+      apb_write(ADDR_CONFIG, CONFIG_RESET);
+      apb_write(ADDR_RANGE, 32'h0003_0000);
+      apb_write(ADDR_CTRL, 32'h1);
+      poll_busy(1'b1, 4);
+      wait_pclk(8);
+      fork
+        apb_write(ADDR_CTRL, 32'h2);
+        begin
+          @(posedge pclk);
+          while (!(apb_psel && apb_penable)) @(posedge pclk);
+          #(3.0 + 6.667 * offset);
+          reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+        end
+      join
+      wait_pclk(30);
+      apb_read(ADDR_STATUS, status);
+      apb_read(ADDR_IRQ, done);
+      if (status[0] === 1'b0 && (status !== 32'h0 || done !== 32'h0))
+        fail($sformatf("presetn %0.1f ns into a STOP: STATUS %h IRQ_STATUS %h, an end in flight was delivered",
+                       3.0 + 6.667 * offset, status, done));
+      if (status[0] === 1'b1) begin
+        apb_write(ADDR_CTRL, 32'h2);
+        poll_busy(1'b0, 40);
+        apb_expect(ADDR_STATUS, 32'h1FF, 32'h2, "STATUS after the STOP that followed a lost one");
+        apb_write(ADDR_IRQ, 32'h1);
+      end
+    end
+
     // presetn alone in mid-search: the search goes on with its own settings
     apb_write(ADDR_IRQ_ENABLE, 32'h1);
     feed_index = 0;

@@ -164,8 +164,11 @@ OpenROAD flow's sky130hd platform files under `$FLOW_HOME`.
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through global placement and legalisation with its
 constraint, macro, supply and floorplan checks, `signoff run --early` on the
-placed database, and the project's own unit, latency and reset checks. `.ci/run` installs what is
-missing and calls it.
+placed database, the project's own unit, latency, trace and reset checks
+with the demonstrations of the latency, trace and reset crossing checks on
+damaged RTL, and the bench's `apb_reset` run from power-up states of zeros,
+all ones and three random draws. `.ci/run` installs what is missing and
+calls it.
 
 ## Layout of the repository
 

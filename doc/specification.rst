@@ -115,7 +115,9 @@ APB registers to their reset values, deasserts ``apb_pready``,
 running search continues with the settings it was started with. A command
 that is in flight in a crossing when ``presetn`` falls is lost or reaches
 the core whole, with the settings of its START. An end event in flight is
-lost. ``STATUS.BUSY`` follows the core, so it still reads 1 after the APB
+lost, and so is an end that the core makes while ``presetn`` is low or in
+the 5 ``clk`` cycles after it rises, while the flag ``apb_in_reset_c`` is
+still set. ``STATUS.BUSY`` follows the core, so it still reads 1 after the APB
 reset while the search runs.
 
 No port accepts a transfer while the logic behind it is in reset:

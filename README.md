@@ -84,7 +84,7 @@ figures.
 | Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,078 in the final database | R37 (size breakdown) |
 | 512x32 instances | none | none | synthesis check, R37 |
 | Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R38, sign-off |
-| Mutants | 85% general, 70% control | 96.7% and 85% (default draw); seeds 7, 11 and 13 at or above both bars | R38, sign-off; four draws on commit 8aab9f6 |
+| Mutants | 85% general, 70% control | 96.7% and 85% (default draw); seed 7 83.3% general, under the bar, seeds 11 and 13 above both | four draws on commit 641eda7 |
 
 The bench may read only the block's ports, because the sign-off command
 runs it on the gate-level netlists too. The values at the unit boundaries
@@ -92,26 +92,35 @@ are therefore compared with the model by an own check,
 `tests/trace/run_trace.sh` (22 streams in eleven cases, bit for bit, at
 RTL), which fails on a planted fault that no record shows
 (`tests/faults/show_trace.sh`). The mutant check was run with four draws on
-commit 8aab9f6, whose bench is that of the release commit:
+commit 641eda7, whose RTL and bench are those of this commit
+(`signoff run signoff/cell_searcher.toml --only mutants -j 6`, with `--seed
+N` for the others):
 
 | Draw | General | Control | Survivors |
 |---|---|---|---|
 | default | 29 of 30, 96.7% | 17 of 20, 85% | 4 |
-| seed 7 | 26 of 30, 86.7% (3 set aside) | 16 of 20, 80% | 8 |
-| seed 11 | 28 of 30, 93.3% | 17 of 20, 85% | 5 |
+| seed 7 | 25 of 30, 83.3%, under the bar of 85% | 16 of 20, 80% | 9 |
+| seed 11 | 28 of 30, 93.3% | 16 of 20, 80% | 6 |
 | seed 13 | 29 of 30, 96.7% | 17 of 20, 85% | 4 |
 
-No survivor reaches a port in any run of the bench, for these reasons:
+The sign-off judges the default draw. With the draw of seed 7, mutant 7 is
+a survivor where the run on commit 8aab9f6 set it aside as changing only
+idle RAM pins or unused reads, so that score depends on the tool's analysis
+finishing; it is the only draw under a bar. No survivor reaches a port in
+any run of the bench, for these reasons:
 
 - Without a reset, the FFT memory's read flag (default draw) only registers
   read data that nothing uses, a lane's `s1_valid` or `s3_valid` (default)
   puts a stray term that the group's first element clears, `s1_last`
   (seed 11) is gated by the reset `s1_valid`, the sample skid buffer's
-  valid flag (seed 7) can only take a sample before any search starts, the
-  command acknowledge synchronizer's first stage (seed 7) can only delay the
-  first command after a test-mode reset by one `pclk` cycle, for which the
-  specification gives no exact latency, and `found` (seed 13) is cleared at
-  every start before it is read.
+  valid flag (seed 7) can only take a sample before any search starts, and
+  `found` (seed 13) is cleared at every start before it is read.
+- Without a reset, the command crossing's acknowledge (seed 11) and the
+  first stage of its acknowledge synchronizer (seed 7) follow the request
+  at every `clk` or `pclk` edge, also in reset, so they differ only after a
+  power-up in test mode with the clocks stopped, where they can delay the
+  first command by up to two `pclk` cycles; the specification gives no
+  exact latency for it.
 - The rate estimator's clock enable held on (default) and the CORDIC's busy
   term (seed 11) leave registers that hold while idle. The clock-gating rule
   of specification section 10 concerns internal enables, which no port shows.
@@ -120,21 +129,24 @@ No survivor reaches a port in any run of the bench, for these reasons:
   1/256-turn step. The trace check shows the first of them on the NCO state.
 - `cap_frame` (seed 7, read only in its done cycle), the lane group's
   `grp_rho` and `grp_root` (seeds 7 and 11, whose inputs change only when
-  `grp_start` is set), the peak picker's clear (seed 7, cleared before the
-  last pass anyway), the decision unit's idle test (seed 13, always idle at
-  a request), the NCO's advance (seed 11, which moves only stall cycles that
-  the specification leaves open), a skid entry bit (seed 13, on window
-  samples that no NSSS symbol uses), the FFT memory's chip select in its
-  output path (seed 7) and the energy memory's read register (seed 11, read
-  only in the cycle that it is registered) are equivalent at the ports.
+  `grp_start` is set), the lane scheduler's `pending_final` taken in every
+  cycle (seed 7; its source changes only at a group's last resource element,
+  hundreds of cycles from the three cycles in which it is read), the peak
+  picker's clear (seed 7, cleared before the last pass anyway), the
+  decision unit's idle test (seed 13, always idle at a request), the NCO's
+  advance (seed 11, which moves only stall cycles that the specification
+  leaves open), a skid entry bit (seed 13, on window samples that no NSSS
+  symbol uses), the FFT memory's chip select in its output path (seed 7)
+  and the energy memory's read register (seed 11, read only in the cycle
+  that it is registered) are equivalent at the ports.
 - Bit 7 of the FFT butterfly's `term_im` register inverted (seed 7) passes
   the bench, although the same fault written into the RTL source fails 9 of
   its 10 runs and fails the trace check. The cause is not known.
 
-With the draw of seed 7 the tool set aside three mutants (7, 30 and 32) as
-changing only idle RAM pins or unused reads. An earlier run of the same draw
-set aside one and kept mutant 30 as a survivor, so that score depends on
-that analysis finishing.
+The first draw on this RTL also kept the clk-side flag of `presetn` stuck
+inactive (`u_apb_reset_sync.meta_q` at 1) as a survivor. The bench's
+`apb_reset` run now sweeps `presetn` over a STOP and the end it makes, and
+fails on that mutant in all five of its runs.
 
 Each ECO round takes back about 35 resizes made inside the margin, which
 the next round's repair makes again, so the rounds repeat work without

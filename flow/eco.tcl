@@ -4,7 +4,7 @@
 source flow/common.tcl
 source flow/clock_tree.tcl
 
-set stage_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 12}]
+set stage_threads [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 14}]
 set_thread_count $stage_threads
 
 set eco_from    [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]

@@ -3,7 +3,8 @@
 # ============================================================================
 source flow/common.tcl
 
-set stage_threads 8
+# Fourteen of the machine's 15 cores: detailed routing is most of the stage
+set stage_threads 14
 set_thread_count $stage_threads
 
 # ----------------------------------------------------------------------------
@@ -120,7 +121,20 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
+
+# The repaired database, from which legalisation and routing can be tried
+# again without the repair's hour (R40).
+write_db $out_dir/route_repaired.odb
+
+# Long-wire buffers go on the global route, which crosses the SRAMs. In R40
+# four of them lay over a macro, beyond the legaliser's default reach of
+# 500 sites and 100 rows, and legalisation stopped (DPL-0036). Only then is
+# it run again with a reach of 1,000 um, which the cells that it placed
+# keep.
+if {[catch {detailed_placement} message]} {
+  puts "route: legalisation after repair failed ($message); again with a reach of 1000 um"
+  detailed_placement -max_displacement {1000 1000}
+}
 
 # The incremental reroute of the repaired nets runs fewer passes than a full
 # global route. On R9 it left three gcells at the top edge of u_eng_ram1 one

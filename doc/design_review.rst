@@ -241,7 +241,7 @@ model before its RTL was written. The findings are listed below.
 
 The six findings below were raised against commit bc1d0e0, after run R34
 had signed the block off. They are closed before release 1.1, except RV-13,
-which waits for the next change that rebuilds the layout.
+which waits for the next change of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -280,5 +280,5 @@ which waits for the next change that rebuilds the layout.
    * - RV-13
      - low
      - Each of the four ECO rounds of R34 takes back about 35 resizes made inside the margin (40, 35, 35 and 35) because legalisation moved them over 10 um, and the next round's repair makes them again. The rounds took 72 of the run's 177 minutes
-     - Open, for the next change that rebuilds the layout: a cell whose resize was taken back keeps its size in the later rounds (dont_touch until the last round), so that a round repeats no work. Changing it now would move the layout of R34, which release 1.1 keeps
+     - Open. The reset crossing change of commit 67d25e0 rebuilt the layout (run R40) and changed only the ECO stage's thread count, so the fix waits for the next change of the flow: a cell whose resize was taken back keeps its size in the later rounds (dont_touch until the last round), so that a round repeats no work
      - to be covered by the ECO stage's log (``takes back`` lines) of the next clean run

@@ -56,6 +56,7 @@ R36  route      3      delay    56,006       63,109  --        --        --     
 R37  GDS        3      delay    56,006       63,109  +0.620    0         +0.099     0         --   --            r37
 R38  sign-off   3      delay    56,006       63,109  +0.620    0         +0.099     --        0    468,430       r37
 R39  sign-off   3      delay    56,006       63,109  +0.620    0         +0.099     --        0    468,430       r37
+R40  route      3      delay    58,116       65,419  +0.080    0         -0.182     0         0    --            r40
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
@@ -121,6 +122,10 @@ sign-off command refused the two options together. R38 is the sign-off
 command with ``--record`` on R37's build, and R39 the sign-off command with
 ``--release`` on the same build against R38's record (SIGNOFF PASS), each
 with its figures.
+R40 is ``make final gds views`` in the working checkout on the RTL of commit
+67d25e0 (the mended reset crossings) with an empty build folder; its row
+gives the routing stage's own figures after repair at global routing
+(setup at ss, hold at ff), and its DRC column is the router's count.
 
 The file ``signoff.csv`` in this folder holds the main figures of run R38.
 It

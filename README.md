@@ -12,10 +12,14 @@ It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 
 ![Routed block, runs R33, R34 and R37](runs/r33_final_routed.png)
 
-**Status: the reset crossings changed in the RTL after the layout below;
-the layout of this RTL is being rebuilt by run R40, and is not yet signed
-off.** The figures below are those of the layout of commit 2c0b96e, which
-has the earlier crossings. Run R37 is `RUN_NAME=R37 make signoff SIGNOFF_ARGS="--release
+**Status: not signed off. The reset crossings changed in the RTL after the
+layout below, and the layout of this RTL is not yet built to the end or
+judged.** Run R40 (runs/r40_reset_crossings.rst) has placed, clocked and
+routed the RTL of commit 67d25e0 with no router violation and no antenna
+left; its ECO rounds, final database, views, sign-off and own checks are
+still to run. The own checks that need no layout pass on this commit (CI:
+13 of 13). The figures below are those of the layout of commit 2c0b96e,
+which has the earlier crossings. Run R37 is `RUN_NAME=R37 make signoff SIGNOFF_ARGS="--release
 --record"` on a clean clone of commit 2c0b96e with an empty build folder, in
 one call. It rebuilt every stage (synthesis, floorplan, grid, placement,
 clock tree, routing, four ECO rounds, final database, GDS, hand-off views;

@@ -22,8 +22,8 @@ Cell searcher specification. The ports and protocols are described in the
 Cell searcher interface datasheet. Run R34, ``make signoff`` from a clean
 checkout of commit c5788a1, signed off the layout of the earlier reset
 crossings (SIGNOFF PASS). The RTL has since changed in its reset crossings
-(specification 2.1), and the layout of this RTL is rebuilt by run R40, whose
-state the README gives. The figures quoted here come from R34 and its
+(specification 2.1), and the layout of this RTL is not yet signed off; the
+README gives the state of run R40, which routed it. The figures quoted here come from R34 and its
 records (runs/r30_nor_split.rst) unless another run is named, and hold for
 the layout of commit c5788a1.
 
@@ -489,7 +489,7 @@ sign-off                         The layout of commit c5788a1 was signed off
                                  margin of 0.620 ns at ss and a hold margin
                                  of 0.099 ns at ff, for the block alone. The
                                  layout of the mended reset crossings is
-                                 rebuilt by run R40 (README). The chip's
+                                 not yet signed off (README). The chip's
                                  timing reads the hand-off views (section 7).
 SRAM timing                      The SRAM has a typical timing view only, so
                                  every path through a macro is an estimate at

@@ -28,7 +28,8 @@ and each release's files with their sizes and SHA-256 in its view manifest.
 =============
 
 Release 1.1 is prepared. Its RTL differs from that of run R34 in the
-reset crossings (section 2.1), so its layout is rebuilt by run R40. The
+reset crossings (section 2.1), so its layout has to be rebuilt; run R40
+routed it but did not reach a final database (runs/r40_reset_crossings.rst). The
 runs named in the rest of this paragraph judged the layout of commit
 2c0b96e, which has the earlier crossings. Run R37, ``make
 signoff`` with ``--release --record`` from a clean checkout of commit

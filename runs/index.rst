@@ -57,6 +57,7 @@ R37  GDS        3      delay    56,006       63,109  +0.620    0         +0.099 
 R38  sign-off   3      delay    56,006       63,109  +0.620    0         +0.099     --        0    468,430       r37
 R39  sign-off   3      delay    56,006       63,109  +0.620    0         +0.099     --        0    468,430       r37
 R40  route      3      delay    58,116       65,419  +0.080    0         -0.182     0         0    --            r40
+R40  ECO        3      delay    58,116       --      -0.308    -0.426    +0.101     --        --   --            r40
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
@@ -125,7 +126,10 @@ with its figures.
 R40 is ``make final gds views`` in the working checkout on the RTL of commit
 67d25e0 (the mended reset crossings) with an empty build folder; its row
 gives the routing stage's own figures after repair at global routing
-(setup at ss, hold at ff), and its DRC column is the router's count.
+(setup at ss, hold at ff), and its DRC column is the router's count; the
+second row gives the ECO stage's own figures after its second round. R40's
+ECO stage stopped with a segmentation fault of OpenROAD in its third
+round.
 
 The file ``signoff.csv`` in this folder holds the main figures of run R38.
 It

@@ -112,3 +112,42 @@ The comment above that fallback in ``flow/route.tcl`` says that the four
 buffers lay over a macro. They lay at the top edge of the core, as given
 above; the comment is left as R40 ran it, because the routing stage's key
 holds that file, and is to be corrected with the next change of the file.
+
+ECO rounds
+----------
+
+The ECO stage (14 threads) began at 15:39 on the routed database. Its own
+figures after each round, on its extraction:
+
+.. code-block:: text
+
+   eco: round 0  setup 0.246/0.000  hold -0.360/-37.299  electrical 368
+   eco: round 1  setup -0.089/-0.089  hold 0.089/0.000  electrical 40
+   eco: round 2  setup -0.308/-0.426  hold 0.101/0.000  electrical 20
+
+Rounds 1 and 2 took back 26 and 21 resizes (design review RV-13). An own
+timing of round 2's database on its slow extraction (``report_checks`` at
+ss, one corner loaded) puts the worst path from lane 1's ``s2_d_minus_c``
+to ``s3_k2[22]`` at -0.155 ns, through two chains of five and six
+long-wire buffers. Its gates ``_058440_`` and ``_061635_`` stand at
+(1,631.6, 981.9) and (1,567.2, 1,014.6) um, in the pocket between
+``u_eng_ram2``, the top of ``u_eng_ram3`` and the keep-out, while lane 1's
+named registers lie in the street below (x 936 to 1,567 um, y 498 to 949
+um), and the buffers of the second chain near (1,584, 525) um: the class of
+R13's setup miss (runs/r12_east_channel.rst), which the pocket's opening
+of 44.6 um west of ``u_eng_ram3`` makes. The placement of this netlist put
+lane logic there again.
+
+The sign-off command's ``structure``, ``crossings``, ``equiv`` and ``rtl``
+checks were run on R40's routed database, with a copy of the configuration
+whose ``files.odb`` names ``route.odb``: all four pass (``crossings`` 11 of
+11 items, with the new flags; ``rtl`` rests 5 of 13,414 compare points on
+20,000 random cycles, as its note says). No other sign-off check was run on
+R40.
+
+R40 ended in its third ECO round: after that round's legalisation and its
+take-back of 19 resizes, OpenROAD stopped with signal 11 (a segmentation
+fault, exit 139) before the round's global reroute printed anything, 3,362
+s into the stage. R40 therefore has no final database, no views and no
+sign-off. The routed database and the repaired database before
+legalisation are kept in the build folder.

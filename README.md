@@ -14,11 +14,17 @@ It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 
 **Status: not signed off. The reset crossings changed in the RTL after the
 layout below, and the layout of this RTL is not yet built to the end or
-judged.** Run R40 (runs/r40_reset_crossings.rst) has placed, clocked and
+judged.** Run R40 (runs/r40_reset_crossings.rst) placed, clocked and
 routed the RTL of commit 67d25e0 with no router violation and no antenna
-left; its ECO rounds, final database, views, sign-off and own checks are
-still to run. The own checks that need no layout pass on this commit (CI:
-13 of 13). The figures below are those of the layout of commit 2c0b96e,
+left. Its ECO rounds left setup short (-0.308 ns at ss after the second of
+them, on the stage's own extraction), on a path of lane 1 whose gates the
+placer put in the pocket between `u_eng_ram2`, `u_eng_ram3` and the
+keep-out, the class of R13's miss; the ECO stage then stopped with a
+segmentation fault of OpenROAD in its third round, so R40 has no final
+database, views, sign-off or own checks on a layout. The
+checks that need no layout pass on this commit (CI: 13 of 13), and the
+sign-off's `structure`, `crossings`, `equiv` and `rtl` checks pass on R40's
+routed netlist. The figures below are those of the layout of commit 2c0b96e,
 which has the earlier crossings. Run R37 is `RUN_NAME=R37 make signoff SIGNOFF_ARGS="--release
 --record"` on a clean clone of commit 2c0b96e with an empty build folder, in
 one call. It rebuilt every stage (synthesis, floorplan, grid, placement,

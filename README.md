@@ -158,6 +158,13 @@ inactive (`u_apb_reset_sync.meta_q` at 1) as a survivor. The bench's
 `apb_reset` run now sweeps `presetn` over a STOP and the end it makes, and
 fails on that mutant in all five of its runs.
 
+With `rst_n` alone, the `pclk` side lowers a command's request at most 4
+`pclk` edges after `rst_n` falls, and the core samples the request again 2
+`clk` edges after its own release, so at the minimum reset length of 160 ns
+(specification 2.3) a command sent just before the reset is withdrawn with
+about 27 ns to spare. This follows from the synchronizer depths; no test
+sweeps the reset length against it.
+
 Each ECO round takes back about 35 resizes made inside the margin, which
 the next round's repair makes again, so the rounds repeat work without
 changing the result (R33, R34, R37). It stays as it is until the next change

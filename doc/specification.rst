@@ -980,6 +980,17 @@ put 2,396 cells of the lanes and the energy store there, and the full
 global route after repair overflowed in it by 47 tracks (run R12), so it
 now carries only buffers and wires.
 
+The pocket north of u_eng_ram3, between the east end of the north row and
+the keep-out (125.4 um wide, from the top of u_eng_ram3 to the top of the
+core), is wider than a channel but reaches the street only through the gap
+between u_eng_ram2 and u_eng_ram3. While it was open to cells the placer
+put about 4,200 cells there, lane 1's among them while its registers lay
+in the street, and lane 1's path from s2_d_minus_c to s3_k2 then ran
+through two chains of long-wire buffers and missed setup (run R40). It
+gets a soft placement blockage too, so that it carries only buffers and
+wires, and the placement density rises from 0.55 to 0.58, the lowest
+that the remaining free area allows being 0.576.
+
 Global routing cuts the die into tiles of 6.9 um (15 met2 tracks) from its
 origin. The edge of each macro that carries its port-0 pins (the top of the
 south row, the bottom of the north row and of u_eng_ram3) stands 0.8 um

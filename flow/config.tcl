@@ -141,7 +141,9 @@ set met5_strap_offset  13.6
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density      0.55
+# The lowest density that the free area allows is 0.576 with the pocket
+# north of the east stack blocked (floorplan.tcl), 0.544 without it.
+set place_density      0.58
 set place_timing       [expr {[info exists ::env(PLACE_TIMING)] ? $::env(PLACE_TIMING) : 1}]
 # Threads of the placement and later stages. Results repeat exactly only at
 # a fixed count, so it is pinned here.

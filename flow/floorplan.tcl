@@ -181,6 +181,26 @@ foreach a $macros {
   }
 }
 
+# The pocket north of the east stack, between the north row's east macro
+# and the keep-out, is a dead end: its nets reach the street only through
+# the gap between u_eng_ram2 and u_eng_ram3. It is wider than a channel, so
+# the rule above leaves it open, and the placer put about 4,200 cells there
+# (R40), lane 1's among them while its registers lay in the street; the
+# routed path from s2_d_minus_c to s3_k2 then ran through two chains of
+# long-wire buffers and missed setup. A soft blockage keeps logic out and
+# lets buffers in. Only the tie cells of u_eng_ram3's port-1 pins have a
+# reason to stand near it, and they carry constants.
+set north_east [find_macro u_eng_ram2]
+set east_top   [find_macro u_eng_ram3]
+set pocket_x0  [[$north_east getBBox] xMax]
+set pocket_y0  [[$east_top getBBox] yMax]
+set pocket_x1  [dbu $keepout_x0]
+if {$pocket_x1 <= $pocket_x0} { error "no pocket between u_eng_ram2 and the keep-out" }
+set soft [odb::dbBlockage_create $block $pocket_x0 $pocket_y0 $pocket_x1 [dbu $core_y1]]
+$soft setSoft
+puts [format "pocket: soft blockage %.2f x %.2f um at (%.2f, %.2f)" \
+  [um [expr {$pocket_x1 - $pocket_x0}]] [expr {$core_y1 - [um $pocket_y0]}] [um $pocket_x0] [um $pocket_y0]]
+
 # South strip
 # The strip takes no logic, so that no register and no clock net lies
 # beyond a gap (the floorplan check holds the registers out). The tie cells of the port-1 pins on the strip side of the south

@@ -126,11 +126,12 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # again without the repair's hour (R40).
 write_db $out_dir/route_repaired.odb
 
-# Long-wire buffers go on the global route, which crosses the SRAMs. In R40
-# four of them lay over a macro, beyond the legaliser's default reach of
-# 500 sites and 100 rows, and legalisation stopped (DPL-0036). Only then is
-# it run again with a reach of 1,000 um, which the cells that it placed
-# keep.
+# Long-wire buffers go on the global route. In R40 four of them lay at the
+# top edge of the core above u_hist_ram1, where the five rows between the
+# macro and the edge were full and the nearest free sites lay beyond the
+# legaliser's default reach of 500 sites and 100 rows, and legalisation
+# stopped (DPL-0036). Only then is it run again with a reach of 1,000 um,
+# which the cells that it placed keep.
 if {[catch {detailed_placement} message]} {
   puts "route: legalisation after repair failed ($message); again with a reach of 1000 um"
   detailed_placement -max_displacement {1000 1000}

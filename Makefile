@@ -195,8 +195,10 @@ check-fail-demo: $(addprefix $(DEMO_DIR)/,$(addsuffix .odb,$(DAMAGES))) $(OUT_DI
 # Each stage reads the previous stage's database. The final stage takes the
 # ECO stage's database: on R13's routed database one ECO round cleared the
 # setup miss and cut the slew misses from 375 to 131 (run R14).
-# FINAL_FROM=route takes the routed database as it is.
-FINAL_FROM ?= eco
+# A clock net that the ECO rounds leave over the slew limit gets a repeater
+# in the eco_clock stage after them. FINAL_FROM=route takes the routed
+# database as it is, FINAL_FROM=eco the ECO rounds' result.
+FINAL_FROM ?= eco_clock
 BACK_DEPS   = flow/common.tcl flow/clock_tree.tcl "$(CONFIG):Design and kit,Placement,Routing" $(SDC_FUNC) $(SDC_SHIFT)
 
 $(OUT_DIR)/cts.key: $(OUT_DIR)/place.odb FORCE
@@ -219,6 +221,13 @@ $(OUT_DIR)/eco.key: $(OUT_DIR)/route.odb FORCE
 $(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.key
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
+$(OUT_DIR)/eco_clock.key: $(OUT_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $< flow/eco_clock.tcl $(BACK_DEPS)
+
+$(OUT_DIR)/eco_clock.odb: $(OUT_DIR)/eco_clock.key
+	$(call run_stage,eco_clock,$(OPENROAD) flow/eco_clock.tcl)
+	@cat $(OUT_DIR)/eco_clock_metrics.txt
+
 $(OUT_DIR)/final.key: $(OUT_DIR)/$(FINAL_FROM).odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(BACK_DEPS) $(SDC_CAPTURE) FINAL_FROM=$(FINAL_FROM)
 
@@ -239,9 +248,10 @@ $(OUT_DIR)/final.png: $(OUT_DIR)/final.odb flow/picture.py
 cts:   $(OUT_DIR)/cts.odb
 route: $(OUT_DIR)/route.odb
 eco:   $(OUT_DIR)/eco.odb
+eco-clock: $(OUT_DIR)/eco_clock.odb
 final: $(OUT_DIR)/final.odb $(OUT_DIR)/final.png
 gds:   $(OUT_DIR)/final.gds
-.PHONY: eco gds
+.PHONY: eco eco-clock gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -195,10 +195,11 @@ check-fail-demo: $(addprefix $(DEMO_DIR)/,$(addsuffix .odb,$(DAMAGES))) $(OUT_DI
 # Each stage reads the previous stage's database. The final stage takes the
 # ECO stage's database: on R13's routed database one ECO round cleared the
 # setup miss and cut the slew misses from 375 to 131 (run R14).
-# A clock net that the ECO rounds leave over the slew limit gets a repeater
-# in the eco_clock stage after them. FINAL_FROM=route takes the routed
-# database as it is, FINAL_FROM=eco the ECO rounds' result.
-FINAL_FROM ?= eco_clock
+# The eco_clock stage comes first: a slow clock net whose driver is already
+# the strongest buffer gets a repeater, and a register in the south strip
+# moves beside its leaf buffer, and the ECO rounds then repair what that
+# leaves. FINAL_FROM=route takes the routed database as it is.
+FINAL_FROM ?= eco
 BACK_DEPS   = flow/common.tcl flow/clock_tree.tcl "$(CONFIG):Design and kit,Placement,Routing" $(SDC_FUNC) $(SDC_SHIFT)
 
 $(OUT_DIR)/cts.key: $(OUT_DIR)/place.odb FORCE
@@ -215,18 +216,18 @@ $(OUT_DIR)/route.odb: $(OUT_DIR)/route.key
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 	@cat $(OUT_DIR)/route_metrics.txt
 
-$(OUT_DIR)/eco.key: $(OUT_DIR)/route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl $(BACK_DEPS)
-
-$(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.key
-	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
-
-$(OUT_DIR)/eco_clock.key: $(OUT_DIR)/eco.odb FORCE
+$(OUT_DIR)/eco_clock.key: $(OUT_DIR)/route.odb FORCE
 	@$(STAMP) $@ $< flow/eco_clock.tcl $(BACK_DEPS)
 
 $(OUT_DIR)/eco_clock.odb: $(OUT_DIR)/eco_clock.key
 	$(call run_stage,eco_clock,$(OPENROAD) flow/eco_clock.tcl)
 	@cat $(OUT_DIR)/eco_clock_metrics.txt
+
+$(OUT_DIR)/eco.key: $(OUT_DIR)/eco_clock.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl $(BACK_DEPS)
+
+$(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.key
+	$(call run_stage,eco,env ECO_FROM=eco_clock $(OPENROAD) flow/eco.tcl)
 
 $(OUT_DIR)/final.key: $(OUT_DIR)/$(FINAL_FROM).odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(BACK_DEPS) $(SDC_CAPTURE) FINAL_FROM=$(FINAL_FROM)

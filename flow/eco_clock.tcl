@@ -8,7 +8,7 @@ set_thread_count 14
 # Database and parasitics
 # ----------------------------------------------------------------------------
 read_kit
-read_db $out_dir/eco.odb
+read_db $out_dir/route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set block [ord::get_db_block]
@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # hold no via resistance, so the cuts take the kit's nominal values.
 set script $out_dir/eco_clock_extract.tcl
 set handle [open $script w]
-puts $handle [list read_db $out_dir/eco.odb]
+puts $handle [list read_db $out_dir/route.odb]
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
   puts $handle "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
 }
@@ -48,8 +48,9 @@ global_route -start_incremental -congestion_iterations 200
 # driver is already the strongest clock buffer and whose loads are few is
 # left as it is. In R41 the clk port buffer drove 0.35 pF of routed wire to
 # the tree root 800 um east and to the register branch's delay chain, 0.58
-# ns at ss. A repeater of the same buffer beside the load nearest the driver
-# takes every load, so that both branches gain the same stage.
+# ns at ss after the ECO rounds. A repeater of the same buffer beside the
+# load nearest the driver takes every load, so that both branches gain the
+# same stage.
 set slew_limit    0.5
 set strong_buffer sky130_fd_sc_hd__clkbuf_16
 set strong [[ord::get_db] findMaster $strong_buffer]
@@ -109,8 +110,9 @@ global_connect
 # output registers apb_pready and apb_pslverr stood in the strip beside
 # their pins, 430 um of clock wire below their leaf buffers in the street,
 # and apb_pslverr's clock pin read 164 ps at tt. Each register there moves
-# beside the buffer that drives its clock, and its output wire runs down
-# the gap to the port buffer instead.
+# beside the buffer that drives its clock. Its data wires then run down the
+# gap to the port logic in the strip (1.65 ns at ss unrepaired), so this
+# stage comes ahead of the ECO rounds, which repair them.
 set south_macro [find_macro u_hist_ram0]
 set strip_top [expr {[[$south_macro getBBox] yMin] - [dbu $macro_halo]}]
 set sequential {^sky130_fd_sc_hd__(s?e?df|dl|sdl)[a-z]*_[0-9]+$}

@@ -221,9 +221,12 @@ calls it.
     make check-fail-demo               # each floorplan and constraint check on a damaged copy
     make signoff                       # every stage from a clean checkout, the sign-off and own checks
 
-`make eco` runs the ECO rounds on the routed database (at most four, fewer
-once a round leaves no miss), and `make final` takes their result;
-`FINAL_FROM=route` skips them. `make signoff` from a clean checkout took
+`make eco-clock` gives a repeater to a clock net over the slew limit whose
+driver is already the strongest clock buffer, and moves a register out of
+the south strip beside the leaf buffer of its clock, on the routed database.
+`make eco` then runs the ECO rounds on that result (at most four, fewer
+once a round leaves no miss), and `make final` takes theirs;
+`FINAL_FROM=route` skips both. `make signoff` from a clean checkout took
 3 h 03 min to the views in R37 on this machine (15 cores, the flow's pinned
 thread counts, with other jobs running in its first hour): synthesis 2
 minutes, placement 18, tree 3, routing 86, four ECO rounds 70 at 12

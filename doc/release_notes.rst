@@ -28,23 +28,17 @@ and each release's files with their sizes and SHA-256 in its view manifest.
 =============
 
 Release 1.1 is prepared. Its RTL differs from that of run R34 in the
-reset crossings (section 2.1), so its layout has to be rebuilt; run R40
-routed it but did not reach a final database (runs/r40_reset_crossings.rst). The
-runs named in the rest of this paragraph judged the layout of commit
-2c0b96e, which has the earlier crossings. Run R37, ``make
-signoff`` with ``--release --record`` from a clean checkout of commit
-2c0b96e in one call, rebuilt every stage to a final database, DEF, netlist
-and layout picture that are byte for byte R34's, and the project's own
-checks passed. The sign-off command refuses ``--release`` with
-``--record`` and judged nothing in that call. Run R38, the sign-off with
-``--record`` on R37's build, gave SIGNOFF PASS in the three modes at every
-corner and wrote the record that a release run compares with, and run
-R39, the sign-off with ``--release`` on the same build and record, gave
-SIGNOFF PASS with 30 checks, the record among them
-(runs/r37_release_build.rst). Release 1.1 is the commit that holds that
-record once ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of
-it gives SIGNOFF PASS. The views that R37 built are listed with their sizes
-and SHA-256 in runs/views_manifest.rst.
+reset crossings (section 2.1), and its layout was rebuilt by run R41 in the
+working checkout with the flow of commit fdcf36c. ``RUN_NAME=R41 make
+signoff SIGNOFF_ARGS=--record`` on that build gave SIGNOFF PASS in the
+three modes at every corner, with setup +0.907 ns at ss and hold +0.093 ns
+at ff, passed the project's 19 own checks and wrote the record that a
+release run compares with (runs/r41_pocket.rst). R41 reused R40's
+synthesized netlist of the same RTL, so it was not one call from a clean
+checkout. Release 1.1 is the commit that holds R41's record once ``make
+signoff SIGNOFF_ARGS=--release`` from a clean checkout of it gives SIGNOFF
+PASS. The views that R41 built are listed with their sizes and SHA-256 in
+runs/views_manifest.rst.
 
 2.1 Changes since 1.0
 ---------------------
@@ -70,6 +64,13 @@ the checks:
   repairs slew on the extracted parasitics and then on Steiner estimates,
   splits a slow NOR3 or NOR4 driver into its OR cell and an inverter where
   setup has room, and takes back resizes that legalisation moved too far.
+* The pocket north of ``u_eng_ram3``, between the north row and the
+  keep-out, takes no logic (soft blockage, specification 11.4), and the
+  placement density is 0.58.
+* A clock stage on the routed database, ahead of the ECO rounds, gives a
+  repeater to a slow clock net whose driver is already the strongest clock
+  buffer, and moves any register out of the south strip beside its leaf
+  buffer.
 * A third timing mode, ``capture``, times the at-speed scan capture cycle
   (``scan_en`` = 0, ``test_mode`` = 1, functional periods and port
   budgets). Its SDC is part of the hand-off views.
@@ -97,9 +98,9 @@ specification and section 11 of the integration notes. The SRAM has a
 typical timing view only, so every path through a macro is an estimate.
 The following are open:
 
-* Each ECO round takes back about 35 resizes that the next round makes
-  again (design review RV-13). It is left for the next change that
-  rebuilds the layout.
+* Each ECO round takes back about 40 resizes that the next round makes
+  again (45 and 40 in R41, design review RV-13). The fix is left to a
+  later change of the ECO stage.
 * Mutants survive that no port can show, four with the default draw and
   four to eight with the draws of seeds 7, 11 and 13, each listed in the
   README with its reason. One of them, bit 7 of the FFT butterfly's

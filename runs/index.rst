@@ -58,6 +58,9 @@ R38  sign-off   3      delay    56,006       63,109  +0.620    0         +0.099 
 R39  sign-off   3      delay    56,006       63,109  +0.620    0         +0.099     --        0    468,430       r37
 R40  route      3      delay    58,116       65,419  +0.080    0         -0.182     0         0    --            r40
 R40  ECO        3      delay    58,116       --      -0.308    -0.426    +0.101     --        --   --            r40
+R41  route      3      delay    58,116       64,895  +0.911    0         +0.034     0         0    --            r41
+R41  GDS        3      delay    58,116       64,895  +0.939    0         +0.092     0         0    472,213       r41
+R41  sign-off   3      delay    58,116       64,895  +0.907    0         +0.093     --        0    472,314       r41
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
@@ -130,8 +133,15 @@ gives the routing stage's own figures after repair at global routing
 second row gives the ECO stage's own figures after its second round. R40's
 ECO stage stopped with a segmentation fault of OpenROAD in its third
 round.
+R41 is the layout of the same RTL with the pocket north of ``u_eng_ram3``
+closed to logic, in the working checkout on R40's synthesized netlist. Its
+first row gives the routing stage's own figures after repair at global
+routing, the second the sign-off command's figures on its first final
+database (SIGNOFF FAIL on three slew pins), and the third ``RUN_NAME=R41
+make signoff SIGNOFF_ARGS=--record`` after the ``eco_clock`` stage of
+commit fdcf36c (SIGNOFF PASS, and all 19 own checks pass).
 
-The file ``signoff.csv`` in this folder holds the main figures of run R38.
+The file ``signoff.csv`` in this folder holds the main figures of run R41.
 It
 is written by ``signoff run signoff/cell_searcher.toml --record``, and the
 sign-off's record check compares every later run with it.

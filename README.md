@@ -10,43 +10,27 @@ best hypothesis leaves as one 64-bit record. Software controls it over APB.
 It is one flat sky130hd level, `cell_searcher`, at 75 MHz, with eight
 256x32 SRAM macros in place of the four 512x32 banks of the earlier plan.
 
-![Routed block, runs R33, R34 and R37](runs/r33_final_routed.png)
+![Routed block, run R41](runs/r41_final_routed.png)
 
-**Status: not signed off. The reset crossings changed in the RTL after the
-layout below, and the layout of this RTL is not yet built to the end or
-judged.** Run R40 (runs/r40_reset_crossings.rst) placed, clocked and
-routed the RTL of commit 67d25e0 with no router violation and no antenna
-left. Its ECO rounds left setup short (-0.308 ns at ss after the second of
-them, on the stage's own extraction), on a path of lane 1 whose gates the
-placer put in the pocket between `u_eng_ram2`, `u_eng_ram3` and the
-keep-out, the class of R13's miss; the ECO stage then stopped with a
-segmentation fault of OpenROAD in its third round, so R40 has no final
-database, views, sign-off or own checks on a layout. The
-checks that need no layout pass on this commit (CI: 13 of 13), and the
-sign-off's `structure`, `crossings`, `equiv` and `rtl` checks pass on R40's
-routed netlist. The figures below are those of the layout of commit 2c0b96e,
-which has the earlier crossings. Run R37 is `RUN_NAME=R37 make signoff SIGNOFF_ARGS="--release
---record"` on a clean clone of commit 2c0b96e with an empty build folder, in
-one call. It rebuilt every stage (synthesis, floorplan, grid, placement,
-clock tree, routing, four ECO rounds, final database, GDS, hand-off views;
-3 h 03 min), and its final database, DEF, netlist and layout picture are
-byte for byte those of R34 (commit c5788a1). The project's 17 own checks
-passed. The sign-off command refused the two options together (`SIGNOFF
-ERROR: CI and releases compare figures with the record; write it in a run of
-your own`) and judged nothing in that call. R38 is `signoff run
-signoff/cell_searcher.toml --record` in the same checkout on R37's build:
-**SIGNOFF PASS**, 29 checks passed in the three modes (`func`, `shift`,
-`capture`) at every corner, with setup +0.620 ns at ss and hold +0.099 ns
-at ff, and runs/signoff.csv holds its figures. R39 is `signoff run
-signoff/cell_searcher.toml --release` on the same build with that record:
-**SIGNOFF PASS under the release bars**, 30 checks passed, `record` among
-them. signoff/pending is empty.
+**Status: signed off (SIGNOFF PASS, run R41).** Run R41
+(runs/r41_pocket.rst) laid out the RTL of commit 67d25e0, with the mended
+reset crossings, using the flow of commit fdcf36c. Its routed database
+reached the ECO rounds with setup +0.911 ns at ss and hold +0.034 ns at ff,
+and two rounds left no miss. `RUN_NAME=R41 make signoff
+SIGNOFF_ARGS=--record` on that build gave **SIGNOFF PASS**, with 29 checks
+passed in the three modes (`func`, `shift`, `capture`) at every corner,
+setup +0.907 ns at ss and hold +0.093 ns at ff. The project's 19 own checks
+passed, and runs/signoff.csv holds the run's figures. R41 ran in the working
+checkout and reused the synthesized netlist of run R40, whose RTL and
+synthesis script are the same, so it was not one call from a clean
+checkout. signoff/pending is empty.
 
-Release 1.1 is to be the commit that holds R38's record, judged by `make
+Release 1.1 is to be the commit that holds R41's record, judged by `make
 signoff SIGNOFF_ARGS=--release` from a clean checkout of it in one call.
-That run has not been made, so release 1.1 is not yet released (doc/release_notes.rst).
-runs/views_manifest.rst gives the size and SHA-256 of every view that R37
-built (runs/r37_release_build.rst).
+That run has not been made, so release 1.1 is not yet released
+(doc/release_notes.rst). runs/views_manifest.rst gives the size and SHA-256
+of every view that R41 built. The layout of the earlier crossings (commit
+2c0b96e) was signed off by runs R38 and R39 (runs/r37_release_build.rst).
 
 Since R34 the project added the capture mode (its SDC, sign-off mode,
 final-stage timing and view), a bench that sees more through the ports, the
@@ -62,7 +46,12 @@ between edges of their clock; `tests/faults/show_reset_cross.sh` shows it
 failing on the crossings of commit 44082c2. The bench's `apb_reset` run now
 begins with a power-up in test mode with both clocks stopped and resets the
 block with the clocks stopped during a search; `tb/run_bench.sh` runs it
-again from all ones and three random power-up states.
+again from all ones and three random power-up states. Since R40 the
+floorplan keeps logic out of the pocket north of `u_eng_ram3`, between the
+north row and the keep-out (specification 11.4), and the `eco_clock` stage
+on the routed database gives a repeater to a slow clock net whose driver is
+already the strongest buffer and moves any register out of the south strip,
+ahead of the ECO rounds.
 
 **Release 1.0** is commit 28c3ecc, built and judged by run R13 (SIGNOFF
 FAIL on slack, electrical and clocks; runs/r12_east_channel.rst), and stays
@@ -70,31 +59,30 @@ the last release until release 1.1 passes its release run.
 
 ## Targets
 
-Each figure names the run that made it (runs/index.rst). R37 rebuilt
-every stage from a clean checkout of commit 2c0b96e and ran the own checks,
-R38 is the sign-off of R37's build, and runs/signoff.csv holds R38's
-figures.
+Each figure names the run that made it (runs/index.rst). R41 built the
+layout of the mended reset crossings, ran the own checks and the sign-off
+with `--record`, and runs/signoff.csv holds its figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | met: setup WNS +0.620 ns at ss in the functional mode, +4.438 ns at tt, +4.961 ns at ff; shift mode +19.812 ns | R38, sign-off |
-| Capture mode | functional clocks and port budgets with `test_mode` = 1 | met: setup +0.620 ns at ss, hold +0.099 ns at ff, recovery from `rst_n` +8.441 ns at ss | R38, sign-off |
-| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.099 ns at ff, +0.184 ns at tt, +0.426 ns at ss | R38, sign-off |
-| Clock slew | 150 ps at typical | met: 120.2 ps, 0 of 4,257 clock pins over | R38, sign-off |
-| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | met: port skew of `clk` 0.141 ns at ss (0.075 ns at tt, 0.051 ns at ff), 0 of 174 port registers over; `pclk` 0.050 ns | R38, sign-off |
-| Slew and capacitance | 0.5 ns, Liberty's capacitance | met: 0 pins over at every corner in the three modes; worst 0.394 ns at ss, on a listed SRAM address pin | R38, sign-off |
-| DRC, LVS, antennas, routing | clean | clean | R38, sign-off |
-| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R38, sign-off goals |
-| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 51.7% of that area on the final database by the floorplan check | R37 own checks |
-| Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.1 mV) on VDD, 0.22% on VSS, at 83.8 mW | R38, sign-off |
+| Core clock | 75 MHz at ss, 1.60 V, 100 C with 5% OCV | met: setup WNS +0.907 ns at ss in the functional mode, +4.502 ns at tt, +5.024 ns at ff; shift mode +21.461 ns | R41, sign-off |
+| Capture mode | functional clocks and port budgets with `test_mode` = 1 | met: setup +0.907 ns at ss, hold +0.093 ns at ff, recovery from `rst_n` +8.554 ns at ss | R41, sign-off |
+| Hold | 0.05 ns uncertainty, every corner | met: WNS +0.093 ns at ff, +0.180 ns at tt, +0.425 ns at ss | R41, sign-off |
+| Clock slew | 150 ps at typical | met: 106.2 ps, 0 of 4,261 clock pins over | R41, sign-off |
+| Port budgets | samples 6.0 ns, results 5.3 ns, APB 20 ns, scan 6.0 ns | met: port skew of `clk` 0.115 ns at ss (0.062 ns at tt, 0.039 ns at ff), 0 of 175 port registers over; `pclk` 0.071 ns | R41, sign-off |
+| Slew and capacitance | 0.5 ns, Liberty's capacitance | met: 0 pins over at every corner in the three modes; worst 0.406 ns at ss, on a listed SRAM address pin | R41, sign-off |
+| DRC, LVS, antennas, routing | clean | clean | R41, sign-off |
+| Die | 2,906,000 to 2,928,000 um2, 3:2 | 2,091.7 x 1,394.5 um, 2,916,876 um2 | R41, sign-off goals |
+| Utilization | 46% of the area left by macros, halos and keep-out | outline derived for 46%; 52.1% of that area on the final database by the floorplan check | R41 own checks |
+| Static IR drop | 3% per rail, 5 mW per SRAM | 0.23% (4.2 mV) on VDD, 0.22% on VSS, at 83.6 mW | R41, sign-off |
 | Energy-store update | at most 4 cycles | 4 cycles | unit test `energy_store_tb` |
-| Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R37 own checks |
-| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R38 sign-off |
-| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R38 sign-off |
-| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 56,006 synthesized, 63,109 placed, 67,078 in the final database | R37 (size breakdown) |
-| 512x32 instances | none | none | synthesis check, R37 |
-| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R38, sign-off |
-| Mutants | 85% general, 70% control | 96.7% and 85% (default draw); seed 7 83.3% general, under the bar, seeds 11 and 13 above both | four draws on commit 641eda7 |
+| Memory read latency | as the 512-word plan (1 cycle) | 1 cycle at every interface | `tests/unit/run_latency.sh`, R41 own checks |
+| Pass time | at most 150,000 cycles (2 ms) | 88,735 cycles | bench, R41 sign-off |
+| Pass lane-cycles | 266,112 to 268,000 | 266,205 (3 lanes) | bench, R41 sign-off |
+| Size | about 38,000 placed cells in the first estimate, corrected plan in specification 9.1 (ceiling 76,000 synthesized) | 58,116 synthesized, 64,895 placed, 68,524 in the final database | R41 (size breakdown) |
+| 512x32 instances | none | none | synthesis check, R40's netlist used by R41 |
+| Coverage | 90% lines and branches | 99.5% lines, 98.6% branches | R41, sign-off |
+| Mutants | 85% general, 70% control | 96.7% and 85% (default draw, R41 sign-off); seed 7 83.3% general, under the bar, seeds 11 and 13 above both (commit 641eda7) | R41; three draws on commit 641eda7 |
 
 The bench may read only the block's ports, because the sign-off command
 runs it on the gate-level netlists too. The values at the unit boundaries
@@ -165,14 +153,14 @@ With `rst_n` alone, the `pclk` side lowers a command's request at most 4
 about 27 ns to spare. This follows from the synchronizer depths; no test
 sweeps the reset length against it.
 
-Each ECO round takes back about 35 resizes made inside the margin, which
+Each ECO round takes back about 40 resizes made inside the margin, which
 the next round's repair makes again, so the rounds repeat work without
-changing the result (R33, R34, R37). It stays as it is until the next change
-that rebuilds the layout (design review RV-13).
+changing the result (R33, R34, R37, and 45 and 40 in R41). The fix is left
+to a later change of the ECO stage (design review RV-13).
 
 The at-speed scan capture cycle is timed as a third mode, `capture`
 (`constraints/cell_searcher_capture.sdc`), which R35 first passed on R34's
-final database and R38 passes on R37's at every corner (runs/r35_capture_mode.rst).
+final database and R41 passes on its own at every corner (runs/r35_capture_mode.rst).
 
 The placed count is 1.66 times the plan with the fewest lanes allowed
 (specification 9.1). The SRAM has only a typical timing view, so the
@@ -232,7 +220,10 @@ thread counts, with other jobs running in its first hour): synthesis 2
 minutes, placement 18, tree 3, routing 86, four ECO rounds 70 at 12
 threads, final database and views 4; its own checks took about 15 minutes,
 and the sign-off, run apart as R38 with 12 jobs, 13 minutes. R34, the same
-stages on a quieter run of this machine, took 2 h 57 min in all. It runs `signoff run signoff/cell_searcher.toml`, which covers the
+stages on a quieter run of this machine, took 2 h 57 min in all. R41's
+stages after synthesis took 1 h 56 min (placement 20 minutes, tree 3,
+routing 69, `eco_clock` 6, two ECO rounds 40, final database and views 5),
+and its sign-off and own checks 40 minutes. It runs `signoff run signoff/cell_searcher.toml`, which covers the
 three modes at every corner, and then the project's own checks on the final
 database and netlist: the floorplan check, the damaged-input demonstration of
 each check, the scan flush through every chain, the four-state reset check,

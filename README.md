@@ -153,6 +153,12 @@ With `rst_n` alone, the `pclk` side lowers a command's request at most 4
 about 27 ns to spare. This follows from the synchronizer depths; no test
 sweeps the reset length against it.
 
+The south strip's soft blockage binds only the global placer, and R41's
+placement put the APB output registers `apb_pready` and `apb_pslverr` in
+the strip beside their pins. The `eco_clock` stage moves such registers
+beside their leaf buffers after routing, and the ECO rounds then repair
+their data wires; the placement itself does not keep them out.
+
 Each ECO round takes back about 40 resizes made inside the margin, which
 the next round's repair makes again, so the rounds repeat work without
 changing the result (R33, R34, R37, and 45 and 40 in R41). The fix is left

@@ -148,8 +148,10 @@ module apb_regs #(
   // ------------------------------------------------------------------------
   // Search state
   // ------------------------------------------------------------------------
-  // search_live holds BUSY from the START write until the end arrives, and
-  // end_hold masks the synchronized busy of the core until it has fallen.
+  // search_live holds BUSY from an accepted START until its end arrives. A
+  // search that runs on through an APB reset shows BUSY by the synchronized
+  // busy of the core alone, so BUSY falls with that busy when its end is lost;
+  // end_hold masks the synchronized busy after an end until it has fallen.
   assign busy_status    = search_live | (busy_sync & ~end_hold);
   assign start_accept   = write_ok & (word == WORD_CTRL) & apb_pwdata[0] & ~busy_status & ~core_in_reset;
   assign stop_accept    = write_ok & (word == WORD_CTRL) & apb_pwdata[1] & (busy_status | start_accept)
@@ -170,7 +172,7 @@ module apb_regs #(
 
       if (search_end) begin
         search_live <= 1'b0;
-      end else if (start_accept || (busy_sync && !end_hold)) begin
+      end else if (start_accept) begin
         search_live <= 1'b1;
       end
 

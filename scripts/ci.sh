@@ -76,6 +76,11 @@ verdict trace_fault $?
 timeout 1800 tests/faults/show_reset_cross.sh > "$log_dir/reset_cross_fault.log" 2>&1
 verdict reset_cross_fault $?
 
+# presetn alone at each clk offset around the timeout end of a search, on the
+# intact RTL and on the apb_regs of 1042762, where BUSY must stay 1
+timeout 1800 tests/faults/show_reset_end.sh > "$log_dir/reset_end_fault.log" 2>&1
+verdict reset_end_fault $?
+
 wait $powerup_job
 verdict bench_powerup $?
 

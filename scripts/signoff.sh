@@ -75,6 +75,11 @@ verdict trace_fault $?
 timeout 1800 tests/faults/show_reset_cross.sh > "$log_dir/reset_cross_fault.log" 2>&1
 verdict reset_cross_fault $?
 
+# presetn alone at each clk offset around the timeout end of a search, on the
+# intact RTL and on the apb_regs of 1042762, where BUSY must stay 1
+timeout 1800 tests/faults/show_reset_end.sh > "$log_dir/reset_end_fault.log" 2>&1
+verdict reset_end_fault $?
+
 timeout 1800 make check-views > "$log_dir/views.log" 2>&1
 verdict views $?
 timeout 1800 make check-views-fail-demo > "$log_dir/views_fail_demo.log" 2>&1

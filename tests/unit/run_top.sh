@@ -4,8 +4,8 @@
 # ============================================================================
 #
 # Usage: tests/unit/run_top.sh [TEST ...]
-# TEST is apb_cdc_tb, search_control_tb, top_smoke_tb or reset_cross_tb, all
-# by default.
+# TEST is apb_cdc_tb, search_control_tb, top_smoke_tb, reset_cross_tb or
+# reset_end_tb, all by default.
 # TOP_WORK moves the scratch folder (default build/unit_top).
 
 set -u
@@ -29,10 +29,11 @@ sources[apb_cdc_tb]="rtl/apb_regs.sv rtl/cdc_handshake.sv rtl/sync_2ff.sv rtl/re
 sources[search_control_tb]="rtl/search_control.sv"
 sources[top_smoke_tb]="$design $models"
 sources[reset_cross_tb]="$design $models"
+sources[reset_end_tb]="$design $models"
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(apb_cdc_tb search_control_tb top_smoke_tb reset_cross_tb)
+  tests=(apb_cdc_tb search_control_tb top_smoke_tb reset_cross_tb reset_end_tb)
 fi
 
 passed=0

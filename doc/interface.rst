@@ -497,11 +497,13 @@ access just after ``rst_n``       Completes normally. ``CORE_RESET`` may still r
                                   falls is lost, or its search runs with the          ``reset_cross_tb``,
                                   settings of the START and ``BUSY`` reads 1 until    bench +test=reset_min
                                   it ends.
-``presetn`` meets an end          An end that crosses when ``presetn`` falls is lost  ``apb_cdc_tb``
-                                  (specification 2.2). ``BUSY`` falls, ``DONE``       (``BUSY``, ``DONE``,
-                                  stays 0, and ``END_CODE``, ``PASSES`` and           ``END_CODE``),
-                                  ``PASS_CYCLES`` read their reset values. A record   ``reset_cross_tb``, the
-                                  is still delivered.                                 record untested
+``presetn`` meets an end          An end that crosses when ``presetn`` falls, or      ``apb_cdc_tb``
+                                  that the core makes before ``apb_in_reset_c``       (``BUSY``, ``DONE``,
+                                  clears, is lost and not reported (specification     ``END_CODE``),
+                                  2.2). ``BUSY`` falls when the search ends,          ``reset_cross_tb``,
+                                  ``DONE`` stays 0, and ``END_CODE``, ``PASSES`` and  ``reset_end_tb`` (32
+                                  ``PASS_CYCLES`` read their reset values. A record   offsets), the record
+                                  is still delivered.                                 untested
 ================================  ==================================================  =======================
 
 After ``rst_n`` rises, ``smp_ready`` rises within four ``clk`` cycles. This

@@ -118,7 +118,8 @@ the core whole, with the settings of its START. An end event in flight is
 lost, and so is an end that the core makes while ``presetn`` is low or in
 the 5 ``clk`` cycles after it rises, while the flag ``apb_in_reset_c`` is
 still set. ``STATUS.BUSY`` follows the core, so it still reads 1 after the APB
-reset while the search runs.
+reset while the search runs. An end lost in this way is not reported, and
+``BUSY`` falls when the search ends, so the next START is taken.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``smp_ready``, ``res_valid`` and ``apb_pready`` are 0 from reset flip-flops.

@@ -194,6 +194,92 @@ detailed_route {*}$route_args
 # Checkpoint ahead of the antenna rounds
 write_db $out_dir/route_detailed.odb
 
+# ----------------------------------------------------------------------------
+# Far tie cells of macro pins
+# ----------------------------------------------------------------------------
+# A macro input whose tie cell stands over 50 um away joins the nearest tie
+# net of the same value on the same macro. In R42 the north strip was full,
+# the tie cells of u_hist_ram1's clk1 and addr1[0] stood below the macro, and
+# their nets ran round it on met4 (side-area ratios of 11,070 and 21,731
+# against 400). The diodes for them found no site in the strip (DPL-0036).
+set tie_reach 50.0
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc join_far_ties {} {
+  global tie_cell tie_reach
+  set block [ord::get_db_block]
+  set joined {}
+  set ripped {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set near {}
+    set far {}
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $tie_cell} continue
+      set value [[$driver getMTerm] getName]
+      lassign [pin_centre $iterm] x y
+      lassign [pin_centre $driver] tie_x tie_y
+      set distance [um [expr {abs($x - $tie_x) + abs($y - $tie_y)}]]
+      set entry [list $iterm $value $x $y $net $distance]
+      if {$distance > $tie_reach} { lappend far $entry } else { lappend near $entry }
+    }
+    foreach entry $far {
+      lassign $entry iterm value x y old_net distance
+      set best ""
+      set best_distance 0
+      foreach candidate $near {
+        lassign $candidate other other_value other_x other_y other_net
+        if {$other_value ne $value} continue
+        set gap [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$best eq "" || $gap < $best_distance} {
+          set best $other_net
+          set best_distance $gap
+        }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect $best
+      lappend ripped $best
+      set pin "[$macro getName]/[[$iterm getMTerm] getName]"
+      lappend joined [format "%s (tie %.0f um away) to %s" $pin $distance [$best getName]]
+
+      # A tie cell left without loads goes with its net.
+      set loads 0
+      set driver ""
+      foreach other [$old_net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] } else { incr loads }
+      }
+      if {$loads == 0} {
+        if {[$old_net getWire] ne "NULL"} { odb::dbWire_destroy [$old_net getWire] }
+        if {$driver ne ""} { odb::dbInst_destroy $driver }
+        odb::dbNet_destroy $old_net
+      } else {
+        lappend ripped $old_net
+      }
+    }
+  }
+  return [list $joined $ripped]
+}
+
+global_route -start_incremental -allow_congestion -congestion_iterations $congestion_iterations
+lassign [join_far_ties] tie_joins tie_nets
+foreach net [lsort -unique $tie_nets] {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -allow_congestion -congestion_iterations $congestion_iterations
+puts "route: [llength $tie_joins] macro pins join a nearer tie net: [join $tie_joins {; }]"
+if {[llength $tie_joins]} {
+  detailed_route {*}$route_args
+}
+
 # Every later repair costs a full pass of the router over the changed nets.
 set antenna_rounds 3
 set round 0
@@ -273,6 +359,7 @@ puts $handle [format "%-24s %s" global_timing_ns $global_timing]
 puts $handle [format "%-24s %s" repaired_timing_ns $repaired_timing]
 puts $handle [format "%-24s %d" incremental_overflow $incremental_overflow]
 puts $handle [format "%-24s %d" drc_violations $drc_count]
+puts $handle [format "%-24s %d" tie_pins_joined [llength $tie_joins]]
 puts $handle [format "%-24s %d" antenna_first_pass $antenna_first]
 puts $handle [format "%-24s %d" antenna_rounds $round]
 puts $handle [format "%-24s %d" antenna_violations $antenna_count]

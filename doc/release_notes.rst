@@ -28,24 +28,25 @@ and each release's files with their sizes and SHA-256 in its view manifest.
 =============
 
 Release 1.1 is prepared. Its RTL differs from that of run R34 in the
-reset crossings (section 2.1), and its layout was rebuilt by run R41 in the
-working checkout with the flow of commit fdcf36c. ``RUN_NAME=R41 make
-signoff SIGNOFF_ARGS=--record`` on that build gave SIGNOFF PASS in the
-three modes at every corner, with setup +0.907 ns at ss and hold +0.093 ns
-at ff, passed the project's 19 own checks and wrote the record that a
-release run compares with (runs/r41_pocket.rst). R41 reused R40's
-synthesized netlist of the same RTL, so it was not one call from a clean
-checkout. Release 1.1 is the commit that holds R41's record once ``make
-signoff SIGNOFF_ARGS=--release`` from a clean checkout of it gives SIGNOFF
-PASS. The views that R41 built are listed with their sizes and SHA-256 in
-runs/views_manifest.rst.
+reset crossings and in ``STATUS.BUSY`` after an APB reset (section 2.1),
+and its layout was rebuilt by run R42, ``RUN_NAME=R42 make signoff
+SIGNOFF_ARGS=--record`` in a clean checkout of commit c31b458 with an
+empty build folder. The routing stage stopped in its antenna round and was
+resumed from its checkpoint with the flow of commit b5b1ddf, and the run
+then gave SIGNOFF PASS in the three modes at every corner, with setup
++0.223 ns at ss and hold +0.099 ns at ff, passed the project's 20 own
+checks and wrote the record that a release run compares with
+(runs/r42_apb_reset_end.rst). Release 1.1 is the commit that holds R42's
+record once ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
+of it gives SIGNOFF PASS. The views that R42 built are listed with their
+sizes and SHA-256 in runs/views_manifest.rst.
 
 2.1 Changes since 1.0
 ---------------------
 
 The functional and shift constraints are those of release 1.0. The RTL
-changed in its reset crossings, and the other changes are in the flow and
-the checks:
+changed in its reset crossings and in the status after an APB reset, and
+the other changes are in the flow and the checks:
 
 * Each side of a clock crossing is cleared at once only by its own reset,
   whose registers take its outputs, and at an edge of its own clock by a
@@ -67,6 +68,8 @@ the checks:
 * The pocket north of ``u_eng_ram3``, between the north row and the
   keep-out, takes no logic (soft blockage, specification 11.4), and the
   placement density is 0.58.
+* After detailed routing, a macro input whose tie cell stands over 50 um
+  away joins the nearest tie net of the same value on the same macro.
 * A clock stage on the routed database, ahead of the ECO rounds, gives a
   repeater to a slow clock net whose driver is already the strongest clock
   buffer, and moves any register out of the south strip beside its leaf
@@ -89,6 +92,11 @@ the checks:
   begins with a power-up in test mode with the clocks stopped, and
   ``tb/run_bench.sh`` repeats it from all ones and random states.
 * A manifest gives the size and SHA-256 of each hand-off view.
+* After a reset of the APB side alone, ``STATUS.BUSY`` of a search that
+  runs on comes from the core's busy flag, so it falls when the search
+  ends, also when the end was lost to the reset, and the next START is
+  taken (specification 2.2). ``reset_end_tb`` releases ``presetn`` at 32
+  offsets around a search's end made by its timeout.
 
 2.2 Known limitations
 ---------------------
@@ -98,8 +106,12 @@ specification and section 11 of the integration notes. The SRAM has a
 typical timing view only, so every path through a macro is an estimate.
 The following are open:
 
+* After ``presetn`` alone during a search, a later ``rst_n`` alone in the
+  same search ends it with no end code 3 and no ``DONE``
+  (``tests/unit/run_reset_order.sh`` fails, README). The mend needs a new
+  layout.
 * Each ECO round takes back about 40 resizes that the next round makes
-  again (45 and 40 in R41, design review RV-13). The fix is left to a
+  again (56 and 43 in R42, design review RV-13). The fix is left to a
   later change of the ECO stage.
 * Mutants survive that no port can show, four with the default draw and
   four to eight with the draws of seeds 7, 11 and 13, each listed in the

@@ -61,6 +61,9 @@ R40  ECO        3      delay    58,116       --      -0.308    -0.426    +0.101 
 R41  route      3      delay    58,116       64,895  +0.911    0         +0.034     0         0    --            r41
 R41  GDS        3      delay    58,116       64,895  +0.939    0         +0.092     0         0    472,213       r41
 R41  sign-off   3      delay    58,116       64,895  +0.907    0         +0.093     --        0    472,314       r41
+R42  route      3      delay    57,140       64,193  -1.507    -2.487    -0.140     0         0    --            r42
+R42  ECO        3      delay    57,140       64,193  +0.223    0         +0.099     --        0    --            r42
+R42  sign-off   3      delay    57,140       64,193  +0.223    0         +0.099     --        0    475,345       r42
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
@@ -140,8 +143,15 @@ routing, the second the sign-off command's figures on its first final
 database (SIGNOFF FAIL on three slew pins), and the third ``RUN_NAME=R41
 make signoff SIGNOFF_ARGS=--record`` after the ``eco_clock`` stage of
 commit fdcf36c (SIGNOFF PASS, and all 19 own checks pass).
+R42 is ``RUN_NAME=R42 make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit c31b458 (``STATUS.BUSY`` after an APB reset) with an
+empty build folder. Its first row gives the routing stage's own figures
+after repair on the global routes, where the stage later stopped in its
+antenna round; the stage was resumed from its detailed-routing checkpoint
+with the tie step of commit b5b1ddf. The second row gives the ECO stage's
+own figures after its second round, and the third the sign-off command's
+(SIGNOFF PASS, and all 20 own checks pass).
 
-The file ``signoff.csv`` in this folder holds the main figures of run R41.
-It
-is written by ``signoff run signoff/cell_searcher.toml --record``, and the
+The file ``signoff.csv`` in this folder holds the main figures of run R42.
+It is written by ``signoff run signoff/cell_searcher.toml --record``, and the
 sign-off's record check compares every later run with it.

@@ -66,6 +66,7 @@ module apb_regs #(
   logic        start_pending;
   logic        stop_pending;
   logic        core_in_reset_q;
+  logic        busy_before;
 
   logic        access;
   logic [2:0]  word;
@@ -156,12 +157,15 @@ module apb_regs #(
   assign start_accept   = write_ok & (word == WORD_CTRL) & apb_pwdata[0] & ~busy_status & ~core_in_reset;
   assign stop_accept    = write_ok & (word == WORD_CTRL) & apb_pwdata[1] & (busy_status | start_accept)
                         & ~core_in_reset;
-  assign core_reset_end = core_in_reset & ~core_in_reset_q & busy_status;
+  // The core reset's flag and the synchronized busy flag both take two pclk
+  // edges from rst_n, so the end is judged against BUSY of the cycle before.
+  assign core_reset_end = core_in_reset & ~core_in_reset_q & (busy_status | busy_before);
   assign search_end     = sts_valid | core_reset_end;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       core_in_reset_q <= 1'b1;
+      busy_before     <= 1'b0;
       search_live     <= 1'b0;
       end_hold        <= 1'b0;
       end_code        <= 2'd0;
@@ -169,6 +173,7 @@ module apb_regs #(
       pass_cycles     <= 32'd0;
     end else begin
       core_in_reset_q <= core_in_reset;
+      busy_before     <= busy_status & ~search_end;
 
       if (search_end) begin
         search_live <= 1'b0;

@@ -81,6 +81,14 @@ verdict reset_cross_fault $?
 timeout 1800 tests/faults/show_reset_end.sh > "$log_dir/reset_end_fault.log" 2>&1
 verdict reset_end_fault $?
 
+# rst_n alone after presetn alone during a search, from 0 pclk cycles after a
+# read of BUSY 1, in the functional and capture modes at LANES 3 and 6, on the
+# intact RTL and on the apb_regs of c31b458, where the end with code 3 is lost
+timeout 1800 tests/unit/run_reset_order.sh > "$log_dir/reset_order.log" 2>&1
+verdict reset_order $?
+timeout 1800 tests/faults/show_reset_order.sh > "$log_dir/reset_order_fault.log" 2>&1
+verdict reset_order_fault $?
+
 wait $powerup_job
 verdict bench_powerup $?
 

@@ -4,32 +4,40 @@
 
 `timescale 1ns/1ps
 
-module reset_order_tb;
+module reset_order_tb #(
+  parameter int LANES = 3
+);
 
   // --------------------------------------------------------------------------
   // Constants
   // --------------------------------------------------------------------------
-  localparam logic [11:0] ADDR_CTRL       = 12'h004;
-  localparam logic [11:0] ADDR_CONFIG     = 12'h008;
-  localparam logic [11:0] ADDR_RANGE      = 12'h00C;
-  localparam logic [11:0] ADDR_STATUS     = 12'h010;
-  localparam logic [11:0] ADDR_IRQ        = 12'h014;
-  localparam logic [11:0] ADDR_IRQ_EN     = 12'h018;
-  localparam real         CLK_NS          = 13.333;
-  localparam real         PCLK_NS         = 40.0;
-  localparam real         RESET_NS        = 160.0;
-  localparam logic [31:0] CONFIG_LONG     = 32'h00FF_0000;
-  localparam logic [31:0] CONFIG_RESET    = 32'h0040_0000;
-  localparam logic [31:0] RANGE_FULL      = 32'h01F7_0000;
-  localparam int          TRIALS          = 64;
-  localparam int          GAP_MIN         = 10;
-  localparam int          GAP_MAX         = 200;
-  localparam int          POLL_READS      = 60;
-  localparam int          SHOWN_FAILURES  = 10;
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_CTRL        = 12'h004;
+  localparam logic [11:0] ADDR_CONFIG      = 12'h008;
+  localparam logic [11:0] ADDR_RANGE       = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS      = 12'h010;
+  localparam logic [11:0] ADDR_IRQ         = 12'h014;
+  localparam logic [11:0] ADDR_IRQ_EN      = 12'h018;
+  localparam logic [11:0] ADDR_PASS_CYCLES = 12'h01C;
+  localparam real         CLK_NS           = 13.333;
+  localparam real         PCLK_NS          = 40.0;
+  localparam int          PULSE_MIN_PS     = 160_000;
+  localparam int          PULSE_MAX_PS     = 210_000;
+  localparam real         EDGE_GUARD_NS    = 0.5;
+  localparam logic [31:0] CONFIG_LONG      = 32'h00FF_0000;
+  localparam logic [31:0] CONFIG_RESET     = 32'h0040_0000;
+  localparam logic [31:0] RANGE_FULL       = 32'h01F7_0000;
+  localparam int          TRIALS           = 48;
+  localparam int          SHORT_GAP_MAX    = 40;
+  localparam int          GAP_MAX          = 200;
+  localparam int          QUIET_PCLK       = 100;
+  localparam int          POLL_READS       = 60;
+  localparam int          SHOWN_FAILURES   = 10;
 
-  // Words expected in STATUS[8:0] (PASSES, CORE_RESET, END_CODE, BUSY)
-  localparam logic [8:0]  STATUS_CORE_END = 9'h006;
-  localparam logic [8:0]  STATUS_STOPPED  = 9'h002;
+  // Words expected in STATUS (PASSES, CORE_RESET, END_CODE, BUSY)
+  localparam logic [31:0] STATUS_RUNNING   = 32'h001;
+  localparam logic [31:0] STATUS_CORE_END  = 32'h006;
+  localparam logic [31:0] STATUS_STOPPED   = 32'h002;
 
   // --------------------------------------------------------------------------
   // Ports and clocks
@@ -60,7 +68,7 @@ module reset_order_tb;
   logic [7:0]  scan_in     = '0;
   logic [7:0]  scan_out;
 
-  cell_searcher #(.LANES(3)) dut (.*);
+  cell_searcher #(.LANES(LANES)) dut (.*);
 
   real pclk_slip = 0.0;
 
@@ -80,6 +88,12 @@ module reset_order_tb;
     end
   end
 
+  realtime clk_edge  = 0.0;
+  realtime pclk_edge = 0.0;
+
+  always @(clk) clk_edge = $realtime;
+  always @(pclk) pclk_edge = $realtime;
+
   // --------------------------------------------------------------------------
   // Sample stream
   // --------------------------------------------------------------------------
@@ -96,8 +110,11 @@ module reset_order_tb;
   // --------------------------------------------------------------------------
   // Reporting
   // --------------------------------------------------------------------------
-  int    errors = 0;
-  string label  = "";
+  int    errors    = 0;
+  int    irq_rises = 0;
+  string label     = "";
+
+  always @(posedge irq) irq_rises++;
 
   task automatic fail(input string message);
     errors++;
@@ -151,83 +168,122 @@ module reset_order_tb;
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
-  task automatic reset_both();
+  // In test mode a reset edge reaches the registers through the synchronizer
+  // bypass, where the tester keeps it clear of the clock edges. A slipped
+  // pclk edge comes later than predicted, so the wait only grows.
+  function automatic bit near_clock_edge();
+    realtime now = $realtime;
+    return (now - clk_edge < EDGE_GUARD_NS) || (clk_edge + CLK_NS / 2.0 - now < EDGE_GUARD_NS) ||
+           (now - pclk_edge < EDGE_GUARD_NS) || (pclk_edge + PCLK_NS / 2.0 - now < EDGE_GUARD_NS);
+  endfunction
+
+  task automatic clear_of_edges();
+    while (test_mode && near_clock_edge()) #0.1;
+  endtask
+
+  // The point stays short of the next pclk fall in test mode, so that the
+  // guard cannot carry a reset edge into the next cycle.
+  task automatic random_point();
+    #(real'($urandom_range(0, test_mode ? 38_499 : 39_999)) / 1000.0);
+    clear_of_edges();
+  endtask
+
+  task automatic pulse_length();
+    #(real'($urandom_range(PULSE_MIN_PS, PULSE_MAX_PS)) / 1000.0);
+    clear_of_edges();
+  endtask
+
+  // test_mode changes only while both resets are held.
+  task automatic reset_both(input bit mode);
+    random_point();
     rst_n   = 1'b0;
     presetn = 1'b0;
-    #400.0;
+    #200.0;
+    test_mode = mode;
+    #200.0;
+    random_point();
     rst_n   = 1'b1;
     presetn = 1'b1;
     wait_pclk(8);
   endtask
 
-  // Each pulse starts at a random point of the pclk period.
   task automatic pulse_presetn();
-    #(real'($urandom_range(0, 39_999)) / 1000.0);
+    random_point();
     presetn = 1'b0;
-    #(RESET_NS);
+    pulse_length();
     presetn = 1'b1;
   endtask
 
   task automatic pulse_rst_n();
-    #(real'($urandom_range(0, 39_999)) / 1000.0);
+    random_point();
     rst_n = 1'b0;
-    #(RESET_NS);
+    pulse_length();
     rst_n = 1'b1;
   endtask
 
   // --------------------------------------------------------------------------
-  // Results per variant
+  // Results per mode and variant
   // --------------------------------------------------------------------------
-  // Variant 0 is rst_n alone, variant 1 presetn followed by rst_n.
-  int trials   [2] = '{0, 0};
-  int failures [2] = '{0, 0};
-  int gap_least[2] = '{GAP_MAX, GAP_MAX};
-  int gap_most [2] = '{0, 0};
-
-  // Distinct readings of a failed end and how often each was seen
+  // Mode 0 is the functional mode, mode 1 the capture mode. Variant 0 is
+  // rst_n alone, variant 1 presetn followed by rst_n.
   localparam int READINGS = 8;
 
-  string reading_text [2][READINGS];
-  int    reading_count[2][READINGS];
-  int    reading_kinds[2] = '{0, 0};
+  int    trials       [2][2];
+  int    failures     [2][2];
+  int    gap_least    [2][2];
+  int    gap_most     [2][2];
+  int    short_gaps   [2][2][4];
+  string reading_text [2][2][READINGS];
+  int    reading_count[2][2][READINGS];
+  int    reading_kinds[2][2];
 
-  task automatic note_reading(input bit variant, input string text);
-    for (int i = 0; i < reading_kinds[variant]; i++) begin
-      if (reading_text[variant][i] == text) begin
-        reading_count[variant][i]++;
+  task automatic note_reading(input bit mode, input bit variant, input string text);
+    for (int i = 0; i < reading_kinds[mode][variant]; i++) begin
+      if (reading_text[mode][variant][i] == text) begin
+        reading_count[mode][variant][i]++;
         return;
       end
     end
-    if (reading_kinds[variant] < READINGS) begin
-      reading_text[variant][reading_kinds[variant]]  = text;
-      reading_count[variant][reading_kinds[variant]] = 1;
-      reading_kinds[variant]++;
+    if (reading_kinds[mode][variant] < READINGS) begin
+      reading_text[mode][variant][reading_kinds[mode][variant]]  = text;
+      reading_count[mode][variant][reading_kinds[mode][variant]] = 1;
+      reading_kinds[mode][variant]++;
     end
   endtask
+
+  function automatic string mode_name(input bit mode);
+    return mode ? "capture mode" : "functional mode";
+  endfunction
 
   function automatic string variant_name(input bit apb_first);
     return apb_first ? "presetn then rst_n" : "rst_n alone";
   endfunction
 
+  // The first trials of each variant take gaps 0 to 3 in turn, the others
+  // mostly short gaps and some long ones.
+  function automatic int pick_gap(input int index, input bit apb_first);
+    if (index < (apb_first ? 8 : 4)) return index % 4;
+    if ($urandom_range(0, 3) != 0) return $urandom_range(0, SHORT_GAP_MAX);
+    return $urandom_range(SHORT_GAP_MAX + 1, GAP_MAX);
+  endfunction
+
   // --------------------------------------------------------------------------
   // One trial
   // --------------------------------------------------------------------------
-  task automatic trial(input int number, input bit apb_first);
+  task automatic trial(input int number, input bit mode, input bit apb_first, input int gap);
     logic [31:0] status;
     logic [31:0] done;
+    logic [31:0] cycles;
     logic [31:0] value;
-    int          gap;
     int          errors_before;
     bit          core_clear;
     bit          busy_zero;
-    bit          end_seen;
-    string       after_reset;
+    string       reading;
 
-    label         = $sformatf("%s trial %0d", variant_name(apb_first), number);
+    label         = $sformatf("LANES %0d %s %s trial %0d gap %0d", LANES, mode_name(mode),
+                              variant_name(apb_first), number, gap);
     errors_before = errors;
-    gap           = $urandom_range(GAP_MIN, GAP_MAX);
 
-    // New phase of the clocks
     pclk_slip = real'($urandom_range(1, 39_999)) / 1000.0;
     wait_pclk(2);
 
@@ -248,22 +304,25 @@ module reset_order_tb;
     if (apb_first) begin
       pulse_presetn();
       apb_read(ADDR_STATUS, status);
-      check(status[0] === 1'b1, $sformatf("STATUS %h after presetn while the search ran", status));
+      check(status === STATUS_RUNNING, $sformatf("STATUS %h after presetn while the search ran", status));
       apb_read(ADDR_CONFIG, value);
       check(value === CONFIG_RESET, $sformatf("CONFIG %h after presetn", value));
       apb_read(ADDR_IRQ_EN, value);
       check(value === 32'h0, $sformatf("IRQ_ENABLE %h after presetn", value));
+      apb_read(ADDR_IRQ, done);
+      check(done === 32'h0 && irq === 1'b0, $sformatf("IRQ_STATUS %h irq %b after presetn", done, irq));
       apb_write(ADDR_IRQ_EN, 32'h1);
     end
 
-    // rst_n alone
-    wait_pclk(gap);
+    // BUSY read, then rst_n alone after the gap
+    irq_rises = 0;
     apb_read(ADDR_STATUS, status);
-    check(status[0] === 1'b1, $sformatf("STATUS %h just before rst_n", status));
+    check(status[0] === 1'b1 && status[3] === 1'b0, $sformatf("STATUS %h just before rst_n", status));
+    wait_pclk(gap);
     check(dut.busy === 1'b1, "the search ended before rst_n");
     pulse_rst_n();
 
-    // End made by the APB side
+    // One end with code 3
     core_clear = 1'b0;
     for (int i = 0; i < POLL_READS && !core_clear; i++) begin
       apb_read(ADDR_STATUS, status);
@@ -271,14 +330,26 @@ module reset_order_tb;
     end
     check(core_clear, $sformatf("CORE_RESET still 1, STATUS %h", status));
     apb_read(ADDR_IRQ, done);
-    after_reset = $sformatf("STATUS %h IRQ_STATUS %h irq %b", status, done, irq);
-    end_seen    = (status[8:0] === STATUS_CORE_END && done[0] === 1'b1 && irq === 1'b1);
-    check(end_seen, $sformatf("%s after rst_n, expected BUSY 0, END_CODE 3, DONE 1, irq 1", after_reset));
-    if (!end_seen) note_reading(apb_first, after_reset);
+    apb_read(ADDR_PASS_CYCLES, cycles);
+    reading = $sformatf("STATUS %h IRQ_STATUS %h PASS_CYCLES %h irq %b irq rises %0d",
+                        status, done, cycles, irq, irq_rises);
+    if (status !== STATUS_CORE_END || done !== 32'h1 || cycles !== 32'h0 || irq !== 1'b1 || irq_rises != 1) begin
+      fail($sformatf("%s after rst_n, expected STATUS 006, DONE 1, PASS_CYCLES 0, irq 1 and one rise", reading));
+      note_reading(mode, apb_first, reading);
+    end
 
-    // START and STOP together
+    // No second end
     apb_write(ADDR_IRQ, 32'h1);
     check(irq === 1'b0, "irq still 1 after DONE was cleared");
+    wait_pclk(QUIET_PCLK);
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_IRQ, done);
+    check(status === STATUS_CORE_END && done === 32'h0 && irq === 1'b0 && irq_rises == 1,
+          $sformatf("STATUS %h IRQ_STATUS %h irq %b irq rises %0d %0d pclk cycles after DONE was cleared",
+                    status, done, irq, irq_rises, QUIET_PCLK));
+
+    // START and STOP together
+    irq_rises = 0;
     apb_write(ADDR_CTRL, 32'h3);
     busy_zero = 1'b0;
     for (int i = 0; i < POLL_READS && !busy_zero; i++) begin
@@ -286,16 +357,25 @@ module reset_order_tb;
       busy_zero = (status[0] === 1'b0);
     end
     apb_read(ADDR_IRQ, done);
-    check(status[8:0] === STATUS_STOPPED && done[0] === 1'b1 && irq === 1'b1,
-          $sformatf("STATUS %h IRQ_STATUS %h irq %b after START+STOP", status, done, irq));
+    apb_read(ADDR_PASS_CYCLES, cycles);
+    check(status === STATUS_STOPPED && done === 32'h1 && cycles === 32'h0 && irq === 1'b1 && irq_rises == 1,
+          $sformatf("STATUS %h IRQ_STATUS %h PASS_CYCLES %h irq %b irq rises %0d after START+STOP",
+                    status, done, cycles, irq, irq_rises));
     apb_write(ADDR_IRQ, 32'h1);
+    wait_pclk(QUIET_PCLK);
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_IRQ, done);
+    check(status === STATUS_STOPPED && done === 32'h0 && irq === 1'b0 && irq_rises == 1,
+          $sformatf("STATUS %h IRQ_STATUS %h irq %b irq rises %0d after the START+STOP end was cleared",
+                    status, done, irq, irq_rises));
 
-    trials[apb_first]++;
-    if (gap < gap_least[apb_first]) gap_least[apb_first] = gap;
-    if (gap > gap_most[apb_first]) gap_most[apb_first] = gap;
+    trials[mode][apb_first]++;
+    if (gap < gap_least[mode][apb_first]) gap_least[mode][apb_first] = gap;
+    if (gap > gap_most[mode][apb_first]) gap_most[mode][apb_first] = gap;
+    if (gap < 4) short_gaps[mode][apb_first][gap]++;
     if (errors != errors_before) begin
-      failures[apb_first]++;
-      reset_both();
+      failures[mode][apb_first]++;
+      reset_both(mode);
     end
   endtask
 
@@ -305,38 +385,74 @@ module reset_order_tb;
   int unsigned seed = 1;
 
   initial begin
-    string readings;
+    logic [31:0] id;
+    string       readings;
+    int          index[2];
+    bit          apb_first;
 
     if ($value$plusargs("seed=%d", seed)) begin
     end
-    $display("seed %0d", seed);
+    $display("seed %0d, LANES %0d", seed, LANES);
+    seed      = seed + 1000 * LANES;
     void'($urandom(seed));
     feed_seed = int'(seed);
 
-    #1.0;
-    reset_both();
-
-    // Variants alternate so that both meet the same spread of phases.
-    for (int number = 0; number < 2 * TRIALS; number++) trial(number / 2, 1'(number % 2));
-
-    for (int variant = 0; variant < 2; variant++) begin
-      readings = "";
-      for (int i = 0; i < reading_kinds[variant]; i++)
-        readings = {readings, i == 0 ? "" : ", ",
-                    $sformatf("%s in %0d", reading_text[variant][i], reading_count[variant][i])};
-      if (readings == "") readings = "none";
-      $display("summary: %s, %0d trials, %0d failed, gaps %0d to %0d pclk cycles, failed readings: %s",
-               variant_name(1'(variant)), trials[variant], failures[variant], gap_least[variant],
-               gap_most[variant], readings);
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        trials[mode][variant]        = 0;
+        failures[mode][variant]      = 0;
+        gap_least[mode][variant]     = GAP_MAX;
+        gap_most[mode][variant]      = 0;
+        reading_kinds[mode][variant] = 0;
+        for (int gap = 0; gap < 4; gap++) short_gaps[mode][variant][gap] = 0;
+      end
     end
 
-    if (errors == 0 && trials[0] == TRIALS && trials[1] == TRIALS) $display("PASS reset_order_tb");
-    else $display("FAIL reset_order_tb");
+    // Power-up, with both resets asserted ahead of the first clock edge
+    #1.0;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    reset_both(1'b0);
+    label = "start";
+    apb_read(ADDR_ID, id);
+    check(id[7:0] === 8'(LANES), $sformatf("ID %h, expected LANES %0d", id, LANES));
+
+    // Each mode is entered under a reset of both. Every fourth trial is the
+    // control with rst_n alone.
+    for (int mode = 0; mode < 2; mode++) begin
+      reset_both(1'(mode));
+      index = '{0, 0};
+      for (int number = 0; number < TRIALS; number++) begin
+        apb_first = (number % 4 != 3);
+        trial(number, 1'(mode), apb_first, pick_gap(index[apb_first], apb_first));
+        index[apb_first]++;
+      end
+    end
+
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        readings = "";
+        for (int i = 0; i < reading_kinds[mode][variant]; i++)
+          readings = {readings, i == 0 ? "" : ", ", $sformatf("%s in %0d", reading_text[mode][variant][i],
+                                                              reading_count[mode][variant][i])};
+        if (readings == "") readings = "none";
+        $display("summary: LANES %0d, %s, %s, %0d trials, %0d failed, gaps %0d to %0d pclk cycles, gaps 0, 1, 2, 3 in %0d, %0d, %0d, %0d trials, failed readings: %s",
+                 LANES, mode_name(1'(mode)), variant_name(1'(variant)), trials[mode][variant],
+                 failures[mode][variant], gap_least[mode][variant], gap_most[mode][variant],
+                 short_gaps[mode][variant][0], short_gaps[mode][variant][1], short_gaps[mode][variant][2],
+                 short_gaps[mode][variant][3], readings);
+      end
+    end
+
+    if (errors == 0 && trials[0][0] + trials[0][1] == TRIALS && trials[1][0] + trials[1][1] == TRIALS)
+      $display("PASS reset_order_tb");
+    else
+      $display("FAIL reset_order_tb");
     $finish;
   end
 
   initial begin
-    #(20_000_000.0);
+    #(10_000_000.0);
     $display("FAIL reset_order_tb: time-out");
     $finish;
   end

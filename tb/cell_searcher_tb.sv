@@ -1023,6 +1023,62 @@ module cell_searcher_tb;
     clear_irq();
   endtask
 
+  // presetn alone during a search, then rst_n alone while it still runs.
+  // After presetn only the core's busy flag holds BUSY, and rst_n clears that
+  // flag at about the edge at which the core reset's flag rises. rst_n falls
+  // gap pclk cycles and phase_ns after the STATUS read that follows presetn.
+  task automatic presetn_then_core_reset(input string label, input int gap, input real phase_ns,
+                                         input bit enable, input bit clocks_stopped);
+    apb_write(ADDR_CONFIG, CONFIG_RESET);
+    apb_write(ADDR_RANGE, 32'h0003_0000);
+    apb_write(ADDR_CTRL, 32'h1);
+    poll_busy(1'b1, 4);
+    wait_pclk(8);
+
+    // presetn alone
+    if (clocks_stopped) begin
+      hold_clocks();
+      presetn = 1'b0;
+      #5.0;
+      presetn = 1'b1;
+      #5.0;
+      clocks_held = 1'b0;
+    end else begin
+      @(negedge pclk);
+      reset_pulse(1'b0, 1'b1, RESET_MIN_NS);
+    end
+    wait_pclk(4);
+    if (enable) apb_write(ADDR_IRQ_ENABLE, 32'h1);
+    apb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h1, {label, ": STATUS after presetn"});
+
+    // rst_n alone
+    wait_pclk(gap);
+    #(phase_ns);
+    reset_pulse(1'b1, 1'b0, RESET_MIN_NS);
+    wait_pclk(8);
+    apb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h6, {label, ": STATUS after rst_n"});
+    apb_expect(ADDR_PASS_CYCLES, 32'hFFFF_FFFF, 32'h0, {label, ": PASS_CYCLES after rst_n"});
+    apb_expect(ADDR_IRQ, 32'hFFFF_FFFF, 32'h1, {label, ": IRQ_STATUS after rst_n"});
+    if (irq !== enable)
+      fail($sformatf("%s: irq reads %b after rst_n with IRQ_ENABLE %b", label, irq, enable));
+
+    // one end only
+    if (!enable) apb_write(ADDR_IRQ_ENABLE, 32'h1);
+    clear_irq();
+    wait_pclk(30);
+    apb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h6, {label, ": STATUS 30 pclk cycles after DONE was cleared"});
+    apb_expect(ADDR_IRQ, 32'hFFFF_FFFF, 32'h0, {label, ": IRQ_STATUS 30 pclk cycles after DONE was cleared"});
+
+    // next search
+    apb_write(ADDR_CTRL, 32'h1);
+    poll_busy(1'b1, 4);
+    wait_pclk(8);
+    apb_write(ADDR_CTRL, 32'h2);
+    wait_irq(64'd20_000);
+    apb_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h2, {label, ": STATUS after the next START and STOP"});
+    clear_irq();
+  endtask
+
   // Power-up in test mode with both clocks stopped before their first edge.
   // Both resets are pulsed while no search runs (specification 2.3), and the
   // block must then start as after a reset of the minimum length, whatever
@@ -1200,6 +1256,11 @@ module cell_searcher_tb;
     apb_expect(ADDR_IRQ, 32'h1, 32'h1, "test mode: IRQ_STATUS after rst_n in mid-search");
     clear_irq();
 
+    // test mode: presetn alone in a search, then rst_n alone
+    for (int gap = 0; gap < 4; gap++)
+      presetn_then_core_reset($sformatf("test mode: presetn, then rst_n %0d pclk cycles after STATUS", gap),
+                              gap, 1.0 + 6.0 * gap, gap[0], gap[1]);
+
     // test mode: both resets asserted and released with the clocks stopped
     timeout_search("test mode");
     hold_clocks();
@@ -1319,6 +1380,16 @@ module cell_searcher_tb;
         apb_expect(ADDR_STATUS, 32'h1FF, 32'h2, "STATUS after the STOP that followed a lost one");
         apb_write(ADDR_IRQ, 32'h1);
       end
+    end
+
+    // presetn alone in a search, then rst_n alone
+    for (int trial = 0; trial < 10; trial++) begin
+      int  gap;
+      real phase_ns;
+      gap      = (trial < 8) ? trial % 4 : 7 + 13 * (trial - 8);
+      phase_ns = (trial < 4) ? 1.0 : 18.5;
+      presetn_then_core_reset($sformatf("presetn, then rst_n %0d pclk cycles and %0.1f ns after STATUS",
+                                        gap, phase_ns), gap, phase_ns, trial[0] ^ trial[2], 1'b0);
     end
 
     // presetn alone in mid-search: the search goes on with its own settings

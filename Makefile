@@ -198,8 +198,9 @@ check-fail-demo: $(addprefix $(DEMO_DIR)/,$(addsuffix .odb,$(DAMAGES))) $(OUT_DI
 # The eco_clock stage comes first: a slow clock net whose driver is already
 # the strongest buffer gets a repeater, and a register in the south strip
 # moves beside its leaf buffer, and the ECO rounds then repair what that
-# leaves. FINAL_FROM=route takes the routed database as it is.
-FINAL_FROM ?= eco
+# leaves. The eco_leaf stage then moves a flip-flop's clock pin off a slow
+# clock net. FINAL_FROM=route takes the routed database as it is.
+FINAL_FROM ?= eco_leaf
 BACK_DEPS   = flow/common.tcl flow/clock_tree.tcl "$(CONFIG):Design and kit,Placement,Routing" $(SDC_FUNC) $(SDC_SHIFT)
 
 $(OUT_DIR)/cts.key: $(OUT_DIR)/place.odb FORCE
@@ -229,6 +230,13 @@ $(OUT_DIR)/eco.key: $(OUT_DIR)/eco_clock.odb FORCE
 $(OUT_DIR)/eco.odb: $(OUT_DIR)/eco.key
 	$(call run_stage,eco,env ECO_FROM=eco_clock $(OPENROAD) flow/eco.tcl)
 
+$(OUT_DIR)/eco_leaf.key: $(OUT_DIR)/eco.odb FORCE
+	@$(STAMP) $@ $< flow/eco_leaf.tcl $(BACK_DEPS)
+
+$(OUT_DIR)/eco_leaf.odb: $(OUT_DIR)/eco_leaf.key
+	$(call run_stage,eco_leaf,$(OPENROAD) flow/eco_leaf.tcl)
+	@cat $(OUT_DIR)/eco_leaf_metrics.txt
+
 $(OUT_DIR)/final.key: $(OUT_DIR)/$(FINAL_FROM).odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(BACK_DEPS) $(SDC_CAPTURE) FINAL_FROM=$(FINAL_FROM)
 
@@ -250,9 +258,10 @@ cts:   $(OUT_DIR)/cts.odb
 route: $(OUT_DIR)/route.odb
 eco:   $(OUT_DIR)/eco.odb
 eco-clock: $(OUT_DIR)/eco_clock.odb
+eco-leaf:  $(OUT_DIR)/eco_leaf.odb
 final: $(OUT_DIR)/final.odb $(OUT_DIR)/final.png
 gds:   $(OUT_DIR)/final.gds
-.PHONY: eco eco-clock gds
+.PHONY: eco eco-clock eco-leaf gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -56,9 +56,9 @@ if {[info exists ::env(FINAL_MODE)]} {
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
-# The ECO stage normally comes first. FINAL_FROM=route takes the routed
+# The ECO stages normally come first. FINAL_FROM=route takes the routed
 # database as it is.
-set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
+set final_from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco_leaf"}]
 read_liberty $slow_lib
 read_liberty $sram_lib
 read_db $out_dir/$final_from.odb

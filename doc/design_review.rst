@@ -279,6 +279,6 @@ which waits for the next change of the flow.
      - ``tests/unit/run_latency.sh`` passes (every memory interface 1 cycle, energy store 4), and ``tests/faults/show_latency.sh`` still sees it fail on a log with the energy store at 5 cycles
    * - RV-13
      - low
-     - Each of the four ECO rounds of R34 takes back about 35 resizes made inside the margin (40, 35, 35 and 35) because legalisation moved them over 10 um, and the next round's repair makes them again. The rounds took 72 of the run's 177 minutes. R41's two rounds took back 45 and 40, and R42's 56 and 43
-     - Open. The reset crossing change of commit 67d25e0 and the APB reset change of commit c31b458 rebuilt the layout (runs R40, R41 and R42) and left the ECO rounds' repair as it was, so the fix waits for a later change of the ECO stage: a cell whose resize was taken back keeps its size in the later rounds (dont_touch until the last round), so that a round repeats no work
+     - Each of the four ECO rounds of R34 takes back about 35 resizes made inside the margin (40, 35, 35 and 35) because legalisation moved them over 10 um, and the next round's repair makes them again. The rounds took 72 of the run's 177 minutes. R41's two rounds took back 45 and 40, R42's 56 and 43, and R43's 35 and 29
+     - Open. The reset crossing change of commit 67d25e0 and the APB reset changes of commits c31b458 and d3ee9b5 rebuilt the layout (runs R40 to R44) and left the ECO rounds' repair as it was, so the fix waits for a later change of the ECO stage: a cell whose resize was taken back keeps its size in the later rounds (dont_touch until the last round), so that a round repeats no work
      - to be covered by the ECO stage's log (``takes back`` lines) of the next clean run

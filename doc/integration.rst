@@ -10,8 +10,8 @@ Cell searcher integration notes
 ========
 
 The cell searcher is delivered as one hardened, flat block named
-``cell_searcher`` on sky130hd. It holds about 64,200 placed standard cells
-(run R42) and eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, runs its
+``cell_searcher`` on sky130hd. It holds about 64,900 placed standard cells
+(run R43) and eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, runs its
 core at 75 MHz and is controlled over APB at 25 MHz. Its outline is a wide
 rectangle with a keep-out square at the northeast corner, behind which the RF
 synthesizer PLL is placed, and its size is given in specification section
@@ -19,10 +19,10 @@ synthesizer PLL is placed, and its size is given in specification section
 
 References in parentheses, such as (specification 11), are to sections of the
 Cell searcher specification. The ports and protocols are described in the
-Cell searcher interface datasheet. Run R42, ``make signoff`` on the
-layout of the RTL of commit c31b458 (specification 2.2) with the flow of
-commit b5b1ddf, signed the block off (SIGNOFF PASS). The figures quoted
-here come from R42 and its record (runs/r42_apb_reset_end.rst)
+Cell searcher interface datasheet. Run R44, ``make signoff`` on the
+layout of the RTL of commit d3ee9b5 (specification 2.2) with the flow of
+commit 3f2fb19, signed the block off (SIGNOFF PASS). The figures quoted
+here come from R44 and its record (runs/r43_reset_order.rst)
 unless another run is named.
 
 2 Clocks, resets and modes
@@ -49,8 +49,8 @@ pclk     south     40 ns      50 ns       1.2 ns     0.05 ns  APB slave, interru
 The chip's clock jitter and its skew to the block's two clock pins must stay
 inside these uncertainties. Cell and net delays carry a derate of 5% early
 and late, and the SRAM, which has a typical view only, 10% (specification
-12.2, 12.3). The mean clock arrival at the port registers of run R42 at the
-slow corner (the sign-off's clock check) is 4.01 ns on ``clk`` and 1.54 ns
+12.2, 12.3). The mean clock arrival at the port registers of run R44 at the
+slow corner (the sign-off's clock check) is 3.80 ns on ``clk`` and 1.57 ns
 on ``pclk``, and the Liberty views carry the insertion delay (section 7).
 
 2.2 Resets
@@ -242,15 +242,15 @@ the chip's share and come on top. The two shares and the supply tolerance
 together must keep every cell of the block at or above the 1.60 V of the
 slow corner (specification 13.2).
 
-The drop of run R42, from the sign-off's static analysis on the workload
-test, is given in the table below. The analysis drew 83.8 mW in total, 47 mA
+The drop of run R44, from the sign-off's static analysis on the workload
+test, is given in the table below. The analysis drew 83.9 mW in total, 47 mA
 at 1.8 V, with 6.46 mW in each SRAM.
 
 =======  ==================  =======
 Net      Worst static drop   Limit
 =======  ==================  =======
-VDD      4.22 mV (0.23%)     54 mV
-VSS      4.07 mV (0.23%)     54 mV
+VDD      4.25 mV (0.24%)     54 mV
+VSS      4.10 mV (0.23%)     54 mV
 =======  ==================  =======
 
 6 Port timing
@@ -277,7 +277,7 @@ The views of the routed block are written from the final database by ``make
 views`` into ``build/cell_searcher/views/`` and are not committed. ``make
 check-views`` then holds them to the final DEF and netlist. ``make signoff``
 rebuilds the block from a clean checkout and runs the sign-off checks on it.
-The views of run R42 come from the signed-off database, and its view check
+The views of run R44 come from the signed-off database, and its view check
 passed.
 
 The views and their use at the chip level are listed in the table below.
@@ -359,7 +359,7 @@ database and stand alone. They source nothing, and every port delay is a
 number, counted from the clock pin of the register nearest the mean arrival,
 which ``-reference_pin`` names. On run R6, read with the netlist and the SPEF
 of ss or ff in a fresh session, they gave the slacks of the final stage
-exactly; that comparison was not repeated on R13, R34, R41 or R42, whose view
+exactly; that comparison was not repeated on R13, R34, R41, R42 or R44, whose view
 checks passed. Each holds the clocks, the case analysis of ``scan_en`` and
 ``test_mode``, the port delays, drivers and loads, the derates and the bounds
 on the crossings and the reset ports.
@@ -387,9 +387,9 @@ check to fail on each.
 
 Every flip-flop is a scan flip-flop, stitched into eight chains by clock
 domain and location. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``.
-The chains of run R42 are listed in the table below, with the lengths that
+The chains of run R44 are listed in the table below, with the lengths that
 the scan flush check (``tests/scan/run_scan_flush.sh``) measured on the final
-netlist. Their 4,261 flip-flops are every flip-flop of the block.
+netlist. Their 4,262 flip-flops are every flip-flop of the block.
 
 =====  =======  ===============  ===============  ===========
 Chain  Clock    Input            Output           Flip-flops
@@ -401,7 +401,7 @@ Chain  Clock    Input            Output           Flip-flops
 4      clk      ``scan_in[4]``   ``scan_out[4]``  584
 5      clk      ``scan_in[5]``   ``scan_out[5]``  584
 6      clk      ``scan_in[6]``   ``scan_out[6]``  583
-7      pclk     ``scan_in[7]``   ``scan_out[7]``  174
+7      pclk     ``scan_in[7]``   ``scan_out[7]``  175
 =====  =======  ===============  ===============  ===========
 
 In the shift mode the tester holds ``scan_en`` = 1 and ``test_mode`` = 1,
@@ -482,19 +482,19 @@ limitations of the algorithm are given in specification section 14.
 ===============================  ===============================================
 Item                             Limitation
 ===============================  ===============================================
-sign-off                         The layout was signed off by run R42
+sign-off                         The layout was signed off by run R44
                                  (SIGNOFF PASS) with a setup margin of
-                                 0.223 ns at ss and a hold margin of
-                                 0.099 ns at ff, for the block alone. The
+                                 0.607 ns at ss and a hold margin of
+                                 0.102 ns at ff, for the block alone. The
                                  chip's timing reads the hand-off views
                                  (section 7).
 SRAM timing                      The SRAM has a typical timing view only, so
                                  every path through a macro is an estimate at
                                  the slow and fast corners (specification 12.3).
-size                             The block places about 64,200 cells against
+size                             The block places about 64,900 cells against
                                  the 38,000 of the plan, with three lanes, the
                                  fewest allowed.
-pin table                        The table of section 3.2 is that of run R42's
+pin table                        The table of section 3.2 is that of run R44's
                                  final database. A floorplan that moves the
                                  pins needs a new final database and ``make
                                  pin-order`` before hand-off.

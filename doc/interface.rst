@@ -434,9 +434,10 @@ Reset                Effect                                                     
 ===================  ==========================================================  =======================
 ``rst_n`` alone      ``smp_ready`` and ``res_valid`` fall and an unread record   ``apb_cdc_tb``,
                      is lost. A running search ends with end code 3 and          ``top_smoke_tb``,
-                     ``DONE`` is set (specification 2.2). The APB slave answers  bench +test=timeout_stop,
-                     normally, the registers keep their values and               bench +test=freq_rate
-                     ``CORE_RESET`` reads 1. The frame counter waits for the
+                     ``DONE`` is set (specification 2.2), also one that ran on   bench +test=timeout_stop,
+                     through an earlier ``presetn`` alone. The APB slave         bench +test=freq_rate,
+                     answers normally, the registers keep their values and       ``reset_order_tb``,
+                     ``CORE_RESET`` reads 1. The frame counter waits for the     bench +test=apb_reset
                      next strobe to align.
 ``presetn`` alone    The registers return to their reset values, and             ``apb_cdc_tb``,
                      ``apb_pready``, ``apb_pslverr`` and ``irq`` are 0. A        bench +test=apb_reset

@@ -28,17 +28,18 @@ and each release's files with their sizes and SHA-256 in its view manifest.
 =============
 
 Release 1.1 is prepared. Its RTL differs from that of run R34 in the
-reset crossings and in ``STATUS.BUSY`` after an APB reset (section 2.1),
-and its layout was rebuilt by run R42, ``RUN_NAME=R42 make signoff
-SIGNOFF_ARGS=--record`` in a clean checkout of commit c31b458 with an
-empty build folder. The routing stage stopped in its antenna round and was
-resumed from its checkpoint with the flow of commit b5b1ddf, and the run
-then gave SIGNOFF PASS in the three modes at every corner, with setup
-+0.223 ns at ss and hold +0.099 ns at ff, passed the project's 20 own
+reset crossings and in the search state after an APB reset (section 2.1).
+Run R43, ``RUN_NAME=R43 make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit d3ee9b5 with an empty build folder, built every stage
+in one call and failed only the clock slew limit, on three flip-flop clock
+pins. Run R44, the same command in a checkout of commit 3f2fb19 whose build
+folder held R43's stages, ran the new ``eco_leaf`` stage and the stages
+after it and gave SIGNOFF PASS in the three modes at every corner, with
+setup +0.607 ns at ss and hold +0.102 ns at ff, passed the project's 22 own
 checks and wrote the record that a release run compares with
-(runs/r42_apb_reset_end.rst). Release 1.1 is the commit that holds R42's
+(runs/r43_reset_order.rst). Release 1.1 is the commit that holds R44's
 record once ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
-of it gives SIGNOFF PASS. The views that R42 built are listed with their
+of it gives SIGNOFF PASS. The views that R44 built are listed with their
 sizes and SHA-256 in runs/views_manifest.rst.
 
 2.1 Changes since 1.0
@@ -70,6 +71,8 @@ the other changes are in the flow and the checks:
   placement density is 0.58.
 * After detailed routing, a macro input whose tie cell stands over 50 um
   away joins the nearest tie net of the same value on the same macro.
+* After the ECO rounds, the ``eco_leaf`` stage moves a flip-flop clock pin
+  over 0.140 ns at tt to the nearest faster clock net of the same tree.
 * A clock stage on the routed database, ahead of the ECO rounds, gives a
   repeater to a slow clock net whose driver is already the strongest clock
   buffer, and moves any register out of the south strip beside its leaf
@@ -97,6 +100,11 @@ the other changes are in the flow and the checks:
   ends, also when the end was lost to the reset, and the next START is
   taken (specification 2.2). ``reset_end_tb`` releases ``presetn`` at 32
   offsets around a search's end made by its timeout.
+* A search that runs on through a reset of the APB side alone ends with
+  end code 3 and ``DONE`` when a reset of the core alone follows, since the
+  APB side judges that end against ``BUSY`` of the ``pclk`` cycle before as
+  well. ``reset_order_tb`` makes that order at gaps from 0 ``pclk`` cycles
+  upward, in the functional and capture modes.
 
 2.2 Known limitations
 ---------------------
@@ -106,17 +114,18 @@ specification and section 11 of the integration notes. The SRAM has a
 typical timing view only, so every path through a macro is an estimate.
 The following are open:
 
-* After ``presetn`` alone during a search, a later ``rst_n`` alone in the
-  same search ends it with no end code 3 and no ``DONE``
-  (``tests/unit/run_reset_order.sh`` fails, README). The mend needs a new
-  layout.
 * Each ECO round takes back about 40 resizes that the next round makes
-  again (56 and 43 in R42, design review RV-13). The fix is left to a
+  again (35 and 29 in R43, design review RV-13). The fix is left to a
   later change of the ECO stage.
 * Mutants survive that no port can show, four with the default draw and
-  four to eight with the draws of seeds 7, 11 and 13, each listed in the
+  four to seven with the draws of seeds 7, 11 and 13, each listed in the
   README with its reason. One of them, bit 7 of the FFT butterfly's
   ``term_im`` register inverted, has no known reason.
+* A reset of the core that falls within about two ``pclk`` cycles after
+  the release of ``presetn`` makes no end with code 3, as after both
+  resets. No test makes that overlap.
+* Six repeater chains wander far from their nets' span in the layout, and
+  no stage removes them.
 
 3 Release 1.0
 =============

@@ -775,14 +775,14 @@ plus the pipeline.
 Size is counted in standard cells without fill, decap and tap cells, and the
 eight SRAM macros are counted apart. The first estimate was 38,000 cells with
 four lanes, about 36,700 cells of logic and the buffers and clock tree
-around it. The closing run R42 placed 64,193 cells with ``LANES`` = 3, the
-lowest value, and its final database holds 68,542. The figures below come
-from run R42 through ``make size-report``.
+around it. The closing runs R43 and R44 placed 64,901 cells with ``LANES`` =
+3, the lowest value, and the final database of R44 holds 68,699. The
+figures below come from run R44 through ``make size-report``.
 
 The synthesized cells of each unit are compared with the first estimate,
 taken for three lanes, in the table below. They come from a synthesis that
-keeps the hierarchy and gives 63,801 standard cells, where the flat netlist
-that the flow places has 57,140, because flat synthesis optimizes across
+keeps the hierarchy and gives 63,812 standard cells, where the flat netlist
+that the flow places has 57,777, because flat synthesis optimizes across
 unit boundaries. Each lane instance holds 9,142 cells.
 
 ==================================================  =========  ======  ==============
@@ -797,37 +797,37 @@ Unit                                                Instances  Cells   First est
 ``lane_scheduler``                                  1          1,028   500
 ``sample_in``                                       1          668     600
 ``npss_history``                                    1          884     400
-``apb_regs``                                        1          592     1,500
+``apb_regs``                                        1          603     1,500
 ``peak_picker``                                     1          436     700
 ``cdc_handshake``, ``sync_2ff``, ``reset_sync``     9          847     300
 ``sram_256x32`` wrappers, without the macros        8          1,232   --
 ``clock_gate`` and top-level glue                   5          37      --
-total                                                          63,801  32,700
+total                                                          63,812  32,700
 ==================================================  =========  ======  ==============
 
-The final database of run R42 holds the kinds of cell listed below.
+The final database of run R44 holds the kinds of cell listed below.
 
 ==================================================  ======  =============
 Kind                                                Cells   Area (mm^2)
 ==================================================  ======  =============
-logic from synthesis                                50,744  0.2608
-scan flip-flops (every flip-flop)                   4,261   0.1167
+logic from synthesis                                51,396  0.2640
+scan flip-flops (every flip-flop)                   4,262   0.1168
 clock gates                                         4       0.0001
-tie cells                                           96      0.0004
-clock-tree buffers, inverters and dummy loads       844     0.0162
-port buffers                                        179     0.0016
+tie cells                                           93      0.0003
+clock-tree buffers, inverters and dummy loads       823     0.0159
+port buffers                                        180     0.0016
 SRAM pin buffers                                    592     0.0036
-buffers of timing-driven global placement           8,014   0.0447
-buffers for wire length, slew and capacitance       1,675   0.0198
-setup repair buffers                                7       0.0000
-hold buffers                                        742     0.0073
-ECO drive buffers and NOR split inverters           51      0.0008
-antenna diodes                                      1,333   0.0033
-standard cells                                      68,542  0.4753
+buffers of timing-driven global placement           8,016   0.0449
+buffers for wire length, slew and capacitance       1,867   0.0213
+setup repair buffers                                0       0.0000
+hold buffers                                        379     0.0038
+ECO drive buffers and NOR split inverters           33      0.0005
+antenna diodes                                      1,054   0.0026
+standard cells                                      68,699  0.4755
 tap cells, not counted                              12,303  0.0154
 ==================================================  ======  =============
 
-The corrected planned size is about 65,000 cells at placement and 68,500
+The corrected planned size is about 65,000 cells at placement and 68,700
 standard cells in the final database, with about 12,300 tap cells beyond
 them, in place of the first estimate of 38,000 cells.
 
@@ -842,15 +842,15 @@ first estimates. No mapping between the two has been tried, so the setup
 slack at placement (+2.28 ns in run R13) has not been traded for area.
 
 The rest comes from the back end. Timing-driven global placement inserts
-8,014 buffers while it repairs slew and capacitance, and with the port
-buffers 64,193 cells are placed. The clock tree, the SRAM pin buffers, the
+8,016 buffers while it repairs slew and capacitance, and with the port
+buffers 64,901 cells are placed. The clock tree, the SRAM pin buffers, the
 repair at global routing and in the ECO rounds, the hold buffers and the
-antenna diodes add 4,349 cells after placement. Scan replacement changes no count, but every scan
+antenna diodes add 3,798 cells after placement. Scan replacement changes no count, but every scan
 flip-flop is larger than the flip-flop that it replaces.
 
 The cell area is close to the first estimate although the count is not.
-The estimate was 456,000 um^2 (38,000 cells at 12 um^2), and run R42 holds
-475,345 um^2 of standard cells and 15,394 um^2 of taps, about 490,700 um^2
+The estimate was 456,000 um^2 (38,000 cells at 12 um^2), and run R44 holds
+475,464 um^2 of standard cells and 15,394 um^2 of taps, about 490,900 um^2
 in all, because the delay-oriented mapping uses small cells (6.9 um^2 on
 average). The outline of section 11.1 is derived from the placed area of
 run R3, so the corrected count changes no floorplan figure.
@@ -925,7 +925,7 @@ The macro's port-0 pins (``din0``, ``dout0``, ``addr0[0]``, ``wmask0``,
 turned so that its port-0 face opens into the street or the channel. The
 table below gives the placement and the positions of the lower-left corners
 in core coordinates (the core starts at x = 10.12, y = 10.88 um in the die),
-as the floorplan placed them in the closing run R42, with each port-0 edge on
+as the floorplan placed them in the closing run R44, with each port-0 edge on
 the tile grid of section 11.4.
 
 ============  ======  ======  ========  ========  ==================================

@@ -64,6 +64,10 @@ R41  sign-off   3      delay    58,116       64,895  +0.907    0         +0.093 
 R42  route      3      delay    57,140       64,193  -1.507    -2.487    -0.140     0         0    --            r42
 R42  ECO        3      delay    57,140       64,193  +0.223    0         +0.099     --        0    --            r42
 R42  sign-off   3      delay    57,140       64,193  +0.223    0         +0.099     --        0    475,345       r42
+R43  route      3      delay    57,777       64,901  +0.488    0         -0.023     0         0    --            r43
+R43  ECO        3      delay    57,777       64,901  +0.612    0         +0.102     --        0    --            r43
+R43  sign-off   3      delay    57,777       64,901  +0.612    0         +0.102     --        0    475,464       r43
+R44  sign-off   3      delay    57,777       64,901  +0.607    0         +0.102     --        0    475,464       r43
 ===  =========  =====  =======  ===========  ======  ========  ========  =========  ========  ===  ============  ======
 
 Standard-cell area is the design area that placement reports less the
@@ -151,7 +155,16 @@ antenna round; the stage was resumed from its detailed-routing checkpoint
 with the tie step of commit b5b1ddf. The second row gives the ECO stage's
 own figures after its second round, and the third the sign-off command's
 (SIGNOFF PASS, and all 20 own checks pass).
+R43 is ``RUN_NAME=R43 make signoff SIGNOFF_ARGS=--record`` in a clean
+checkout of commit d3ee9b5 (the core reset's end after an APB reset) with
+an empty build folder, every stage in one call. Its rows give the routing
+stage's own figures after repair on the global routes, the ECO stage's
+after its second round, and the sign-off command's (SIGNOFF FAIL on the
+clock slew of three flip-flop clock pins, and all 20 own checks pass).
+R44 is the same command in a checkout of commit 3f2fb19 whose build folder
+held R43's stages, so that only the ``eco_leaf`` stage and the later ones
+ran (SIGNOFF PASS, and all 22 own checks pass).
 
-The file ``signoff.csv`` in this folder holds the main figures of run R42.
+The file ``signoff.csv`` in this folder holds the main figures of run R44.
 It is written by ``signoff run signoff/cell_searcher.toml --record``, and the
 sign-off's record check compares every later run with it.
